@@ -110,8 +110,13 @@ $(RUN_DIR)/5_cts.stamp: FORCE | $(RUN_DIR)/4_place.odb
 
 $(RUN_DIR)/6_route.stamp: FORCE | $(RUN_DIR)/5_cts.odb
 	$(call stamp,$(RUN_DIR)/5_cts.odb $(SDC_FILE) flow/setup.tcl flow/reports.tcl flow/route_layers.tcl \
-	  flow/6_route.tcl flow/6_report.tcl,\
+	  flow/6_route.tcl,\
 	  $(SETUP_MARGIN) $(HOLD_MARGIN) $(ROUTE_SLACK_LIMIT) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
+
+$(RUN_DIR)/6_eco.stamp: FORCE | $(RUN_DIR)/6_1_route.odb
+	$(call stamp,$(RUN_DIR)/6_1_route.odb $(SDC_FILE) flow/setup.tcl flow/reports.tcl flow/route_layers.tcl \
+	  flow/6_eco.tcl flow/6_report.tcl,\
+	  $(SETUP_MARGIN) $(HOLD_MARGIN) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
 
 $(RUN_DIR)/7_finish.stamp: FORCE | $(RUN_DIR)/6_final.odb
 	$(call stamp,$(RUN_DIR)/6_final.odb $(RUN_DIR)/6_final.def flow/7_finish.tcl,)
@@ -145,8 +150,14 @@ $(RUN_DIR)/5_cts.odb: $(RUN_DIR)/5_cts.stamp
 	$(OPENROAD) flow/5_shift.tcl 2>&1 | tee $(RUN_DIR)/logs/5_shift.log
 	$(OPENROAD) flow/5_report.tcl 2>&1 | tee $(RUN_DIR)/logs/5_report.log
 
-$(RUN_DIR)/6_final.odb: $(RUN_DIR)/6_route.stamp
+$(RUN_DIR)/6_1_route.odb: $(RUN_DIR)/6_route.stamp
 	$(OPENROAD) flow/6_route.tcl 2>&1 | tee $(RUN_DIR)/logs/6_route.log
+
+# ECO
+# Slews, loads and timing are repaired once more on the extracted routed database, and only the touched nets are
+# routed again.
+$(RUN_DIR)/6_final.odb: $(RUN_DIR)/6_eco.stamp
+	$(OPENROAD) flow/6_eco.tcl 2>&1 | tee $(RUN_DIR)/logs/6_eco.log
 	$(OPENROAD) flow/6_report.tcl 2>&1 | tee $(RUN_DIR)/logs/6_report.log
 
 # FINISHING

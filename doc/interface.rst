@@ -45,10 +45,11 @@ pad carries the signal of the same name.
      - transmit serial data
    * - ``irq``
      - out
-     - interrupt, active high
+     - interrupt, active high, settles within two ``clk`` periods
    * - ``lock``
      - out
-     - high while every enabled receive port is locked
+     - high while every enabled receive port is locked, settles within two
+       ``clk`` periods
    * - ``test_mode``
      - in
      - 0 in functional operation

@@ -21,6 +21,18 @@ foreach inst [$block getInsts] {
   }
 }
 
+# RECEIVE CLOCK MUXES
+# In test mode each receive domain runs on clk through its mux. Left on the net, the mux's clk input becomes a leaf
+# of clk's tree, and the receive tree behind it then arrives about 1.8 ns after clk's registers in shift mode. The
+# input is taken off while the tree is built and joined to the branch that balances it afterwards.
+set muxes {}
+foreach inst [$block getInsts] {
+  if {[string match u_rx_clock*/u_mux [$inst getName]]} {
+    lappend muxes $inst
+    [$inst findITerm A1] disconnect
+  }
+}
+
 # CLOCK TREE
 # The kit's Liberty limits every pin to a fanout of 8, clock nets included, so leaf clusters take 8 sinks at most.
 repair_clock_inverters
@@ -28,6 +40,68 @@ clock_tree_synthesis -sink_clustering_enable \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -distance_between_buffers $::env(CTS_BUF_DISTANCE)
+detailed_placement
+
+# CLOCK FANOUT
+# On a small tree such as a receive domain's 84 registers, the builder drives 16 branches from the root buffer,
+# twice the kit's fanout limit. Such a net's loads are split by position among new buffers of the driver's size.
+set max_fanout 8
+set split_count 0
+set changed 1
+while {$changed} {
+  set changed 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend loads [list $iterm $x $y]
+      }
+    }
+    if {[llength $loads] <= $max_fanout} {
+      continue
+    }
+    set groups [expr {([llength $loads] + $max_fanout - 1) / $max_fanout}]
+    set size [expr {([llength $loads] + $groups - 1) / $groups}]
+    set loads [lsort -integer -index 1 $loads]
+    set master [[$driver getInst] getMaster]
+    if {![string match sg13g2_buf_* [$master getName]]} {
+      set master [[ord::get_db] findMaster sg13g2_buf_8]
+    }
+    for {set first 0} {$first < [llength $loads]} {incr first $size} {
+      set group [lrange $loads $first [expr {$first + $size - 1}]]
+      set sum_x 0
+      set sum_y 0
+      foreach load $group {
+        incr sum_x [lindex $load 1]
+        incr sum_y [lindex $load 2]
+      }
+      set name [string map {/ _ \\ {} [ _ ] _} [$net getName]]_split_$split_count
+      incr split_count
+      set buffer [odb::dbInst_create $block $master $name]
+      set branch [odb::dbNet_create $block $name]
+      $branch setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $branch
+      foreach load $group {
+        set iterm [lindex $load 0]
+        $iterm disconnect
+        $iterm connect $branch
+      }
+      $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+      $buffer setPlacementStatus PLACED
+    }
+    set changed 1
+  }
+}
+puts "clock fanout: $split_count buffers added"
 detailed_placement
 
 # PROPAGATED CLOCKS
@@ -94,6 +168,76 @@ foreach inst $srams {
   $buffer setPlacementStatus PLACED
   puts [format "%s clocked from %s, capture registers at %.3f ns" $name [$net getName] $capture]
 }
+
+# RECEIVE CLOCK MUX TAPS
+# In shift mode a receive register's clock passes the mux and the receive tree, so the mux's clk input is fed from
+# the branch of clk's tree that arrives that much earlier than clk's mean, with a buffer beside the tap.
+estimate_parasitics -placement
+set clk_arrivals {}
+foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+  if {![string match RM_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    lappend clk_arrivals [get_property $pin arrival_max_rise]
+  }
+}
+set clk_mean [expr {[tcl::mathop::+ {*}$clk_arrivals] / [llength $clk_arrivals]}]
+foreach inst $muxes {
+  set name [$inst getName]
+  regexp {u_rx_clock(\d+)} $name -> port
+  set mux_input [get_property [get_pins $name/A0] arrival_max_rise]
+  set mux_output [get_property [get_pins $name/X] arrival_max_rise]
+  set receive_arrivals {}
+  foreach pin [all_registers -clock rx${port}_bclk -clock_pins] {
+    lappend receive_arrivals [get_property $pin arrival_max_rise]
+  }
+  set receive_mean [expr {[tcl::mathop::+ {*}$receive_arrivals] / [llength $receive_arrivals]}]
+  set behind_input [expr {$receive_mean - $mux_input}]
+  set target [expr {$clk_mean - $behind_input - $buffer_delay}]
+
+  # Start from the clk register nearest the mux.
+  lassign [$inst getLocation] mux_x mux_y
+  set nearest ""
+  set best_distance ""
+  foreach register [all_registers -rise_clock clk -edge_triggered -cells] {
+    set db_inst [sta::sta_to_db_inst $register]
+    if {[[$db_inst getMaster] isBlock]} {
+      continue
+    }
+    lassign [$db_inst getLocation] x y
+    set distance [expr {abs($x - $mux_x) + abs($y - $mux_y)}]
+    if {$best_distance eq "" || $distance < $best_distance} {
+      set best_distance $distance
+      set nearest $db_inst
+    }
+  }
+  set net [[$nearest findITerm CLK] getNet]
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set arrival [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]
+    if {$arrival <= $target && [llength [$net getITerms]] <= 8} {
+      break
+    }
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL"} {
+      set input [[$driver getInst] findITerm CLK]
+    }
+    set net [$input getNet]
+  }
+
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] u_rx_clock${port}_test_buffer]
+  set test_net [odb::dbNet_create $block u_rx_clock${port}_test_clock]
+  $test_net setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $test_net
+  [$inst findITerm A1] connect $test_net
+  $buffer setLocation $mux_x $mux_y
+  $buffer setPlacementStatus PLACED
+  puts [format "%s: clk input from %s at %.3f ns, receive tree %.3f ns behind the mux input, clk mean %.3f ns" \
+    $name [$net getName] $arrival $behind_input $clk_mean]
+}
+
 detailed_placement
 estimate_parasitics -placement
 repair_clock_nets

@@ -85,11 +85,4 @@ set summary_file [open $reports/6_1_summary.rpt w]
 puts $summary_file [join $summary \n]
 close $summary_file
 
-write_db $run_dir/6_final.odb
-write_def $run_dir/6_final.def
-
-# EXTRACTION
-# write_db and write_def come first, because extraction drops the router's patches.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $run_dir/6_final.spef
+write_db $run_dir/6_1_route.odb

@@ -99,8 +99,9 @@ connect_by_abutment
 
 # BOND PADS
 # Bond pads are moved 8 um off their pads after placement and joined by exit
-# metal on every layer of the pad pin. Abutted, the opening comes within 11.2 um
-# of the pad's Activ (Pad.d1R) and has no exit metal (Pad.fR).
+# metal on Metal2 to Metal5, the signal layers that both pins carry. Abutted, the
+# opening comes within 11.2 um of the pad's Activ (Pad.d1R) and has no exit
+# metal (Pad.fR).
 set pads {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[string match sg13g2_IOPad* [[$inst getMaster] getName]]} {
@@ -152,7 +153,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   # The exit metal makes a signal net special, so the router leaves it alone.
   $net setSpecial
   set swire [odb::dbSWire_create $net ROUTED]
-  foreach layer {Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2} {
+  foreach layer {Metal2 Metal3 Metal4 Metal5} {
     odb::dbSBox_create $swire [[ord::get_db_tech] findLayer $layer] {*}$rect STRIPE
   }
 }

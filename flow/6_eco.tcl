@@ -1,0 +1,115 @@
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] reports.tcl]
+
+read_db $run_dir/6_1_route.odb
+set ::clock_tree_built 1
+read_constraints
+set reports $run_dir/reports
+set block [ord::get_db_block]
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlygate4sd*}
+source [file join [file dirname [info script]] route_layers.tcl]
+
+# EXTRACTED PARASITICS
+# Routed wires on long nets carry more capacitance than global routing estimated, so slews, loads and slack are
+# judged again on the extracted database before anything is changed.
+proc extract {spef} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $spef
+  read_spef -corner slow $spef
+  read_spef -corner fast $spef
+}
+extract $run_dir/6_1_route.spef
+set summary [slack_summary "detailed route, extracted, before the ECO"]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_eco_electrical_before.rpt
+
+# PLACEMENT BEFORE
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# REPAIR
+# Margins of 20% keep the repaired nets inside the limits once they are routed again.
+remove_fillers
+global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_buffering
+unset_dont_use [get_lib_cells */sg13g2_dlygate4sd3_1]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+
+# Only new and resized cells move, so the routing of the rest stays as it is.
+set unchanged {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend unchanged $inst
+    }
+  }
+}
+detailed_placement
+foreach inst $unchanged {
+  $inst setPlacementStatus PLACED
+}
+
+# TOUCHED NETS
+# A net whose pins changed or moved loses its wires, so that the router connects it again from its new guide.
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+lappend summary "ECO: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $touched] nets routed again"
+global_route -end_incremental -congestion_report_file $reports/6_congestion_eco.rpt
+
+# DETAILED ROUTE
+set route_options [list -output_drc $reports/6_eco_drc.rpt -verbose 1]
+detailed_route {*}$route_options
+set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+filler_placement $fillers
+global_connect
+check_placement
+
+set rounds 0
+while {[check_antennas -report_file $reports/6_eco_antenna.rpt] > 0 && $rounds < 3} {
+  remove_fillers
+  repair_antennas sg13g2_antennanp -ratio_margin 20
+  filler_placement $fillers
+  global_connect
+  detailed_route {*}$route_options
+  incr rounds
+}
+set antenna_nets [check_antennas -report_file $reports/6_eco_antenna.rpt]
+set drc_count [regexp -all -line {^\s*violation type:} [exec cat $reports/6_eco_drc.rpt]]
+if {![design_is_routed -verbose]} {
+  error "nets left unrouted"
+}
+lappend summary "ECO detailed route: $drc_count DRC violations, $antenna_nets nets over the antenna limit"
+lappend summary [area_line]
+
+write_db $run_dir/6_final.odb
+write_def $run_dir/6_final.def
+
+# EXTRACTION
+# write_db and write_def come first, because extraction drops the router's patches.
+extract $run_dir/6_final.spef
+lappend summary {*}[slack_summary "after the ECO, extracted"]
+set summary_file [open $reports/6_eco_summary.rpt w]
+puts $summary_file [join $summary \n]
+close $summary_file
