@@ -114,7 +114,7 @@ $(RUN_DIR)/6_route.stamp: FORCE | $(RUN_DIR)/5_cts.odb
 	  $(SETUP_MARGIN) $(HOLD_MARGIN) $(ROUTE_SLACK_LIMIT) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
 
 $(RUN_DIR)/6_eco.stamp: FORCE | $(RUN_DIR)/6_1_route.odb
-	$(call stamp,$(RUN_DIR)/6_1_route.odb $(SDC_FILE) flow/setup.tcl flow/reports.tcl flow/route_layers.tcl \
+	$(call stamp,$(RUN_DIR)/6_1_route.odb $(RUN_DIR)/6_1_route.spef $(SDC_FILE) flow/setup.tcl flow/reports.tcl flow/route_layers.tcl \
 	  flow/6_eco.tcl flow/6_report.tcl,\
 	  $(SETUP_MARGIN) $(HOLD_MARGIN) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
 
@@ -217,7 +217,21 @@ signoff:
 	for mode in func shift; do for corner in slow fast; do \
 	  CHIP_OUT=build/signoff/asrc_chip CORE_OUT=build/signoff/asrc_core MODE=$$mode CORNER=$$corner \
 	  sta -no_splash -exit tests/flat/flat_timing.tcl || failed=1; done; done; \
+	$(MAKE) current-density || failed=1; \
 	exit $$failed
+
+# STRAP CURRENTS
+# Sign-off's IR analysis writes each supply segment's current; these are held to the technology LEF's limits.
+.PHONY: current-density
+current-density:
+	mkdir -p build/em
+	GRID_DB=$(RUN_DIR)/6_final.odb GRID_CSV=build/em/asrc_core_grid.csv $(OPENROAD) tests/em/dump_grid.tcl
+	GRID_DB=build/chip/4_route.odb GRID_CSV=build/em/asrc_chip_grid.csv $(OPENROAD) tests/em/dump_grid.tcl
+	failed=0; for level in asrc_core asrc_chip; do \
+	  echo "$$level:"; \
+	  $(PYTHON_EXE) tests/em/check_current.py --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --grid build/em/$${level}_grid.csv \
+	    VDD=build/signoff/$$level/ir/VDD.current.csv VSS=build/signoff/$$level/ir/VSS.current.csv || failed=1; \
+	done; exit $$failed
 
 # HAND-OFF VIEWS
 # Collects the views of the last build in build/handoff.

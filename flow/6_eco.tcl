@@ -11,15 +11,9 @@ source [file join [file dirname [info script]] route_layers.tcl]
 
 # EXTRACTED PARASITICS
 # Routed wires on long nets carry more capacitance than global routing estimated, so slews, loads and slack are
-# judged again on the extracted database before anything is changed.
-proc extract {spef} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $spef
-  read_spef -corner slow $spef
-  read_spef -corner fast $spef
-}
-extract $run_dir/6_1_route.spef
+# judged again with the route stage's extraction before anything is changed.
+read_spef -corner slow $run_dir/6_1_route.spef
+read_spef -corner fast $run_dir/6_1_route.spef
 set summary [slack_summary "detailed route, extracted, before the ECO"]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_eco_electrical_before.rpt
 
@@ -103,12 +97,29 @@ if {![design_is_routed -verbose]} {
 lappend summary "ECO detailed route: $drc_count DRC violations, $antenna_nets nets over the antenna limit"
 lappend summary [area_line]
 
+# METAL FILL
+# The chip's 800 um density windows need 25% of Metal1 to Metal5, and the routing alone leaves Metal2 at about 16%
+# over the logic, so the partition carries its own fill shapes, by the platform's fill rules. The top metals are left
+# out, since the chip's grid runs over the partition on TopMetal2.
+set fill_rules $run_dir/fill_metal1_to_metal5.json
+exec python3 -c {
+import json, sys
+rules = json.load(open(sys.argv[1]))
+rules["layers"] = {name: layer for name, layer in rules["layers"].items() if name in ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5")}
+json.dump(rules, open(sys.argv[2], "w"), indent=2)
+} $::env(PLATFORM_DIR)/fill.json $fill_rules
+density_fill -rules $fill_rules
+
 write_db $run_dir/6_final.odb
 write_def $run_dir/6_final.def
 
 # EXTRACTION
 # write_db and write_def come first, because extraction drops the router's patches.
-extract $run_dir/6_final.spef
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $run_dir/6_final.spef
+read_spef -corner slow $run_dir/6_final.spef
+read_spef -corner fast $run_dir/6_final.spef
 lappend summary {*}[slack_summary "after the ECO, extracted"]
 set summary_file [open $reports/6_eco_summary.rpt w]
 puts $summary_file [join $summary \n]

@@ -86,3 +86,9 @@ puts $summary_file [join $summary \n]
 close $summary_file
 
 write_db $run_dir/6_1_route.odb
+
+# EXTRACTION
+# Extraction drops the router's patches, so it comes after write_db and its database is not routed again.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $run_dir/6_1_route.spef

@@ -17,13 +17,22 @@ for chain in 0 1 2 3; do
     lags+=("+lag$chain=$((length - 1))")
 done
 
+# CELL MODELS
+# The kit's flip-flop and latch models switch Q in zero time, so behind a clock tree of buffers a flop can take its
+# neighbour's new value in the same edge. A copy in the build folder gives every Q and Q_N 0.1 ns.
+models="$out/sg13g2_stdcell_q_delay.v"
+awk '/^module sg13g2_(s?dfr|sdfbb|dl[hl])/ {sequential = 1} /^endmodule/ {sequential = 0}
+     sequential { sub(/^\tbuf \(Q, /, "\tbuf #0.1 (Q, "); sub(/^\tbuf \(Q_N, /, "\tbuf #0.1 (Q_N, ") } { print }' \
+    "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v" > "$models"
+grep -q "buf #0.1 (Q, " "$models" || { echo "SCAN FAIL: no flip-flop output found in the cell models"; exit 1; }
+
 # BUILD AND RUN
 iverilog -g2012 -gsupported-assertions -DFUNCTIONAL -o "$out/scan_shift" -s scan_shift_tb \
     tests/scan/scan_shift_tb.v "$netlist" \
     "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v" \
     "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v" \
     "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
-    "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v" "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v" \
+    "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v" "$models" \
     2> "$out/build.log" || { grep -v "sorry: ifnone" "$out/build.log" | head -20; exit 1; }
 vvp -n "$out/scan_shift" "${lags[@]}" | tee "$out/scan_shift.log"
 grep -q "^SCAN PASS" "$out/scan_shift.log"
