@@ -90,7 +90,8 @@
       "+case=reset_core",
       "+case=soft_reset",
       "+case=stop_restart",
-      "+case=skew"
+      "+case=skew",
+      "+case=gains"
     ]
   },
   "spec": "doc/interface.rst",

@@ -29,7 +29,7 @@
     "instance": "dut.u_core",
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+case=workload", "+case=config", "+case=reset_core", "+case=soft_reset", "+case=stop_restart", "+case=skew"]
+    "plusargs": ["+case=workload", "+case=config", "+case=reset_core", "+case=soft_reset", "+case=stop_restart", "+case=skew", "+case=gains"]
   },
   "spec": "doc/interface.rst",
   "model": "model/asrc_model.py",

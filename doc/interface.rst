@@ -404,8 +404,11 @@ The error compares the write position with the phase that the step alone would
 give at this tick (``R + S``), so a port whose step is exact sees ``e = 0``.
 ``signed34`` takes the value modulo 2^34 into [-2^33, 2^33). ``signed_diff(a,
 b)`` is ``(a - b) mod 64`` taken into [-32, 32). ``sat24`` clamps to
-[-2^23, 2^23 - 1]. ``period`` in the line that computes ``S`` is the value at
-the start of cycle ``T``. The rounding of the step follows "Design and
+[-2^23, 2^23 - 1]. For a shift above 28 a limit ``2^(28 - shift)`` lies below
+one unit, so only ``e = 0`` is below it. ``kp``, ``ki``, ``lock_shift`` and
+``unlock_shift`` hold their reset values until the first tick update, and a
+soft reset leaves them alone. ``period`` in the line that computes ``S`` is the
+value at the start of cycle ``T``. The rounding of the step follows "Design and
 Implementation of a Real-Time Video and Graphics Scaler", section 4.3: with 28
 fraction bits the error of one step is below 2^-28, so it stays below one
 phase step (2^-18 of a sample) for 1,024 frames, and because the step is above

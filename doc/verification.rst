@@ -169,9 +169,22 @@ counts below are core cycles after the last release.
        the odd ports one frame later, so that all six write one bank in the
        same cycle and colliding writes fill both halves of a word
      - bank write collisions without a lost sample
+   * - ``gains``
+     - 53,800
+     - 1 to 20
+     - six ports at 0, -147, +98, -491, +148 and -98 ppm. After the lock, an
+       ``IRQ_STATUS`` clear, a ``GAIN`` write of 0x373 and its read, a
+       ``LOCK_LEVEL`` write of 0x0A1E that unlocks port 3 alone, and a
+       ``LOCK_LEVEL`` write of 0x0307 and its read
+     - kp, ki and the lock limits used from the tick after their write:
+       output slots change from frame 10, port 3 unlocks at frame 14 with
+       ``lock`` low and ``irq`` high, and locks again at frame 20
 
-The six runs add up to 417,520 cycles and take about 4.5 s of RTL simulation
-on one thread.
+The seven runs add up to 471,320 cycles and take about 5 s of RTL simulation
+on one thread. The ``gains`` run was seen to fail against a model that copies
+the loop settings at the write instead of after the tick update (878 slot
+mismatches from frame 9), and an RTL copy whose tracker takes the settings in
+every cycle fails it while ``config`` and ``workload`` still pass.
 
 Case files
 ----------
@@ -390,3 +403,71 @@ missed the frame that the bench sent right after a soft reset. And from a
 random start the core reset could begin low with no falling edge, so the gated
 lanes never saw a reset and the result writer's assertion fired in the first
 window. The netlists have not been run through the bench yet.
+
+Project checks
+--------------
+
+Sign-off does not trace scan chains, simulate in four states, time the two
+levels flat or hold supply currents to their limits, so four scripts of our
+own do that, and the flow has a floorplan check. Each exits nonzero on a
+failure, on a missing input and on a line it cannot read. Each was run once on
+a bad input and seen to fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 12 28
+
+   * - script
+     - checks
+     - runs in
+     - bad input and result
+   * - ``tests/xprop/run.sh``
+     - Icarus run of the RTL from an unknown start: from cycle 5 of reset on,
+       no transmit pin, ``irq``, ``lock`` or ``scan_out`` is unknown
+     - CI, ``make signoff``
+     - ``config_unit`` with the reset of ``irq`` removed:
+       ``XCHECK FAIL: 10 cycles with an unknown output``
+   * - ``tests/scan/run.sh``
+     - shifts patterns through all four chains of a netlist in test mode, with
+       a 0 on every synchronizer stage (review finding R2), and compares each
+       ``scan_out`` after the chain's length
+     - CI (placed netlist), ``make signoff`` (routed netlist)
+     - a stage log that gives chain 0 as 1,000 flops: chain 0 fails with
+       1,716 errors
+   * - ``flow/check_floorplan.tcl``
+     - utilization, halos, pin sides, macro orientation, chains and routing
+       layers of the placed design against the flow's settings
+     - CI
+     - a placed trial database with bank 2 turned R180, ``rx0_sdin`` moved
+       off the west edge and ``scan_in[1]`` cut: six ``FAIL`` lines
+   * - ``tests/flat/flat_timing.tcl``
+     - both levels' netlists and sign-off's parasitics in one ``sta``
+       session, func and shift, slow and fast corners
+     - ``make signoff``
+     - a missing chip netlist: ``FLAT FAIL: missing ...``. It also failed on
+       route-1 itself (setup -1.544 ns)
+   * - ``tests/em/check_current.py``
+     - every supply wire and via segment of sign-off's ``ir`` current files
+       against the technology LEF's ``DCCURRENTDENSITY``, in mA per um of
+       width or per cut
+     - ``make current-density`` in ``make signoff``
+     - route-1's currents scaled by ten (``--scale 10``): Metal1 rails at 374%
+       of the limit, exit 1
+
+The scan check builds a copy of the kit's cell models in ``build/scan`` in
+which every flip-flop and latch output switches 0.1 ns after its clock. The
+kit's models switch in zero time, and on route-1's routed netlist every chain
+then lost about half its bits behind the clock tree. With the delay all four
+chains shift without an error (run on route-1, 1,873 bits a chain).
+
+The current check reads the supply shapes of the same database
+(``tests/em/dump_grid.tcl``). It leaves out segments inside macros and pads
+(the SRAMs' own Metal4 pins, for example) and short Metal1 pieces inside
+standard cells' pins, and counts them in its last line. Sign-off feeds each
+net over its top straps, so no current runs along TopMetal1 in the core's
+analysis. The check fails when no segment carries more than 1 uA, which is
+the case at the chip today (see ``signoff/pending``).
+
+Skew and insertion delay at the port registers are measured by sign-off's
+``clocks`` check for every clock, mode and corner, so no script of ours
+repeats them.

@@ -354,12 +354,13 @@ class Tracker:
         self.read_phase = (predicted + (error >> kp) + self.integral) & PHASE_MASK
         self.depth = min(DEPTH_MAX, self.depth + index_diff(self.read_phase >> 28, old >> 28))
         self.step = ceil_div(FRAME_CYCLES << 36, self.period)
-        if abs(error) >= 1 << (28 - unlock_shift):
+        # Compared as |e| * 2^shift against 2^28, because a shift above 28 puts the limit below one unit.
+        if abs(error) << unlock_shift >= ONE_FRAME:
             self.seeded = 0
             self.locked = 0
             self.good = 0
             return 'unlock'
-        if abs(error) < 1 << (28 - lock_shift):
+        if abs(error) << lock_shift < ONE_FRAME:
             self.good = min(LOCK_GOOD, self.good + 1)
             if self.good == LOCK_GOOD:
                 self.locked = 1
@@ -470,6 +471,7 @@ class AsrcModel:
         self.route = list(range(CHANNELS))
         self.registers = {REG_GAIN: 0x494, REG_LOCK_LEVEL: 0x0206, REG_PORT_ENABLE: 0x3F,
                           REG_IRQ_MASK: 0xF, REG_IRQ_STATUS: 0}
+        self.loop_settings = self.tracker_gains()
         self.lock_pin = 0
         self.parser = ConfigParser(self)
         self.pulses = [[] for _ in range(PORTS)]
@@ -660,14 +662,9 @@ class AsrcModel:
 
     def write_register(self, T, address, value):
         if address == REG_GAIN:
-            value &= 0xFFF
-            if (value ^ self.registers[REG_GAIN]) & 0xFF:
-                raise AmbiguousCase('tick %d: kp or ki changed at a tick that also updates the trackers' % T)
-            self.registers[REG_GAIN] = value
+            self.registers[REG_GAIN] = value & 0xFFF
         elif address == REG_LOCK_LEVEL:
-            value &= 0x1F1F
-            if value != self.registers[REG_LOCK_LEVEL]:
-                raise AmbiguousCase('tick %d: lock thresholds changed at a tick that also updates the trackers' % T)
+            self.registers[REG_LOCK_LEVEL] = value & 0x1F1F
         elif address == REG_PORT_ENABLE:
             self.registers[REG_PORT_ENABLE] = value & 0x3F
         elif address == REG_IRQ_MASK:
@@ -760,10 +757,14 @@ class AsrcModel:
         locked_before = [t.locked for t in self.trackers]
         actions = []
         for port, tracker in enumerate(self.trackers):
-            action = tracker.tick(T, self.frame_count[port], self.tracker_gains())
+            action = tracker.tick(T, self.frame_count[port], self.loop_settings)
             actions.append(action)
             if action == 'lost' and port == 0:
                 self.parser.drop(T, 'port 0 source lost')
+
+        # The trackers take kp, ki and the lock limits after their update, so a write at this tick
+        # is used from the next tick on.
+        self.loop_settings = self.tracker_gains()
         if [t.locked for t in self.trackers] != locked_before:
             if self.cleared_at_tick & FLAG_LOCK:
                 raise AmbiguousCase('tick %d: lock change meets a clear of its flag' % T)

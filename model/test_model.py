@@ -89,6 +89,73 @@ def check_tracker(check):
     check.equal('locked after loss', tracker.locked, 0)
 
 
+def tracked_with_error(error, lock_shift, unlock_shift):
+    tracker = asrc.Tracker()
+    tracker.frame_start(596, 4)
+    tracker.tick(896, 5, (4, 9, 6, 2))
+    tracker.frame_start(596 + 2560, 4)
+    tracker.read_phase = (tracker.read_phase - error) & asrc.PHASE_MASK
+    action = tracker.tick(896 + 2560, 6, (4, 9, lock_shift, unlock_shift))
+    return action, tracker.error, tracker.good
+
+
+def check_limits(check):
+    # limits at and around their edges, with shifts of 28 and above putting the limit at one unit or below
+    cases = [
+        ((0, 30, 31), ('track', 0, 1)),
+        ((1, 6, 28), ('unlock', 1, 0)),
+        ((-1, 6, 31), ('unlock', -1, 0)),
+        ((1, 28, 27), ('track', 1, 0)),
+        ((-1, 27, 2), ('track', -1, 1)),
+        ((1 << 20, 6, 8), ('unlock', 1 << 20, 0)),
+        ((-(1 << 20) + 1, 6, 8), ('track', -(1 << 20) + 1, 1)),
+        ((-(1 << 22), 6, 2), ('track', -(1 << 22), 0)),
+        (((1 << 22) - 1, 6, 2), ('track', (1 << 22) - 1, 1)),
+    ]
+    for (error, lock_shift, unlock_shift), want in cases:
+        check.equal('error %d, lock shift %d, unlock shift %d' % (error, lock_shift, unlock_shift),
+                    tracked_with_error(error, lock_shift, unlock_shift), want)
+
+
+def loop_case(address, value):
+    # Port 1 runs 20 ps slow, so its phase error is not zero. A register write sent in input frames 3 to 5
+    # is accepted at the port 0 frame start of frame 6 and commits at the tick of frame 6, after the lock.
+    frames = 9
+    param = [0] * asrc.PARAM_WORDS
+    param[asrc.PARAM_RELEASE] = 100000
+    param[asrc.PARAM_CLK_FIRST] = 1017
+    param[asrc.PARAM_CYCLES] = frames * asrc.FRAME_CYCLES
+    param[asrc.PARAM_NFI] = frames
+    clock = asrc.CoreClock(1017, 100000)
+    for port in range(asrc.PORTS):
+        param[asrc.PARAM_PERIOD + port] = 40710 if port == 1 else 40690
+        param[asrc.PARAM_PHASE + port] = clock.cycle_start(716 - 2) + 4069
+    stim = [0] * (asrc.PORTS * frames * asrc.SLOTS)
+    for frame, word in enumerate(asrc.host_packet(asrc.OP_WRITE_REG, address, [value])):
+        stim[(frame + 3) * asrc.SLOTS + 15] = word
+    return asrc.simulate(param, stim)
+
+
+def check_loop_settings(check):
+    level = loop_case(asrc.REG_LOCK_LEVEL, 0x1F06)
+    committed = [T // asrc.FRAME_CYCLES for T, packet in level.applied]
+    check.equal('LOCK_LEVEL write commits at frame 6', committed, [6])
+    check.equal('LOCK_LEVEL after the write', level.registers[asrc.REG_LOCK_LEVEL], 0x1F06)
+    check.equal('port 1 error at frames 6 and 7 not zero', [level.ticks[k]['ports'][1]['e'] != 0 for k in (6, 7)],
+                [True, True])
+    check.equal('port 1 at frames 6 to 8', [level.ticks[k]['actions'][1] for k in (6, 7, 8)],
+                ['track', 'unlock', 'seed'])
+    check.equal('lock pin at frames 5 to 7', [level.ticks[k]['lock'] for k in (5, 6, 7)], [1, 1, 0])
+
+    gain = loop_case(asrc.REG_GAIN, 0x4B1)
+    same = loop_case(asrc.REG_GAIN, 0x494)
+    check.equal('GAIN after the write', gain.registers[asrc.REG_GAIN], 0x4B1)
+    check.equal('read phase at frame 6 with the old kp and ki', gain.ticks[6]['ports'][1]['R'],
+                same.ticks[6]['ports'][1]['R'])
+    check.equal('read phase at frame 7 with the new kp and ki',
+                gain.ticks[7]['ports'][1]['R'] != same.ticks[7]['ports'][1]['R'], True)
+
+
 def check_clock(check):
     clock = asrc.CoreClock(1017, 100000)
     check.equal('first edge after release', clock.first_after_release, 13)
@@ -129,6 +196,8 @@ def main():
     check_kernel(check)
     check_banks(check)
     check_tracker(check)
+    check_limits(check)
+    check_loop_settings(check)
     check_clock(check)
     check_ambiguity(check)
 

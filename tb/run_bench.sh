@@ -25,7 +25,7 @@ verilator --binary --timing --timescale 1ns/1ps \
 # Extra plusargs come from BENCH_ARGS, for example +verilator+rand+reset+2
 # +verilator+seed+5 for a random start like the gate-level runs.
 cases=("$@")
-[ ${#cases[@]} -eq 0 ] && cases=(workload config reset_core soft_reset stop_restart skew)
+[ ${#cases[@]} -eq 0 ] && cases=(workload config reset_core soft_reset stop_restart skew gains)
 failed=0
 cd "$root"
 for name in "${cases[@]}"; do

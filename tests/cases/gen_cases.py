@@ -643,6 +643,97 @@ def case_skew(out_dir, lanes):
     return finish_case('skew', param, stim, lanes, 1, last_frame, out_dir, notes)
 
 
+# GAINS
+def case_gains(out_dir, lanes):
+    periods = [40690, 40696, 40686, 40710, 40684, 40694]
+    target = 3
+    param = base_param(periods)
+    clock = core_clock(param)
+    starts = [asrc.TICK_CYCLE - 180, 560, 620, 680, 760, 840]
+    for port in range(asrc.PORTS):
+        param[asrc.PARAM_PHASE + port] = phase_for_frame(periods[port], edge_for_stamp(clock, starts[port]), 0)
+    param[asrc.PARAM_CYCLES] = asrc.FRAME_CYCLES * 24
+    stim, nfi = new_stimulus(param, 7)
+    lock = all_locked_frame(run_model(param, stim, lanes))
+
+    # The clear's check word goes out in the frame of the lock, so the clear follows the lock-change flag.
+    gain = 0x373                         # kf 3, ki 7, kp 3
+    strict = 0x0A1E                      # unlock_shift 10, lock_shift 30
+    relaxed = 0x0307                     # unlock_shift 3, lock_shift 7
+    packets = {
+        'clear': asrc.host_packet(asrc.OP_WRITE_REG, asrc.REG_IRQ_STATUS, [0xF]),
+        'gain': asrc.host_packet(asrc.OP_WRITE_REG, asrc.REG_GAIN, [gain]),
+        'gain read': asrc.host_packet(asrc.OP_READ_REG, asrc.REG_GAIN),
+        'strict': asrc.host_packet(asrc.OP_WRITE_REG, asrc.REG_LOCK_LEVEL, [strict]),
+        'relaxed': asrc.host_packet(asrc.OP_WRITE_REG, asrc.REG_LOCK_LEVEL, [relaxed]),
+        'level read': asrc.host_packet(asrc.OP_READ_REG, asrc.REG_LOCK_LEVEL),
+    }
+    first_frame = lock - len(packets['clear']) + 1
+    words = schedule_packets(list(packets.values()), first_frame)
+    require(IDLE not in words, 'gains: packets leave idle frames')
+    place_config_words(stim, nfi, words, first_frame)
+
+    model = run_model(param, stim, lanes)
+    commit = {}
+    answer = {}
+    for name, packet in packets.items():
+        found = [p for p in model.packets if p['words'] == packet and p['status'] == 'accepted']
+        require(len(found) == 1, 'gains: %s packet not accepted' % name)
+        commit[name] = found[0]['commit_tick'] // asrc.FRAME_CYCLES
+        answer[name] = found[0].get('answer')
+    require(commit['clear'] > lock, 'gains: IRQ_STATUS cleared before the lock')
+    ticks = {record['frame']: record for record in model.ticks}
+    notes = []
+
+    # gains against a run that writes the reset value in the same frames
+    changed = commit['gain'] + 1
+    reset_gain = dict(packets, gain=asrc.host_packet(asrc.OP_WRITE_REG, asrc.REG_GAIN, [0x494]))
+    reference_stim = list(stim)
+    place_config_words(reference_stim, nfi, schedule_packets(list(reset_gain.values()), first_frame), first_frame)
+    reference = run_model(param, reference_stim, lanes)
+    audio = [o for o in range(asrc.CHANNELS) if o != asrc.SLOTS - 1]
+    differing = [k for k in sorted(model.tx_frames) if k in reference.tx_frames
+                 and any(model.tx_frames[k][o] != reference.tx_frames[k][o] for o in audio)]
+    require(differing and differing[0] == changed + 1,
+            'gains: new gains first change the output slots in frame %s' % (differing[:1] or 'none'))
+    require(answer['gain read'][1] == gain, 'gains: GAIN reads back %08x' % answer['gain read'][1])
+    notes.append('GAIN %03x written at frame %d, used from the tick of frame %d, output slots differ from the '
+                 'reset gains from frame %d on' % (gain, commit['gain'], changed, differing[0]))
+
+    # strict limits, which unlock the target port alone
+    unlocked = commit['strict'] + 1
+    for frame in range(lock, unlocked):
+        require(ticks[frame]['lock'] == 1, 'gains: lock pin low at frame %d before the strict limits' % frame)
+    require([port for port in range(asrc.PORTS) if ticks[unlocked]['actions'][port] == 'unlock'] == [target],
+            'gains: the strict limits do not unlock port %d alone at frame %d' % (target, unlocked))
+    for record in model.ticks[lock:]:
+        for port in range(asrc.PORTS):
+            require(port == target or record['ports'][port]['locked'], 'gains: port %d disturbed' % port)
+
+    # The strict lock limit is below one unit, so any error holds the reseeded port back.
+    held = [frame for frame in range(unlocked + 1, commit['relaxed'] + 1)
+            if ticks[frame]['actions'][target] == 'track' and ticks[frame]['ports'][target]['e'] != 0
+            and ticks[frame]['ports'][target]['good'] == 0]
+    require(held, 'gains: the strict lock limit never resets the good count of port %d' % target)
+    relock = [frame for frame in sorted(ticks) if frame > unlocked and ticks[frame]['lock']]
+    require(relock, 'gains: port %d does not lock again' % target)
+    require(answer['level read'][1] == relaxed, 'gains: LOCK_LEVEL reads back %08x' % answer['level read'][1])
+    notes.append('LOCK_LEVEL %04x written at frame %d, port %d unlocked at frame %d (e %d), good count reset '
+                 'at frame %s, LOCK_LEVEL %04x written at frame %d, locked again at frame %d'
+                 % (strict, commit['strict'], target, unlocked, ticks[unlocked]['ports'][target]['e'],
+                    ' '.join(map(str, held)), relaxed, commit['relaxed'], relock[0]))
+
+    # pins from the lock on
+    irq = [model.pins[k][0] for k in range(lock, relock[0] + 1)]
+    lock_pin = [model.pins[k][1] for k in range(lock, relock[0] + 1)]
+    require(not any(irq[commit['clear'] - lock:unlocked - lock]) and all(irq[unlocked - lock:]),
+            'gains: irq does not fall at the clear and rise at the unlock')
+    notes.append('irq from frame %d: %s, lock: %s' % (lock, ''.join(map(str, irq)), ''.join(map(str, lock_pin))))
+
+    last_frame = max(relock[0], commit['gain read'] + 2, commit['level read'] + 2)
+    return finish_case('gains', param, stim, lanes, 1, last_frame, out_dir, notes)
+
+
 CASES = {
     'workload': case_workload,
     'config': case_config,
@@ -650,6 +741,7 @@ CASES = {
     'soft_reset': case_soft_reset,
     'stop_restart': case_stop_restart,
     'skew': case_skew,
+    'gains': case_gains,
 }
 
 
