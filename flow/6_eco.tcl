@@ -110,17 +110,16 @@ json.dump(rules, open(sys.argv[2], "w"), indent=2)
 } $::env(PLATFORM_DIR)/fill.json $fill_rules
 density_fill -rules $fill_rules
 
+set summary_file [open $reports/6_eco_summary.rpt w]
+puts $summary_file [join $summary \n]
+close $summary_file
+
 write_db $run_dir/6_final.odb
 write_def $run_dir/6_final.def
 
 # EXTRACTION
-# write_db and write_def come first, because extraction drops the router's patches.
+# write_db and write_def come first, because extraction drops the router's patches. The slack after the ECO is
+# reported by 6_report.tcl from this file, in a session of its own.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $run_dir/6_final.spef
-read_spef -corner slow $run_dir/6_final.spef
-read_spef -corner fast $run_dir/6_final.spef
-lappend summary {*}[slack_summary "after the ECO, extracted"]
-set summary_file [open $reports/6_eco_summary.rpt w]
-puts $summary_file [join $summary \n]
-close $summary_file
