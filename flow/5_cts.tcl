@@ -83,9 +83,10 @@ while {$changed} {
         incr sum_x [lindex $load 1]
         incr sum_y [lindex $load 2]
       }
+      # The buffer and its net must not share a name, or a SPEF node such as NET:12 reads as a pin of the buffer.
       set name [string map {/ _ \\ {} [ _ ] _} [$net getName]]_split_$split_count
       incr split_count
-      set buffer [odb::dbInst_create $block $master $name]
+      set buffer [odb::dbInst_create $block $master ${name}_buffer]
       set branch [odb::dbNet_create $block $name]
       $branch setSigType CLOCK
       [$buffer findITerm A] connect $net

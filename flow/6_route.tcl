@@ -35,8 +35,10 @@ if {$worst_setup < $::env(ROUTE_SLACK_LIMIT)} {
 }
 
 # TIMING REPAIR
+# Routed wires carry more load than their global-route estimate (route-2 before its ECO: a nor2_1 driving
+# 0.18 pF with 2.3 ns of slew on the lock level path), so slew and load are repaired with a margin.
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 unset_dont_use [get_lib_cells */sg13g2_dlygate4sd3_1]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
