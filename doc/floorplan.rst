@@ -300,6 +300,18 @@ figures are at the slow corner with 5% derate and ideal clocks.
   cost 955 hold misses and about 2,000 hold buffers in a trial. Clocked early,
   each macro's read gains the lead (routed read slack 1.39 to 1.71 ns on the
   banks) and its inputs lose it from a write slack of 5.7 to 6.1 ns.
+- In test mode each receive domain runs on ``clk`` through its clock mux. The
+  tree stage takes the muxes' ``clk`` inputs off the net while the tree is
+  built, then feeds each from its own ``sg13g2_buf_8`` on the branch that
+  arrives earlier than the mean of ``clk``'s registers by the mux and receive
+  tree delay (0.73 to 0.80 ns at the slow corner in route-2). Left on the net,
+  the mux input became a leaf of ``clk``'s tree, and in shift mode the receive
+  registers arrived 1.8 ns after that mean (route-1, port skew 1.78 ns against
+  1.2 ns). In route-2 after the tree they arrive at 2.485 to 2.748 ns against a
+  mean of 2.644 ns (slow corner, placement parasitics).
+- The tree builder drove 16 branches from the root of each small receive tree,
+  twice the kit's fanout limit. The stage splits every clock net with more than
+  8 loads among new buffers by position (10 buffers in route-2).
 - Place-4 meets setup at placement parasitics (WNS +0.065 ns) and misses it by
   0.896 ns at global-route parasitics, on long wires behind ``sg13g2_buf_1``
   chains. Global routing has no overflow (Metal2 43%, Metal3 34%).
@@ -325,10 +337,9 @@ We keep the proposal. The alternative gives no timing gain that would pay for
 the risk in routing, and its figures are incomplete until its global route
 runs through.
 
-Not done
---------
+Not done here
+-------------
 
-- The clock tree, repair with global-route parasitics, hold repair and detailed
-  routing, which belong to the back-end stages.
-- IR drop and strap current density, which sign-off and its current files
-  measure.
+- Timing after the tree, routing and the ECO stage are recorded in ``runs/``.
+- IR drop and strap current density are measured by sign-off and by
+  ``tests/em`` from its current files.
