@@ -113,16 +113,27 @@ $(RUN_DIR)/6_route.stamp: FORCE | $(RUN_DIR)/5_cts.odb
 	  flow/6_route.tcl,\
 	  $(SETUP_MARGIN) $(HOLD_MARGIN) $(ROUTE_SLACK_LIMIT) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
 
-$(RUN_DIR)/6_eco.stamp: FORCE | $(RUN_DIR)/6_1_route.odb
-	$(call stamp,$(RUN_DIR)/6_1_route.odb $(RUN_DIR)/6_1_route.spef $(SDC_FILE) flow/setup.tcl flow/reports.tcl flow/route_layers.tcl \
-	  flow/6_eco.tcl flow/6_report.tcl,\
+$(RUN_DIR)/6_1_extract.stamp: FORCE | $(RUN_DIR)/6_1_route.odb
+	$(call stamp,$(RUN_DIR)/6_1_route.odb flow/6_extract.tcl,)
+
+$(RUN_DIR)/6_2_eco.stamp: FORCE | $(RUN_DIR)/6_1_route_slow.spef
+	$(call stamp,$(RUN_DIR)/6_1_route.odb $(RUN_DIR)/6_1_route.spef $(RUN_DIR)/6_1_route_slow.spef $(SDC_FILE) \
+	  flow/setup.tcl flow/reports.tcl flow/route_layers.tcl flow/6_eco.tcl,\
+	  $(SETUP_MARGIN) $(HOLD_MARGIN) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
+
+$(RUN_DIR)/6_2_extract.stamp: FORCE | $(RUN_DIR)/6_2_eco.odb
+	$(call stamp,$(RUN_DIR)/6_2_eco.odb flow/6_extract.tcl,)
+
+$(RUN_DIR)/6_3_eco.stamp: FORCE | $(RUN_DIR)/6_2_eco_slow.spef
+	$(call stamp,$(RUN_DIR)/6_2_eco.odb $(RUN_DIR)/6_2_eco.spef $(RUN_DIR)/6_2_eco_slow.spef $(SDC_FILE) \
+	  flow/setup.tcl flow/reports.tcl flow/route_layers.tcl flow/6_eco.tcl flow/6_extract.tcl flow/6_report.tcl,\
 	  $(SETUP_MARGIN) $(HOLD_MARGIN) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
 
 $(RUN_DIR)/7_finish.stamp: FORCE | $(RUN_DIR)/6_final.odb
 	$(call stamp,$(RUN_DIR)/6_final.odb $(RUN_DIR)/6_final.def flow/7_finish.tcl,)
 
 $(RUN_DIR)/8_views.stamp: FORCE | $(RUN_DIR)/6_final.odb
-	$(call stamp,$(RUN_DIR)/6_final.odb $(RUN_DIR)/6_final.spef $(SDC_FILE) flow/8_views.tcl,)
+	$(call stamp,$(RUN_DIR)/6_final.odb $(RUN_DIR)/6_final.spef $(RUN_DIR)/6_final_slow.spef $(SDC_FILE) flow/8_views.tcl,)
 
 # SYNTHESIS
 $(RUN_DIR)/1_synth.v: $(RUN_DIR)/1_synth.stamp
@@ -154,10 +165,21 @@ $(RUN_DIR)/6_1_route.odb: $(RUN_DIR)/6_route.stamp
 	$(OPENROAD) flow/6_route.tcl 2>&1 | tee $(RUN_DIR)/logs/6_route.log
 
 # ECO
-# Slews, loads and timing are repaired once more on the extracted routed database, and only the touched nets are
-# routed again.
-$(RUN_DIR)/6_final.odb: $(RUN_DIR)/6_eco.stamp
-	$(OPENROAD) flow/6_eco.tcl 2>&1 | tee $(RUN_DIR)/logs/6_eco.log
+# Slews, loads and timing are repaired on the extracted routed database in two rounds, and only the touched nets
+# are routed again. Nets that the first round changes have no extraction during it, so the second round judges
+# them. Each extraction runs in a session of its own, since it drops the router's patches.
+$(RUN_DIR)/6_1_route_slow.spef: $(RUN_DIR)/6_1_extract.stamp
+	EXTRACT_STAGE=6_1_route $(OPENROAD) flow/6_extract.tcl 2>&1 | tee $(RUN_DIR)/logs/6_1_extract.log
+
+$(RUN_DIR)/6_2_eco.odb: $(RUN_DIR)/6_2_eco.stamp
+	ECO_INPUT=6_1_route ECO_OUTPUT=6_2_eco ECO_FILL=0 $(OPENROAD) flow/6_eco.tcl 2>&1 | tee $(RUN_DIR)/logs/6_2_eco.log
+
+$(RUN_DIR)/6_2_eco_slow.spef: $(RUN_DIR)/6_2_extract.stamp
+	EXTRACT_STAGE=6_2_eco $(OPENROAD) flow/6_extract.tcl 2>&1 | tee $(RUN_DIR)/logs/6_2_extract.log
+
+$(RUN_DIR)/6_final.odb: $(RUN_DIR)/6_3_eco.stamp
+	ECO_INPUT=6_2_eco ECO_OUTPUT=6_final ECO_FILL=1 $(OPENROAD) flow/6_eco.tcl 2>&1 | tee $(RUN_DIR)/logs/6_3_eco.log
+	EXTRACT_STAGE=6_final $(OPENROAD) flow/6_extract.tcl 2>&1 | tee $(RUN_DIR)/logs/6_3_extract.log
 	$(OPENROAD) flow/6_report.tcl 2>&1 | tee $(RUN_DIR)/logs/6_report.log
 
 # FINISHING
@@ -244,6 +266,7 @@ handoff: final chip
 	cp $(RUN_DIR)/6_final.gds $(HANDOFF)/asrc_core.gds
 	cp $(RUN_DIR)/6_final.v $(HANDOFF)/asrc_core.v
 	cp $(RUN_DIR)/6_final.spef $(HANDOFF)/asrc_core.spef
+	cp $(RUN_DIR)/6_final_slow.spef $(HANDOFF)/asrc_core_max_rc.spef
 	cp $(RUN_DIR)/asrc_core.lef $(HANDOFF)/asrc_core.lef
 	cp $(foreach corner,slow typ fast,$(RUN_DIR)/asrc_core_$(corner).lib) $(HANDOFF)/
 	cp constraints/*.sdc doc/pads.rst $(HANDOFF)/

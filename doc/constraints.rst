@@ -84,6 +84,12 @@ delays are derated by 5% both ways, on clock and data paths alike. Before the
 clock tree the clocks are ideal. After it the flow sets ``clock_tree_built`` to
 1 and reads the file again, and the clocks are then propagated.
 
+Sign-off times the slow corner with maximum RC. On 31 nets of route-2's worst
+setup paths its wire capacitance was 1.12 to 1.17 times the flow's nominal
+extraction, while resistance matched, so the flow's extraction stage writes a
+second SPEF with 1.17 times the capacitance. The ECO rounds, the final report
+and the slow timing view use it. The fast corner uses the nominal file.
+
 Modes
 -----
 

@@ -1,7 +1,9 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] reports.tcl]
 
-read_db $run_dir/6_1_route.odb
+set input $run_dir/$::env(ECO_INPUT)
+set output $run_dir/$::env(ECO_OUTPUT)
+read_db $input.odb
 set ::clock_tree_built 1
 read_constraints
 set reports $run_dir/reports
@@ -11,11 +13,13 @@ source [file join [file dirname [info script]] route_layers.tcl]
 
 # EXTRACTED PARASITICS
 # Routed wires on long nets carry more capacitance than global routing estimated, so slews, loads and slack are
-# judged again with the route stage's extraction before anything is changed.
-read_spef -corner slow $run_dir/6_1_route.spef
-read_spef -corner fast $run_dir/6_1_route.spef
-set summary [slack_summary "detailed route, extracted, before the ECO"]
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_eco_electrical_before.rpt
+# judged again on the extraction of the routed database, with maximum RC at the slow corner, before anything is
+# changed.
+read_spef -corner slow ${input}_slow.spef
+read_spef -corner fast $input.spef
+set label [file tail $output]
+set summary [slack_summary "$::env(ECO_INPUT), extracted, before the ECO round"]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${label}_electrical_before.rpt
 
 # PLACEMENT BEFORE
 set before {}
@@ -51,10 +55,16 @@ foreach inst $unchanged {
 # TOUCHED NETS
 # A net whose pins changed or moved loses its wires, so that the router connects it again from its new guide.
 set touched {}
+set added 0
+set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+  if {![dict exists $before $name]} {
+    incr added
+  } elseif {[dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
     continue
+  } else {
+    incr changed
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -69,11 +79,11 @@ foreach net [dict values $touched] {
     odb::dbWire_destroy $wire
   }
 }
-lappend summary "ECO: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $touched] nets routed again"
-global_route -end_incremental -congestion_report_file $reports/6_congestion_eco.rpt
+lappend summary "ECO: $added cells added, $changed resized or moved, [dict size $touched] nets routed again"
+global_route -end_incremental -congestion_report_file $reports/${label}_congestion.rpt
 
 # DETAILED ROUTE
-set route_options [list -output_drc $reports/6_eco_drc.rpt -verbose 1]
+set route_options [list -output_drc $reports/${label}_drc.rpt -verbose 1]
 detailed_route {*}$route_options
 set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 filler_placement $fillers
@@ -81,7 +91,7 @@ global_connect
 check_placement
 
 set rounds 0
-while {[check_antennas -report_file $reports/6_eco_antenna.rpt] > 0 && $rounds < 3} {
+while {[check_antennas -report_file $reports/${label}_antenna.rpt] > 0 && $rounds < 3} {
   remove_fillers
   repair_antennas sg13g2_antennanp -ratio_margin 20
   filler_placement $fillers
@@ -89,8 +99,8 @@ while {[check_antennas -report_file $reports/6_eco_antenna.rpt] > 0 && $rounds <
   detailed_route {*}$route_options
   incr rounds
 }
-set antenna_nets [check_antennas -report_file $reports/6_eco_antenna.rpt]
-set drc_count [regexp -all -line {^\s*violation type:} [exec cat $reports/6_eco_drc.rpt]]
+set antenna_nets [check_antennas -report_file $reports/${label}_antenna.rpt]
+set drc_count [regexp -all -line {^\s*violation type:} [exec cat $reports/${label}_drc.rpt]]
 if {![design_is_routed -verbose]} {
   error "nets left unrouted"
 }
@@ -100,26 +110,24 @@ lappend summary [area_line]
 # METAL FILL
 # The chip's 800 um density windows need 25% of Metal1 to Metal5, and the routing alone leaves Metal2 at about 16%
 # over the logic, so the partition carries its own fill shapes, by the platform's fill rules. The top metals are left
-# out, since the chip's grid runs over the partition on TopMetal2.
-set fill_rules $run_dir/fill_metal1_to_metal5.json
-exec python3 -c {
+# out, since the chip's grid runs over the partition on TopMetal2. The router does not see fill, so only the last
+# round adds it.
+if {$::env(ECO_FILL)} {
+  set fill_rules $run_dir/fill_metal1_to_metal5.json
+  exec python3 -c {
 import json, sys
 rules = json.load(open(sys.argv[1]))
 rules["layers"] = {name: layer for name, layer in rules["layers"].items() if name in ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5")}
 json.dump(rules, open(sys.argv[2], "w"), indent=2)
 } $::env(PLATFORM_DIR)/fill.json $fill_rules
-density_fill -rules $fill_rules
+  density_fill -rules $fill_rules
+}
 
-set summary_file [open $reports/6_eco_summary.rpt w]
+set summary_file [open $reports/${label}_summary.rpt w]
 puts $summary_file [join $summary \n]
 close $summary_file
 
-write_db $run_dir/6_final.odb
-write_def $run_dir/6_final.def
-
-# EXTRACTION
-# write_db and write_def come first, because extraction drops the router's patches. The slack after the ECO is
-# reported by 6_report.tcl from this file, in a session of its own.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $run_dir/6_final.spef
+# write_def comes before any extraction, which drops the router's patches. The extraction runs in a session of its
+# own (6_extract.tcl).
+write_db $output.odb
+write_def $output.def

@@ -5,7 +5,7 @@ read_db $run_dir/6_final.odb
 set ::clock_tree_built 1
 read_constraints
 set reports $run_dir/reports
-read_spef -corner slow $run_dir/6_final.spef
+read_spef -corner slow $run_dir/6_final_slow.spef
 read_spef -corner fast $run_dir/6_final.spef
 
 # SUMMARY

@@ -13,7 +13,8 @@ foreach sram {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} {
 }
 
 read_db $run_dir/6_final.odb
-read_spef $run_dir/6_final.spef
+# The slow view is timed with maximum RC, as sign-off times the slow corner.
+read_spef [expr {$corner eq "slow" ? "$run_dir/6_final_slow.spef" : "$run_dir/6_final.spef"}]
 
 # CONSTRAINTS
 # write_timing_model would count the clock port's driving cell into every arc, so the inputs get an ideal drive.
