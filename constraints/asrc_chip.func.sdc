@@ -53,11 +53,9 @@ set_multicycle_path -setup 0 -start -fall_from [get_clocks clk] -to [get_ports {
 set_multicycle_path -hold -1 -start -fall_from [get_clocks clk] -to [get_ports {tx*_sdout tx*_fsync}]
 
 # STATUS AND SCAN OUTPUTS
-# A host samples irq and lock through its own synchronizer, so each change must settle at the pin within two core
-# periods of the clk edge that launches it. The 30 mA pad alone takes up to 4.3 ns into 10 pF.
 set pins [get_ports {irq lock scan_out*}]
 set_output_delay -clock clk -min 0.0 $pins
-set_output_delay -clock clk -max -8.138 $pins
+set_output_delay -clock clk -max 0.0 $pins
 
 # SCAN INPUTS
 # In functional operation the board holds scan_in low and scan_en = 0 deselects it, but the flops' scan data arcs

@@ -190,7 +190,7 @@ chip-level timing checks the real value.
    * - ``irq``, ``lock``, ``scan_out[3:0]``
      - func
      - ``clk`` rising
-     - output 0.0, -8.138
+     - output 0.0, 0.0
      - output 0.0, 6.0
    * - ``scan_in[3:0]``
      - func
@@ -244,14 +244,17 @@ Status outputs
 
 ``irq`` and ``lock`` are levels that a host samples through its own
 synchronizer, and no host clock is related to ``clk``. We require each change
-to settle at the pin within two core periods (16.28 ns) of the ``clk`` edge
-that launches it, and the scan outputs take the same budget in func mode. At
-the chip this is an output delay of 0.0 (min) and -8.138 ns (max) into the
-assumed 10 pF. The 30 mA pad alone takes up to 4.3 ns into that load, and the
-core clock's insertion delay after the tree is about 2.5 ns (run route-1), so
-a budget of one period, which the chip's first sign-off used, was missed by
-2.47 ns. The core keeps its own budget of 6.0 ns, so the extra period is left
-to the pad and the board.
+to settle at the pin before the next rising edge of ``clk``, which keeps the
+pins cycle-exact for a bench that samples them at that edge, and the scan
+outputs take the same budget in func mode. At the chip this is an output delay
+of 0.0 both ways into the assumed 10 pF. The chip's first sign-off missed it by
+2.47 ns: the 30 mA pad alone takes up to 4.3 ns into 10 pF, and the core clock's
+insertion delay after the tree is about 2.5 ns (run route-1), against the
+1.5 ns that the core's budget of 6.0 ns allowed. The miss is listed in
+``signoff/pending``. A budget of two periods was tried, but sign-off takes an
+output window only with its minimum at or below its maximum unless it is
+judged at the pin, and only the specification's own limits may judge at the
+pin.
 
 In func mode ``scan_in`` reaches only the scan data pins, which ``scan_en`` = 0
 deselects, but the flops' scan data arcs are still timed. The chains open with

@@ -45,11 +45,10 @@ pad carries the signal of the same name.
      - transmit serial data
    * - ``irq``
      - out
-     - interrupt, active high, settles within two ``clk`` periods
+     - interrupt, active high
    * - ``lock``
      - out
-     - high while every enabled receive port is locked, settles within two
-       ``clk`` periods
+     - high while every enabled receive port is locked
    * - ``test_mode``
      - in
      - 0 in functional operation

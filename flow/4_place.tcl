@@ -55,6 +55,12 @@ if {![check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_
 # The functional SDC holds scan_en and test_mode constant, and repair_design skips constant nets, so their
 # thousands of loads would stay unbuffered. The case analysis is lifted for the repair and read again after it.
 unset_case_analysis [get_ports {scan_en test_mode}]
+
+# PORT BUFFERS
+# Every signal port gets its own buffer, so that a port meets one known load and the logic behind it one known
+# drive. buffer_ports skips inputs under case analysis, which is lifted here.
+buffer_ports -inputs -outputs
+
 estimate_parasitics -placement
 repair_design
 read_constraints

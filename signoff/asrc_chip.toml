@@ -53,19 +53,19 @@ reason = "scan chains are stitched inside asrc_core at placement; the RTL ties s
 [[timing.port]]
 name = "irq"
 modes = ["func"]
-output_ns = [0.0, -8.138]
+output_ns = [0.0, 0.0]
 load_ff = 10000
 
 [[timing.port]]
 name = "lock"
 modes = ["func"]
-output_ns = [0.0, -8.138]
+output_ns = [0.0, 0.0]
 load_ff = 10000
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.0, -8.138]
+output_ns = [0.0, 0.0]
 load_ff = 10000
 
 [[timing.port]]
