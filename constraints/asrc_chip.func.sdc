@@ -57,6 +57,13 @@ set pins [get_ports {irq lock scan_out*}]
 set_output_delay -clock clk -min 0.0 $pins
 set_output_delay -clock clk -max 0.0 $pins
 
+# A scan chain can end on a receive register, so a scan_out pin can carry data launched by a receive BCLK. The pins
+# have no function in functional operation, and the bound keeps them constrained.
+foreach port {0 1 2 3 4 5} {
+    set_max_delay 8.138 -ignore_clock_latency -from [get_clocks rx${port}_bclk] -to [get_ports scan_out*]
+    set_false_path -hold -from [get_clocks rx${port}_bclk] -to [get_ports scan_out*]
+}
+
 # SCAN INPUTS
 # In functional operation the board holds scan_in low and scan_en = 0 deselects it, but the flops' scan data arcs
 # are still timed. The chains open with falling-edge flops, which leaves half a core period from the pin.

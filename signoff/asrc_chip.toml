@@ -97,3 +97,10 @@ scheme = "other"
 from = ["rst_n"]
 to = ["u_core.rst_n"]
 reason = "the reset pin enters asrc_core, whose own sign-off shows that it reaches only the reset synchronizers"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.scan_out*"]
+to = ["scan_out*"]
+modes = ["func"]
+reason = "a scan chain inside asrc_core can end on a receive register; scan_out carries data only in shift mode, where every receive domain runs on clk, and has no function in functional operation"

@@ -119,6 +119,13 @@ modes = ["func"]
 reason = "a soft reset pulse from clk resets one receive port's BCLK domain through that domain's reset_sync"
 
 [[crossing]]
+scheme = "other"
+from = ["u_rx*.*"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "a scan chain can end on a receive register; scan_out carries data only in shift mode, where test_mode puts every receive domain on clk, and has no function in functional operation"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_rx*.word_data", "u_rx*.word_slot"]
 reason = "a receive port holds its slot word and slot number until the acknowledge returns; clk takes them only in the cycle that the synchronized word toggle marks"

@@ -137,7 +137,8 @@ foreach inst [[ord::get_db_block] getInsts] {
     foreach bpin [$bterm getBPins] {
       foreach pin_box [$bpin getBoxes] {
         if {[$pin_box xMin] >= $x0 && [$pin_box xMax] <= $x1 && [$pin_box yMin] >= $y0 && [$pin_box yMax] <= $y1} {
-          set layer [$pin_box getTechLayer]
+          # The pin is drawn on Metal5, the top signal layer, which the bond pad's stack carries as well.
+          set layer [[ord::get_db_tech] findLayer Metal5]
           set shifted [list [expr {[$pin_box xMin] + $dx}] [expr {[$pin_box yMin] + $dy}] \
             [expr {[$pin_box xMax] + $dx}] [expr {[$pin_box yMax] + $dy}]]
           odb::dbBPin_destroy $bpin
