@@ -240,6 +240,7 @@ signoff:
 	  CHIP_OUT=build/signoff/asrc_chip CORE_OUT=build/signoff/asrc_core MODE=$$mode CORNER=$$corner \
 	  sta -no_splash -exit tests/flat/flat_timing.tcl || failed=1; done; done; \
 	$(MAKE) current-density || failed=1; \
+	bash tests/antenna/run.sh build/chip/6_final.gds asrc_chip || failed=1; \
 	exit $$failed
 
 # STRAP CURRENTS

@@ -87,12 +87,14 @@ they abut.
 - Fillers run from ``sg13g2_Filler10000`` down to ``sg13g2_Filler200``, and
   the ring's own supply buses join by abutment.
 - Each pad gets a bond pad 8 um outside its pad pin, joined to it by exit metal
-  on Metal2 to TopMetal2 across the bond pad's width. A bond pad that abuts its
-  pad brings the opening within 11.2 um of the pad's own Activ (Pad.d1R) and
-  leaves no exit metal (Pad.fR). The exit metal makes the signal nets from pad
-  to bond pad special nets, which the router leaves alone.
+  on Metal2 to Metal5 across the bond pad's width. Both pins carry every layer
+  from Metal2 to TopMetal2, so the signal layers suffice and no signal metal
+  lies above Metal5. A bond pad that abuts its pad brings the opening within
+  11.2 um of the pad's own Activ (Pad.d1R) and leaves no exit metal (Pad.fR).
+  The exit metal makes the signal nets from pad to bond pad special nets, which
+  the router leaves alone.
 - The chip's ports and the four supply nets have their terminals on the bond
-  pads (TopMetal2), so the supply pads are the only sources that the IR
+  pads, drawn on Metal5, so the supply pads are the only sources that the IR
   analysis sees.
 
 Core supply
@@ -156,10 +158,21 @@ side carries half the current of its rail from both ends, which gives about
 0.13 ohm times the rail current at its middle. The TopMetal2 straps add under
 0.01 ohm, and the strap ends feed the partition's straps from the north and
 south as well. The chip's share therefore holds up to about 90 mA per rail,
-about 110 mW. This is an estimate, and sign-off's IR analysis with the
-partition's own power decides.
+about 110 mW. This estimate did not hold. Sign-off's analysis with the
+partition's own 78.07 mW (run signoff-2) gives 1.235% on VDD and passes VSS.
+It places the partition's load at one point at its centre, and the ring
+already sits 6 mV below the pads next to them and 13 mV at the middle of the
+west and east sides. The path from the four VDD pads along the ring to the
+east-west straps is therefore the one to strengthen, for example with straps
+that run north-south from the pads across the partition. The miss is listed in
+``signoff/pending``.
 
-Current density stays far from the technology LEF's limits. A 20 um TopMetal2
+By these figures current density stays far from the technology LEF's limits.
+``tests/em`` on signoff-2's current files finds every strap and via under 78%
+of its limit except the 0.62 um Metal4 and Metal5 landings of the via stacks
+that join the channel rails to the ring's TopMetal1 at its south-west corner
+(up to 178%), where the analysis routes current across the 20 um ring through
+those landings. A 20 um TopMetal2
 strap may carry 320 mA, a 20 um TopMetal1 ring side 300 mA and a 28 um pad
 strap 420 mA. A TopVia2 cut takes 10 mA, and the array where a 2.2 um partition
 strap meets its ring segment has ten of them.

@@ -402,14 +402,20 @@ high FSYNC on the first BCLK edge after its reset as no frame start, so it
 missed the frame that the bench sent right after a soft reset. And from a
 random start the core reset could begin low with no falling edge, so the gated
 lanes never saw a reset and the result writer's assertion fired in the first
-window. The netlists have not been run through the bench yet.
+window.
+
+Sign-off's gate-level check (run signoff-2) passes every bench run on the
+synthesized and the routed netlists of route-3 from random starts and from all
+ones, and its bench, coverage and mutation checks pass on the RTL with the
+seven cases.
 
 Project checks
 --------------
 
 Sign-off does not trace scan chains, simulate in four states, time the two
 levels flat or hold supply currents to their limits, so four scripts of our
-own do that, and the flow has a floorplan check. Each exits nonzero on a
+own do that, the flow has a floorplan check, and a strict antenna run stands in
+where sign-off's antenna check cannot run. Each exits nonzero on a
 failure, on a missing input and on a line it cannot read. Each was run once on
 a bad input and seen to fail.
 
@@ -453,6 +459,13 @@ a bad input and seen to fail.
      - ``make current-density`` in ``make signoff``
      - route-1's currents scaled by ten (``--scale 10``): Metal1 rails at 374%
        of the limit, exit 1
+
+``tests/antenna/run.sh`` stands in for sign-off's antenna check at the chip,
+which cannot run there (see ``signoff/pending``). It runs the kit's KLayout
+antenna deck, edited at run time in the build folder so that a diode no longer
+excuses every gate of its net, on a GDS. It was seen to fail on a drawn gate of
+0.26 um2 under a 2,000 um Metal1 wire (Ant.b markers on every metal layer, exit
+1).
 
 The scan check builds a copy of the kit's cell models in ``build/scan`` in
 which every flip-flop and latch output switches 0.1 ns after its clock. The

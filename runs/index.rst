@@ -82,6 +82,33 @@ compared with.
      - 0
      - core 0 (kit decks); chip not finished
      - 967,061 after the tree
+   * - route-2
+     - :doc:`route-2`
+     - whole flow with the answer register, one ECO round, partial sign-off
+     - +0.151 (flow); -0.431 (sign-off, max RC)
+     - 0 (flow); -1.754 (sign-off)
+     - +0.008 (shift, fast, sign-off)
+     - 0
+     - router 0
+     - 969,042
+   * - route-3
+     - :doc:`route-3`
+     - whole flow with port buffers and two ECO rounds at 1.17x capacitance
+     - -0.051 (flow, 1.17x)
+     - -0.185 (flow, 1.17x)
+     - +0.050 (fast)
+     - 0
+     - router 0
+     - 970,241
+   * - signoff-2
+     - :doc:`signoff-2`
+     - sign-off of route-3 and the chip around it
+     - +0.137 (sign-off, max RC)
+     - 0
+     - +0.015
+     - 0
+     - core 0 (kit decks); chip see record
+     - 970,241
    * - lanes
      - :doc:`lanes`
      - synthesis only, two and three lanes

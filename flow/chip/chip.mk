@@ -15,7 +15,7 @@ export CHIP_ROOT CHIP_DIR CHIP_BUILD CHIP_THREADS CORE_LEF CORE_GDS
 DRC_DIR = $(CHIP_BUILD)/drc
 DRC = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
 
-.PHONY: chip chip-netlist chip-floorplan chip-pdn chip-place chip-route chip-gds chip-drc chip-clean
+.PHONY: chip chip-netlist chip-floorplan chip-pdn chip-place chip-route chip-gds chip-drc chip-image chip-clean
 
 chip: chip-gds
 
@@ -26,6 +26,7 @@ chip-place: $(CHIP_BUILD)/3_place.odb
 chip-route: $(CHIP_BUILD)/4_route.odb
 chip-gds: $(CHIP_BUILD)/6_final.gds
 chip-drc: $(DRC_DIR)/drc.stamp
+chip-image: $(CHIP_BUILD)/reports/chip.png
 
 $(CHIP_BUILD)/asrc_chip.v: $(CHIP_ROOT)/rtl/asrc_chip.v $(CHIP_ROOT)/rtl/asrc_core.v $(CHIP_DIR)/netlist.tcl
 	mkdir -p $(CHIP_BUILD)/logs $(CHIP_BUILD)/reports
@@ -41,6 +42,10 @@ $(CHIP_BUILD)/%.odb: $(CHIP_DIR)/%.tcl $(CHIP_DIR)/setup.tcl
 
 $(CHIP_BUILD)/6_final.gds: $(CHIP_BUILD)/4_route.odb $(CORE_GDS) $(CHIP_DIR)/stream.sh $(CHIP_DIR)/fill.py
 	bash $(CHIP_DIR)/stream.sh 2>&1 | tee $(CHIP_BUILD)/logs/5_stream.log
+
+$(CHIP_BUILD)/reports/chip.png: $(CHIP_BUILD)/4_route.odb $(CHIP_DIR)/image.tcl
+	mkdir -p $(CHIP_BUILD)/reports
+	QT_QPA_PLATFORM=offscreen openroad -no_splash -gui $(CHIP_DIR)/image.tcl > $(CHIP_BUILD)/logs/image.log 2>&1
 
 # The kit's deck with the density rules. Without --density_thr every part
 # takes a thread for each core.

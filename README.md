@@ -7,57 +7,67 @@ ports that the chip clocks at core/5. The core runs at 122.88 MHz and holds eigh
 coefficient table and a transmit buffer). Slot 15 of port 0 carries CRC-checked configuration packets both ways. The
 die has two levels: `asrc_chip` (66 pads, seal ring, fill) around the hardened partition `asrc_core`.
 
-<img src="runs/place-4.png" width="320" alt="asrc_core after placement (run place-4)">
+<img src="runs/route-3.png" width="320" alt="asrc_core routed (run route-3)">
 
-*asrc_core after placement, run place-4: banks 0 to 3 in the north rows, banks 4 and 5 and the coefficient table
-and transmit buffer in the south rows, logic in the centre band. The routed view is in runs/route-1.png.*
+*asrc_core routed, run route-3: banks 0 to 3 in the north rows, banks 4 and 5, the coefficient table and the
+transmit buffer in the south rows, logic in the centre band, metal fill in the free areas. The chip around it is
+in runs/chip-route-3.png.*
 
-**The design is not signed off.** Both levels are built to GDS and have had a first full sign-off run (signoff-1).
-`asrc_core` passes 24 of its checks, DRC and LVS among them, and misses setup by 1.41 ns on the configuration answer
-path, shift-mode clock skew and hold, and electrical limits; every miss is listed with its figure in
-`signoff/pending`.
+**The design is not signed off.** Both levels are built to GDS and have had a complete sign-off run
+(signoff-2). `asrc_core` passes 24 of its checks, setup and hold in both modes at every corner, DRC and LVS among
+them, and misses one load limit by 0.3 fF. The chip misses its status-output budget, the chip share of the IR-drop
+limit and the check that the partition itself passes. Every miss is listed with its figure in `signoff/pending`.
 
 ## Targets and results
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, setup | 8.138 ns at 1.08 V, 125 C, 250 ps uncertainty, 5% derate | WNS -1.411 ns (45 endpoints, one path in the configuration unit) at sign-off; -0.673 ns in the flow's own extraction; +0.065 ns at placement | signoff-1; route-1; place-4 |
-| hold | 50 ps uncertainty, fast corner too | func met at both corners; shift -0.091 ns at the fast corner (54 scan endpoints) | signoff-1 |
-| size | about 30,000 cells, eight SRAMs | 47,897 cells after synthesis (43,684 without its buffers), 55,368 after the tree and repairs; eight SRAMs | place-4; route-1 |
-| bank read, request to lane | at most 5 cycles, equal on all six banks | 5 cycles on every bank (RTL assertion, bit-exact bench); DOUT to capture +1.39 to +1.71 ns routed, bank 0 (farthest) +1.56 ns | bench; route-1 |
+| core clock, setup | 8.138 ns at 1.08 V, 125 C, 250 ps uncertainty, 5% derate | asrc_core WNS +0.137 ns at sign-off (maximum RC); flow -0.051 ns at 1.17 times the capacitance | signoff-2; route-3 |
+| hold | 50 ps uncertainty, fast corner too | asrc_core +0.015 ns worst over both modes and all corners; flat across both levels -0.013 ns in shift at the fast corner | signoff-2 |
+| transmit outputs | 0 to 8 ns after BCLK falling, into 10 pF | met at the chip pins in sign-off at every corner | signoff-2 |
+| status outputs | our budget: settle within one core period at the pin | missed by up to 2.425 ns at the slow corner (irq, lock, scan_out; the 30 mA pad takes 4.3 ns into 10 pF) | signoff-2 |
+| size | about 30,000 cells, eight SRAMs | 47,968 cells after synthesis (43,749 without its buffers), 55,819 routed; eight SRAMs | route-3 |
+| bank read, request to lane | at most 5 cycles, equal on all six banks | 5 cycles on every bank (RTL assertion, bit-exact bench, gate-level runs) | signoff-2 |
 | lane work per frame | at most 1,536 of 2,560 cycles | 1,536 (`COMPUTE_CYCLES` read back) | bench workload |
 | exit run length | at most 50,000 core cycles | 48,680, all 95 channels bit-exact after lock | bench workload |
 | latency | two frames plus the filter's 16-sample delay | 1.775 frames FSYNC to FSYNC plus the filter delay (derived in the specification; held by the bit-exact match) | bench workload |
-| starting utilization | 53%, square core | 52.2% at floorplan, core 1,905.12 um square | place-4 |
-| static IR drop | 3% per rail (2% core, 1% chip) | 0.19% (2.3 mV) in asrc_core at 78.9 mW; chip share passes | signoff-1 |
-| DRC, LVS | clean, no waivers | asrc_core: kit DRC clean, LVS clean, antennas clean; chip: LVS waits for a clean core run, DRC see runs | signoff-1 |
-| gate level | same read latency on every bank | every bench run passes on the synthesized and routed netlists from random and all-ones starts | signoff-1 |
+| starting utilization | 53%, square core | 52.2% at floorplan, core 1,905.12 um square; 57.0% routed | place-4; route-3 |
+| static IR drop | 3% per rail, shared 2% core and 1% chip | core 0.2% at 78.07 mW; chip VDD 1.235% (miss), VSS within 1% | signoff-2 |
+| strap currents | within the LEF's DCCURRENTDENSITY | core: Metal1 rails at 26% of the limit; chip: two via landings over (see signoff/pending) | signoff-2 |
+| DRC, LVS | clean, no waivers | asrc_core: kit DRC and LVS clean, antennas clean; chip: see runs/signoff-2 | signoff-2 |
+| gate level | same read latency on every bank | every bench run passes on the synthesized and routed netlists from random and all-ones starts | signoff-2 |
 | pads | 66, receive west, transmit east | 66 in the RTL and the chip flow | |
+
+## RTL freeze
+
+The RTL is frozen at commit 3d53dd6 (configuration answer register). Since then an RTL change needs a reason from a
+report, a review or a failing test, named in its commit. Later commits changed the model, the cases, the testbench
+list, constraints, flow scripts and documents, not `rtl/`.
 
 ## Status
 
 Closed:
-- Specification (`doc/`), bit-exact reference model (`model/`), case generator and cases (`tests/cases/`).
+- Specification (`doc/`), bit-exact reference model (`model/`), case generator and seven cases (`tests/cases/`).
 - Full RTL at LANES = 2 (`rtl/`), one module per file, with wrappers for the SRAMs, synchronizers, clock gates and
   clock muxes.
-- Self-checking testbench `tb/asrc_chip_tb.sv`: six runs, all bit-exact against the model on the RTL.
-- Sign-off `lock, design, bench, coverage, mutants` pass on `asrc_core`; the early sign-off of both levels passes.
-- Flow through placement with four scan chains; four-state reset check and scan shift simulation.
-- Clock tree, routing, GDS, LEF and Liberty views of `asrc_core` (run route-1), and the chip around it.
-- First full sign-off of both levels (signoff-1): on `asrc_core` bench, gate-level simulation, coverage, mutants,
-  equivalence, RTL match, structure, crossings (after the drafted entries), routing, antennas, power, IR drop, DRC
-  and LVS pass.
+- Self-checking testbench `tb/asrc_chip_tb.sv`: seven runs, all bit-exact against the model on the RTL and on both
+  netlists.
+- Coverage in CI (lines 99.4%, branches 98.6% in sign-off), mutants, equivalence and crossings pass.
+- Back end of `asrc_core`: scan chains, clock trees with the SRAMs and the receive clock muxes tapped from the tree,
+  routing on Metal2 to Metal5, two ECO rounds on the extracted database, metal fill, GDS, LEF and a Liberty view
+  per corner. Shift-mode clock skew and hold now pass.
+- Chip: pad ring, bond pads, power grid, routing, seal ring and fill; GDS.
+- Own checks: scan shift simulation, four-state reset check, flat timing of both levels, floorplan check, strap
+  current density (`tests/em`), strict antenna deck on the chip GDS (`tests/antenna`), each seen to fail on a bad
+  input (`doc/verification.rst`, section Project checks).
 
 Open (each with its figure in `signoff/pending`):
-- Setup on the configuration answer path (-1.41 ns at sign-off): one pipeline register between the status
-  multiplexers and the answer word; 37 slews, 3 capacitances and two clock buffers over the fanout limit: an ECO stage
-  on the routed database.
-- Shift mode: receive clock trees arrive 1.8 ns after clk's mean, and scan hops between domains miss hold.
-- Chip: status outputs miss their one-period budget at the pin by 2.47 ns; bond-pad exit metal above Metal5; the
-  antenna check cannot run at the chip level (a `tool:` row); flat timing across both levels fails.
-- RTL freeze is not declared yet.
-- Cell count above the requirements' 30,000 (47,897 after synthesis in place-4).
-- A dense 32-tap kernel run (second review case 3): loading coefficients takes one word per frame.
+- asrc_core: one output load of 300.3 fF against 300 fF.
+- Chip: status outputs miss their one-period budget by up to 2.425 ns; VDD drop 1.235% against 1%; the chip antenna
+  check cannot run (`tool:` row, the strict deck stands in); flat shift hold -0.013 ns; two via landings over the
+  current limit in the chip's current file.
+- Cell count above the requirements' 30,000 (47,968 after synthesis).
+- A dense 32-tap kernel run (second review case 3), and a visible effect of the depth rule (case 5).
 
 ## Building and testing
 
@@ -70,7 +80,12 @@ line.
 | target | what it builds |
 |---|---|
 | `make synth floorplan pdn place` | the core flow stages in `build/flow/main/` |
-| `make chip` | the chip GDS from the core's views (`flow/chip/chip.mk`) |
+| `make final` | the core through the tree, routing, two ECO rounds and fill, its GDS, netlist, LEF and Liberty views |
+| `make chip` | the chip GDS from the core's views (`flow/chip/chip.mk`); `make chip-image` its picture |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, and the project's own checks |
+| `make current-density` | strap and via currents of both levels against the technology LEF (`tests/em`) |
+| `make handoff` | GDS, netlists, SPEF (nominal and maximum RC), LEF, Liberty, SDC and the pad list in `build/handoff` |
+| `bash tests/antenna/run.sh GDS TOP` | the strict antenna deck on a GDS |
 | `bash tb/run_bench.sh` | the testbench on the RTL in Verilator |
 | `python3 tests/cases/gen_cases.py` | the case files, from the reference model |
 
