@@ -465,7 +465,9 @@ which cannot run there (see ``signoff/pending``). It runs the kit's KLayout
 antenna deck, edited at run time in the build folder so that a diode no longer
 excuses every gate of its net, on a GDS. It was seen to fail on a drawn gate of
 0.26 um2 under a 2,000 um Metal1 wire (Ant.b markers on every metal layer, exit
-1).
+1). On the chip GDS of signoff-2 it finds three gates inside ``asrc_core`` at
+cumulative ratios of 201.4, 203.7 and 261.4 against 200, which the partition's
+own antenna check passes (listed in ``signoff/pending``).
 
 The scan check builds a copy of the kit's cell models in ``build/scan`` in
 which every flip-flop and latch output switches 0.1 ns after its clock. The

@@ -109,6 +109,15 @@ compared with.
      - 0
      - core 0 (kit decks); chip see record
      - 970,241
+   * - signoff-3
+     - :doc:`signoff-3`
+     - final sign-off of both levels at one commit, chip rows filled
+     - +0.137 (sign-off, max RC)
+     - 0
+     - +0.015
+     - 0
+     - core 0; chip density windows only
+     - 970,241
    * - lanes
      - :doc:`lanes`
      - synthesis only, two and three lanes

@@ -1,4 +1,20 @@
 name,figure,value
+asrc_chip,bench_compute_cycles,1536
+asrc_chip,bench_cycles,48680
+asrc_chip,cell_area_um2,272.16
+asrc_chip,core_area_um2,4.34285e+06
+asrc_chip,die_area_um2,7.4289e+06
+asrc_chip,excepted_endpoints,29
+asrc_chip,exceptions,9
+asrc_chip,hold_slack_ns,1.7194
+asrc_chip,max_delays_ns,8.138
+asrc_chip,multicycles,-1
+asrc_chip,period_ns,8.138
+asrc_chip,power_mw,104.747
+asrc_chip,setup_slack_ns,-2.42504
+asrc_chip,synth_cells,50
+asrc_chip,timed_endpoints,65
+asrc_chip,wire_length_um,29086
 asrc_core,bench_compute_cycles,1536
 asrc_core,bench_cycles,48680
 asrc_core,cell_area_um2,970241

@@ -13,29 +13,31 @@ die has two levels: `asrc_chip` (66 pads, seal ring, fill) around the hardened p
 transmit buffer in the south rows, logic in the centre band, metal fill in the free areas. The chip around it is
 in runs/chip-route-3.png.*
 
-**The design is not signed off.** Both levels are built to GDS and have had a complete sign-off run
-(signoff-2). `asrc_core` passes 24 of its checks, setup and hold in both modes at every corner, DRC and LVS among
-them, and misses one load limit by 0.3 fF. The chip misses its status-output budget, the chip share of the IR-drop
-limit and the check that the partition itself passes. Every miss is listed with its figure in `signoff/pending`.
+**The design is not signed off.** Both levels are built to GDS and have a complete sign-off run from one commit
+(signoff-3). `asrc_core` passes 28 of its checks, setup and hold in both modes at every corner, DRC and LVS among
+them, and stays open on one load 0.3 fF over its limit (SIGNOFF OPEN). The chip passes 25, LVS among them, and stays
+open on its status-output budget, its share of the IR-drop limit, the metal density over the partition, the
+antenna check that cannot run at the chip, and the partition's own verdict. Every miss is listed with its figure in
+`signoff/pending`.
 
 ## Targets and results
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, setup | 8.138 ns at 1.08 V, 125 C, 250 ps uncertainty, 5% derate | asrc_core WNS +0.137 ns at sign-off (maximum RC); flow -0.051 ns at 1.17 times the capacitance | signoff-2; route-3 |
-| hold | 50 ps uncertainty, fast corner too | asrc_core +0.015 ns worst over both modes and all corners; flat across both levels -0.013 ns in shift at the fast corner | signoff-2 |
-| transmit outputs | 0 to 8 ns after BCLK falling, into 10 pF | met at the chip pins in sign-off at every corner | signoff-2 |
-| status outputs | our budget: settle within one core period at the pin | missed by up to 2.425 ns at the slow corner (irq, lock, scan_out; the 30 mA pad takes 4.3 ns into 10 pF) | signoff-2 |
+| core clock, setup | 8.138 ns at 1.08 V, 125 C, 250 ps uncertainty, 5% derate | asrc_core WNS +0.137 ns at sign-off (maximum RC); flow -0.051 ns at 1.17 times the capacitance | signoff-3; route-3 |
+| hold | 50 ps uncertainty, fast corner too | asrc_core +0.015 ns worst over both modes and all corners; flat across both levels -0.013 ns in shift at the fast corner | signoff-3 |
+| transmit outputs | 0 to 8 ns after BCLK falling, into 10 pF | met at the chip pins in sign-off at every corner | signoff-3 |
+| status outputs | our budget: settle within one core period at the pin | missed by up to 2.425 ns at the slow corner (irq, lock, scan_out; the 30 mA pad takes 4.3 ns into 10 pF) | signoff-3 |
 | size | about 30,000 cells, eight SRAMs | 47,968 cells after synthesis (43,749 without its buffers), 55,819 routed; eight SRAMs | route-3 |
-| bank read, request to lane | at most 5 cycles, equal on all six banks | 5 cycles on every bank (RTL assertion, bit-exact bench, gate-level runs) | signoff-2 |
+| bank read, request to lane | at most 5 cycles, equal on all six banks | 5 cycles on every bank (RTL assertion, bit-exact bench, gate-level runs) | signoff-3 |
 | lane work per frame | at most 1,536 of 2,560 cycles | 1,536 (`COMPUTE_CYCLES` read back) | bench workload |
 | exit run length | at most 50,000 core cycles | 48,680, all 95 channels bit-exact after lock | bench workload |
 | latency | two frames plus the filter's 16-sample delay | 1.775 frames FSYNC to FSYNC plus the filter delay (derived in the specification; held by the bit-exact match) | bench workload |
 | starting utilization | 53%, square core | 52.2% at floorplan, core 1,905.12 um square; 57.0% routed | place-4; route-3 |
-| static IR drop | 3% per rail, shared 2% core and 1% chip | core 0.2% at 78.07 mW; chip VDD 1.235% (miss), VSS within 1% | signoff-2 |
-| strap currents | within the LEF's DCCURRENTDENSITY | core: Metal1 rails at 26% of the limit; chip: two via landings over (see signoff/pending) | signoff-2 |
-| DRC, LVS | clean, no waivers | asrc_core: kit DRC and LVS clean, antennas clean; chip: see runs/signoff-2 | signoff-2 |
-| gate level | same read latency on every bank | every bench run passes on the synthesized and routed netlists from random and all-ones starts | signoff-2 |
+| static IR drop | 3% per rail, shared 2% core and 1% chip | core 0.2% at 78.07 mW; chip VDD 1.235% (miss), VSS within 1% | signoff-3 |
+| strap currents | within the LEF's DCCURRENTDENSITY | core: Metal1 rails at 26% of the limit; chip: two via landings over (see signoff/pending) | signoff-3 |
+| DRC, LVS | clean, no waivers | asrc_core: kit DRC (with its metal fill) and LVS clean, antennas clean; chip: LVS clean, DRC misses only the 800 um density windows over the partition on Metal1 to Metal4 | signoff-3 |
+| gate level | same read latency on every bank | every bench run passes on the synthesized and routed netlists from random and all-ones starts | signoff-3 |
 | pads | 66, receive west, transmit east | 66 in the RTL and the chip flow | |
 
 ## RTL freeze
@@ -63,9 +65,10 @@ Closed:
 
 Open (each with its figure in `signoff/pending`):
 - asrc_core: one output load of 300.3 fF against 300 fF.
-- Chip: status outputs miss their one-period budget by up to 2.425 ns; VDD drop 1.235% against 1%; the chip antenna
-  check cannot run (`tool:` row, the strict deck stands in); flat shift hold -0.013 ns; two via landings over the
-  current limit in the chip's current file.
+- Chip: status outputs miss their one-period budget by up to 2.425 ns; VDD drop 1.235% against 1%; metal density
+  over the partition (Metal2 18.8% against 25% in the flat GDS); the chip antenna check cannot run (`tool:` row; the
+  strict deck stands in and marks three gates inside the partition at ratios up to 261); flat shift hold -0.013 ns;
+  two via landings over the current limit in the chip's current file.
 - Cell count above the requirements' 30,000 (47,968 after synthesis).
 - A dense 32-tap kernel run (second review case 3), and a visible effect of the depth rule (case 5).
 
