@@ -54,7 +54,7 @@ Closed:
   clock muxes.
 - Self-checking testbench `tb/asrc_chip_tb.sv`: seven runs, all bit-exact against the model on the RTL and on both
   netlists.
-- Coverage in CI (lines 99.4%, branches 98.6% in sign-off), mutants, equivalence and crossings pass.
+- Coverage in CI (lines 99.75%, branches 99.21% in signoff-3), mutants, equivalence and crossings pass.
 - Back end of `asrc_core`: scan chains, clock trees with the SRAMs and the receive clock muxes tapped from the tree,
   routing on Metal2 to Metal5, two ECO rounds on the extracted database, metal fill, GDS, LEF and a Liberty view
   per corner. Shift-mode clock skew and hold now pass.
