@@ -52,6 +52,14 @@ export HOLD_MARGIN ?= 0.05
 # ROUTING
 export ROUTE_SLACK_LIMIT ?= -1.0
 
+# ECO
+# Sign-off's hold read 35 ps below the flow's own extraction in route-3 (+0.015 ns against the 0.05 ns margin), and
+# flat timing of the chip lost another 21 ps on shift paths, so the ECO rounds repair hold to 0.08 ns. A driver within
+# 10% of its load or slew limit at the slow corner is strengthened.
+export ECO_SETUP_MARGIN ?= 0.1
+export ECO_HOLD_MARGIN ?= 0.08
+export ECO_LOAD_MARGIN ?= 10
+
 # FINISHING
 # The SRAM libraries hold empty placeholder cells, which the stream may leave empty.
 export GDS_ALLOW_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
@@ -116,18 +124,26 @@ $(RUN_DIR)/6_route.stamp: FORCE | $(RUN_DIR)/5_cts.odb
 $(RUN_DIR)/6_1_extract.stamp: FORCE | $(RUN_DIR)/6_1_route.odb
 	$(call stamp,$(RUN_DIR)/6_1_route.odb flow/6_extract.tcl,)
 
+ECO_SCRIPTS := flow/setup.tcl flow/reports.tcl flow/route_layers.tcl flow/6_eco.tcl flow/eco_loads.tcl
+ECO_SETTINGS := $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_LOAD_MARGIN) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
+
 $(RUN_DIR)/6_2_eco.stamp: FORCE | $(RUN_DIR)/6_1_route_slow.spef
 	$(call stamp,$(RUN_DIR)/6_1_route.odb $(RUN_DIR)/6_1_route.spef $(RUN_DIR)/6_1_route_slow.spef $(SDC_FILE) \
-	  flow/setup.tcl flow/reports.tcl flow/route_layers.tcl flow/6_eco.tcl,\
-	  $(SETUP_MARGIN) $(HOLD_MARGIN) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
+	  $(ECO_SCRIPTS),$(ECO_SETTINGS))
 
 $(RUN_DIR)/6_2_extract.stamp: FORCE | $(RUN_DIR)/6_2_eco.odb
 	$(call stamp,$(RUN_DIR)/6_2_eco.odb flow/6_extract.tcl,)
 
-$(RUN_DIR)/6_3_eco.stamp: FORCE | $(RUN_DIR)/6_2_eco_slow.spef
-	$(call stamp,$(RUN_DIR)/6_2_eco.odb $(RUN_DIR)/6_2_eco.spef $(RUN_DIR)/6_2_eco_slow.spef $(SDC_FILE) \
-	  flow/setup.tcl flow/reports.tcl flow/route_layers.tcl flow/6_eco.tcl flow/6_extract.tcl flow/6_report.tcl,\
-	  $(SETUP_MARGIN) $(HOLD_MARGIN) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
+$(RUN_DIR)/6_3_shift.stamp: FORCE | $(RUN_DIR)/6_2_eco_slow.spef
+	$(call stamp,$(RUN_DIR)/6_2_eco.odb $(RUN_DIR)/6_2_eco.spef $(RUN_DIR)/6_2_eco_slow.spef $(SHIFT_SDC_FILE) \
+	  $(ECO_SCRIPTS),$(ECO_SETTINGS))
+
+$(RUN_DIR)/6_3_extract.stamp: FORCE | $(RUN_DIR)/6_3_shift.odb
+	$(call stamp,$(RUN_DIR)/6_3_shift.odb flow/6_extract.tcl,)
+
+$(RUN_DIR)/6_4_eco.stamp: FORCE | $(RUN_DIR)/6_3_shift_slow.spef
+	$(call stamp,$(RUN_DIR)/6_3_shift.odb $(RUN_DIR)/6_3_shift.spef $(RUN_DIR)/6_3_shift_slow.spef $(SDC_FILE) \
+	  $(ECO_SCRIPTS) flow/6_extract.tcl flow/6_report.tcl,$(ECO_SETTINGS))
 
 $(RUN_DIR)/7_finish.stamp: FORCE | $(RUN_DIR)/6_final.odb
 	$(call stamp,$(RUN_DIR)/6_final.odb $(RUN_DIR)/6_final.def flow/7_finish.tcl,)
@@ -165,21 +181,31 @@ $(RUN_DIR)/6_1_route.odb: $(RUN_DIR)/6_route.stamp
 	$(OPENROAD) flow/6_route.tcl 2>&1 | tee $(RUN_DIR)/logs/6_route.log
 
 # ECO
-# Slews, loads and timing are repaired on the extracted routed database in two rounds, and only the touched nets
-# are routed again. Nets that the first round changes have no extraction during it, so the second round judges
-# them. Each extraction runs in a session of its own, since it drops the router's patches.
+# Slews, loads and timing are repaired on the extracted routed database in three rounds, and only the touched nets
+# are routed again: functional mode, then shift-mode hold, then functional mode again with the metal fill. Nets that
+# a round changes have no extraction during it, so the next round judges them. Each extraction runs in a session of
+# its own, since it drops the router's patches, and the shift SDC never shares a session with the functional one.
 $(RUN_DIR)/6_1_route_slow.spef: $(RUN_DIR)/6_1_extract.stamp
 	EXTRACT_STAGE=6_1_route $(OPENROAD) flow/6_extract.tcl 2>&1 | tee $(RUN_DIR)/logs/6_1_extract.log
 
 $(RUN_DIR)/6_2_eco.odb: $(RUN_DIR)/6_2_eco.stamp
-	ECO_INPUT=6_1_route ECO_OUTPUT=6_2_eco ECO_FILL=0 $(OPENROAD) flow/6_eco.tcl 2>&1 | tee $(RUN_DIR)/logs/6_2_eco.log
+	ECO_INPUT=6_1_route ECO_OUTPUT=6_2_eco ECO_MODE=func ECO_FILL=0 $(OPENROAD) flow/6_eco.tcl 2>&1 \
+	  | tee $(RUN_DIR)/logs/6_2_eco.log
 
 $(RUN_DIR)/6_2_eco_slow.spef: $(RUN_DIR)/6_2_extract.stamp
 	EXTRACT_STAGE=6_2_eco $(OPENROAD) flow/6_extract.tcl 2>&1 | tee $(RUN_DIR)/logs/6_2_extract.log
 
-$(RUN_DIR)/6_final.odb: $(RUN_DIR)/6_3_eco.stamp
-	ECO_INPUT=6_2_eco ECO_OUTPUT=6_final ECO_FILL=1 $(OPENROAD) flow/6_eco.tcl 2>&1 | tee $(RUN_DIR)/logs/6_3_eco.log
-	EXTRACT_STAGE=6_final $(OPENROAD) flow/6_extract.tcl 2>&1 | tee $(RUN_DIR)/logs/6_3_extract.log
+$(RUN_DIR)/6_3_shift.odb: $(RUN_DIR)/6_3_shift.stamp
+	ECO_INPUT=6_2_eco ECO_OUTPUT=6_3_shift ECO_MODE=shift ECO_FILL=0 $(OPENROAD) flow/6_eco.tcl 2>&1 \
+	  | tee $(RUN_DIR)/logs/6_3_shift.log
+
+$(RUN_DIR)/6_3_shift_slow.spef: $(RUN_DIR)/6_3_extract.stamp
+	EXTRACT_STAGE=6_3_shift $(OPENROAD) flow/6_extract.tcl 2>&1 | tee $(RUN_DIR)/logs/6_3_extract.log
+
+$(RUN_DIR)/6_final.odb: $(RUN_DIR)/6_4_eco.stamp
+	ECO_INPUT=6_3_shift ECO_OUTPUT=6_final ECO_MODE=func ECO_FILL=1 $(OPENROAD) flow/6_eco.tcl 2>&1 \
+	  | tee $(RUN_DIR)/logs/6_4_eco.log
+	EXTRACT_STAGE=6_final $(OPENROAD) flow/6_extract.tcl 2>&1 | tee $(RUN_DIR)/logs/6_4_extract.log
 	$(OPENROAD) flow/6_report.tcl 2>&1 | tee $(RUN_DIR)/logs/6_report.log
 
 # FINISHING
@@ -226,21 +252,29 @@ ci:
 
 # SIGN-OFF
 # Rebuilds both levels to GDS, then runs the sign-off command on each and the project's own checks. Every step
-# runs, and the target fails at the end if any of them failed.
+# runs, and the target fails at the end if any of them failed or a level is not SIGNOFF PASS. The chip is built
+# while the partition's sign-off runs, and the strict antenna deck runs beside the chip's.
 .PHONY: signoff
 signoff:
 	$(MAKE) final RUN=main
-	$(MAKE) chip
+	mkdir -p build/logs
 	failed=0; \
-	signoff run signoff/asrc_core.toml || failed=1; \
+	$(MAKE) chip > build/logs/chip.log 2>&1 & chip=$$!; \
+	signoff run signoff/asrc_core.toml --record 2>&1 | tee build/logs/signoff_asrc_core.log; \
+	grep -q '^SIGNOFF PASS' build/logs/signoff_asrc_core.log || failed=1; \
+	$(MAKE) check-floorplan RUN=main || failed=1; \
 	bash tests/scan/run.sh build/flow/main/6_final.v build/flow/main/logs/4_place.log || failed=1; \
 	bash tests/xprop/run.sh || failed=1; \
-	signoff run signoff/asrc_chip.toml || failed=1; \
+	wait $$chip || { tail -20 build/logs/chip.log; echo "chip build failed"; exit 1; }; \
+	bash tests/antenna/run.sh build/chip/6_final.gds asrc_chip > build/logs/antenna_strict.log 2>&1 & antenna=$$!; \
+	signoff run signoff/asrc_chip.toml --record 2>&1 | tee build/logs/signoff_asrc_chip.log; \
+	grep -q '^SIGNOFF PASS' build/logs/signoff_asrc_chip.log || failed=1; \
 	for mode in func shift; do for corner in slow fast; do \
 	  CHIP_OUT=build/signoff/asrc_chip CORE_OUT=build/signoff/asrc_core MODE=$$mode CORNER=$$corner \
 	  sta -no_splash -exit tests/flat/flat_timing.tcl || failed=1; done; done; \
 	$(MAKE) current-density || failed=1; \
-	bash tests/antenna/run.sh build/chip/6_final.gds asrc_chip || failed=1; \
+	wait $$antenna || failed=1; \
+	tail -5 build/logs/antenna_strict.log; \
 	exit $$failed
 
 # STRAP CURRENTS
@@ -257,17 +291,25 @@ current-density:
 	done; exit $$failed
 
 # HAND-OFF VIEWS
-# Collects the views of the last build in build/handoff.
-HANDOFF := build/handoff
-.PHONY: handoff
-handoff: final chip
-	mkdir -p $(HANDOFF)
-	cp build/chip/6_final.gds $(HANDOFF)/asrc_chip.gds
-	cp build/chip/4_route.v $(HANDOFF)/asrc_chip.v
-	cp $(RUN_DIR)/6_final.gds $(HANDOFF)/asrc_core.gds
-	cp $(RUN_DIR)/6_final.v $(HANDOFF)/asrc_core.v
-	cp $(RUN_DIR)/6_final.spef $(HANDOFF)/asrc_core.spef
-	cp $(RUN_DIR)/6_final_slow.spef $(HANDOFF)/asrc_core_max_rc.spef
-	cp $(RUN_DIR)/asrc_core.lef $(HANDOFF)/asrc_core.lef
-	cp $(foreach corner,slow typ fast,$(RUN_DIR)/asrc_core_$(corner).lib) $(HANDOFF)/
-	cp constraints/*.sdc doc/pads.rst $(HANDOFF)/
+# The views are taken from the routed databases as they stand, since those are what sign-off judged. A missing
+# database is built first, the chip from the partition's views as they are. An existing one is never rebuilt here,
+# even where a source has changed since, and the manifest lists such sources instead.
+HANDOFF ?= build/handoff
+HANDOFF_THREADS := 4
+HANDOFF_CORE := $(addprefix $(RUN_DIR)/,6_final.odb 6_final.gds 6_final.v 6_final.spef 6_final_slow.spef \
+  asrc_core.lef asrc_core_slow.lib asrc_core_typ.lib asrc_core_fast.lib)
+HANDOFF_CHIP := $(addprefix $(CHIP_BUILD)/,1_floorplan.odb 4_route.odb 4_route.v 6_final.gds)
+HANDOFF_OPENROAD := openroad -no_splash -no_init -threads $(HANDOFF_THREADS) -exit
+
+.PHONY: handoff pad-list bank-slack
+handoff:
+	if ! ls $(HANDOFF_CORE) > /dev/null; then $(MAKE) final && $(MAKE) chip; fi
+	if ! ls $(HANDOFF_CHIP) > /dev/null; then $(MAKE) chip -o $(CORE_LEF) -o $(CORE_GDS); fi
+	HANDOFF=$(HANDOFF) HANDOFF_THREADS=$(HANDOFF_THREADS) bash flow/handoff/collect.sh
+
+# The pad list is committed, and the hand-off stops while it differs from the chip's database.
+pad-list:
+	PAD_LIST=doc/pad_list.csv CHIP_THREADS=$(HANDOFF_THREADS) $(HANDOFF_OPENROAD) flow/handoff/pad_list.tcl
+
+bank-slack:
+	NUM_CORES=$(HANDOFF_THREADS) $(HANDOFF_OPENROAD) flow/handoff/bank_slack.tcl

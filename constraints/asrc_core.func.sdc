@@ -58,9 +58,10 @@ set_output_delay -clock clk -max 0.0 [get_ports tx*_bclk]
 set_multicycle_path -setup 0 -start -fall_from [get_clocks clk] -to [get_ports {tx*_sdout tx*_fsync}]
 set_multicycle_path -hold -1 -start -fall_from [get_clocks clk] -to [get_ports {tx*_sdout tx*_fsync}]
 
-# STATUS AND SCAN OUTPUTS
+# STATUS OUTPUTS
+# scan_out needs no budget here, since test_mode = 0 holds it low through its gate.
 set core [at_mean_arrival clk]
-set pins [get_ports {irq lock scan_out*}]
+set pins [get_ports {irq lock}]
 set_output_delay {*}$core -min 0.0 $pins
 set_output_delay {*}$core -max 6.0 $pins
 

@@ -4,7 +4,7 @@
     "rtl/sync_cell.v",
     "rtl/reset_sync.v",
     "rtl/clock_mux.v",
-    "rtl/clock_gate.v",
+    "rtl/clock_gate.v", "rtl/scan_out_gate.v",
     "rtl/bank_sram.v",
     "rtl/coef_sram.v",
     "rtl/txbuf_sram.v",

@@ -1,7 +1,7 @@
 {
   "top": "asrc_core",
   "files": [
-    "rtl/sync_cell.v", "rtl/reset_sync.v", "rtl/clock_mux.v", "rtl/clock_gate.v",
+    "rtl/sync_cell.v", "rtl/reset_sync.v", "rtl/clock_mux.v", "rtl/clock_gate.v", "rtl/scan_out_gate.v",
     "rtl/bank_sram.v", "rtl/coef_sram.v", "rtl/txbuf_sram.v",
     "rtl/rx_port.v", "rtl/rx_crossing.v", "rtl/bank_writer.v", "rtl/step_divider.v", "rtl/ratio_tracker.v",
     "rtl/config_unit.v",

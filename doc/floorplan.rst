@@ -42,9 +42,9 @@ square.
    * - partition (die) side
      - 1,965.60 um
 
-The cell area is 37% above the first estimate of the specification (0.58 mm²).
-The core is therefore 125 um wider than the 1,780 um that the specification
-expects. With the chip's 60 um channel, 180 um pads and 140 um for bond pads
+The cell area is 37% above the review's estimate of 0.58 mm², which the
+specification now replaces with the measured size, so the core is 125 um wider
+than the 1,780 um of that estimate. With the chip's 60 um channel, 180 um pads and 140 um for bond pads
 and seal ring, the die becomes about 2,726 um a side. The first placement
 (place-1) had 226,000 um² more in the ratio trackers, which computed all six
 ports in one cycle, and a core of 1,935.36 um.
@@ -315,6 +315,278 @@ figures are at the slow corner with 5% derate and ideal clocks.
 - Place-4 meets setup at placement parasitics (WNS +0.065 ns) and misses it by
   0.896 ns at global-route parasitics, on long wires behind ``sg13g2_buf_1``
   chains. Global routing has no overflow (Metal2 43%, Metal3 34%).
+
+Bank read slack
+---------------
+
+The read from the request register to the sample at a lane takes five stages
+on every bank. We name each stage by the registers at its ends. The coefficient
+table and the transmit buffer read through the same kind of SRAM port, so their
+stages are listed beside the banks'.
+
+.. list-table:: Stages of the read
+   :header-rows: 1
+
+   * - stage
+     - bank
+     - coefficient table
+     - transmit buffer
+   * - 1, request to SRAM inputs
+     - ``read_scheduler`` ``request_valid``, ``request_address`` to
+       ``bank_port`` ``sram_enable``, ``sram_write``, ``sram_address``,
+       ``sram_data``, ``sram_mask``
+     - ``coef_reader`` ``request_valid``, ``request_address`` to its
+       ``sram_*`` registers
+     - ``txbuf_port`` route registers (``routed_*``) to its ``sram_*``
+       registers
+   * - 2, SRAM inputs to the macro
+     - ``sram_*`` to ``A_ADDR``, ``A_DIN``, ``A_BM``, ``A_MEN``, ``A_WEN``,
+       ``A_REN``
+     - as for a bank
+     - as for a bank
+   * - 3, SRAM clock to capture
+     - ``A_CLK`` through ``A_DOUT`` to ``read_word``
+     - ``A_DOUT`` to ``capture``
+     - ``A_DOUT`` to ``capture``
+   * - 4, capture to crossbar
+     - ``read_word`` to ``read_crossbar`` ``lane_word``
+     - ``capture`` to the phase words ``lower_next`` and ``upper_word``, and
+       to ``high_tap`` at phase 63
+     - ``capture`` to ``next_word`` of the six ``tx_port`` units
+   * - 5, crossbar to lane
+     - ``lane_word`` to ``mac_lane`` ``sample``
+     - ``lower_word``, ``upper_word`` to ``low_tap``, ``high_tap``
+     - none, the word waits in ``next_word`` for its slot
+
+Stage 5 is shared by all six banks, because the crossbar has selected the bank
+by then. The figures below come from ``flow/handoff/bank_slack.tcl`` (``make
+bank-slack``) on the database of run route-3 (``build/flow/main``). Setup is
+taken at the slow corner with the flow's extraction at 1.17 times the
+capacitance, and hold at the fast corner with the nominal extraction. The SRAMs
+are timed by the kit's Liberty of the same corner, and the SDC's 5% derate and
+uncertainty apply. The DOUT column is the Manhattan distance from the centre of
+the macro's DOUT pins to the centre of the crossbar's ``lane_word`` registers.
+
+.. list-table:: Setup slack (ns), route-3, slow corner, maximum RC
+   :header-rows: 1
+
+   * - memory
+     - DOUT (um)
+     - stage 1
+     - stage 2
+     - stage 3
+     - stage 4
+     - stage 5
+   * - bank 0
+     - 1,167
+     - 4.001
+     - 5.973
+     - 1.485
+     - 4.514
+     - 5.760
+   * - bank 1
+     - 801
+     - 3.923
+     - 6.080
+     - 1.386
+     - 4.478
+     - 5.760
+   * - bank 2
+     - 892
+     - 4.202
+     - 5.786
+     - 1.657
+     - 4.839
+     - 5.760
+   * - bank 3
+     - 527
+     - 4.027
+     - 5.763
+     - 1.620
+     - 4.904
+     - 5.760
+   * - bank 4
+     - 1,481
+     - 3.914
+     - 5.724
+     - 1.654
+     - 4.579
+     - 5.760
+   * - bank 5
+     - 1,115
+     - 3.755
+     - 5.855
+     - 1.625
+     - 4.197
+     - 5.760
+   * - coefficient table
+     -
+     - 4.524
+     - 5.836
+     - 1.492
+     - 4.361
+     - 5.261
+   * - transmit buffer
+     -
+     - 5.131
+     - 5.736
+     - 2.862
+     - 4.574
+     -
+
+.. list-table:: Hold slack (ns), route-3, fast corner, nominal RC
+   :header-rows: 1
+
+   * - memory
+     - stage 1
+     - stage 2
+     - stage 3
+     - stage 4
+     - stage 5
+   * - bank 0
+     - 0.285
+     - 0.098
+     - 1.823
+     - 0.603
+     - 0.220
+   * - bank 1
+     - 0.410
+     - 0.050
+     - 1.880
+     - 0.398
+     - 0.220
+   * - bank 2
+     - 0.320
+     - 0.172
+     - 1.710
+     - 0.474
+     - 0.220
+   * - bank 3
+     - 0.211
+     - 0.084
+     - 1.790
+     - 0.344
+     - 0.220
+   * - bank 4
+     - 0.424
+     - 0.121
+     - 1.785
+     - 0.511
+     - 0.220
+   * - bank 5
+     - 0.430
+     - 0.085
+     - 1.754
+     - 0.448
+     - 0.220
+   * - coefficient table
+     - 0.183
+     - 0.148
+     - 1.746
+     - 0.326
+     - 0.323
+   * - transmit buffer
+     - 0.286
+     - 0.151
+     - 1.376
+     - 0.466
+     -
+
+- Stage 3 decides the read on every memory. The banks keep 1.386 to
+  1.657 ns there and more than 3.7 ns on every other stage.
+- The crossbar's registers settled north-east of the core centre in route-3
+  (x 1,037 to 1,260 um, y 1,244 to 1,376 um), so the farthest bank is bank 4
+  in the south inner row (1,481 um) and the nearest is bank 3 (527 um), not
+  banks 0 and 1 as the specification expected. Bank 4 loses 0.325 ns against
+  bank 3 on stage 4 (4.579 against 4.904 ns) and is 0.034 ns better on stage 3
+  (1.654 against 1.620 ns). Distance therefore costs a few tenths of a
+  nanosecond on a stage with over 4 ns to spare.
+- The worst bank is bank 1 (1.386 ns on stage 3), whose SRAM clock leads its
+  capture registers by the least (below).
+- The least hold slack is on stage 2, at the SRAM inputs (0.050 ns on bank 1),
+  which is the price of the early SRAM clocks.
+
+The clock tree stage clocks every SRAM ahead of its capture registers by
+``SRAM_CLOCK_LEAD`` (0.9 ns), measured on placement parasitics. The routed lead
+differs from macro to macro.
+
+.. list-table:: SRAM clock lead, route-3 (ns)
+   :header-rows: 1
+
+   * - memory
+     - SRAM clock, slow
+     - capture clock, slow
+     - lead, slow
+     - lead, fast
+     - stage 3 setup without the lead
+     - stage 2 hold without the lead
+   * - bank 0
+     - 1.812
+     - 2.653
+     - 0.841
+     - 0.335
+     - 0.644
+     - -0.236
+   * - bank 1
+     - 1.806
+     - 2.591
+     - 0.785
+     - 0.306
+     - 0.601
+     - -0.256
+   * - bank 2
+     - 1.460
+     - 2.571
+     - 1.111
+     - 0.457
+     - 0.546
+     - -0.285
+   * - bank 3
+     - 1.513
+     - 2.513
+     - 1.000
+     - 0.387
+     - 0.620
+     - -0.302
+   * - bank 4
+     - 1.437
+     - 2.420
+     - 0.983
+     - 0.404
+     - 0.671
+     - -0.283
+   * - bank 5
+     - 1.502
+     - 2.525
+     - 1.024
+     - 0.405
+     - 0.602
+     - -0.319
+   * - coefficient table
+     - 1.572
+     - 2.545
+     - 0.973
+     - 0.412
+     - 0.519
+     - -0.264
+   * - transmit buffer
+     - 1.561
+     - 2.503
+     - 0.942
+     - 0.375
+     - 1.921
+     - -0.224
+
+The capture clock is the mean arrival at the registers on the DOUT nets. The
+last two columns are estimates, the routed slack less the lead, with no new
+repair. The early clocks buy 0.79 to 1.11 ns on stage 3 at the slow corner.
+Clocked with their capture registers, the banks and the coefficient table would
+keep only 0.52 to 0.67 ns on their reads, and every SRAM input would miss hold
+at the fast corner by 0.22 to 0.32 ns. Stage 2 pays the lead in setup, where
+it has more than 5.7 ns.
+
+The same tables can be printed for any run with ``make bank-slack RUN=name``,
+and ``make handoff`` writes them for the handed-over database.
 
 Alternative floorplan
 ---------------------

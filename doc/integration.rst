@@ -5,86 +5,329 @@ Samarinda-ASRC is delivered as a full die, ``asrc_chip``, with its pad ring,
 seal ring and fill around one hardened partition, ``asrc_core``. It takes six
 TDM16 streams on the west pads, each on the clock of its source, and sends six
 TDM16 streams on the east pads, clocked by the chip from its 122.88 MHz core
-clock. These notes cover what a board or chip integrator needs beyond the
-interface note, which gives the behaviour at the pins to the bit.
+clock. The interface note gives the behaviour at the pins to the bit. This note
+gives what a board or chip integrator needs beyond it.
 
 Hand-off views
 --------------
+
+``make handoff`` collects the views in ``build/handoff`` (variable
+``HANDOFF``). The current views come from run route-3 (``build/flow/main``)
+and the chip built around it for sign-off run signoff-3 (``build/chip``).
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - level
-     - contents
-   * - GDS
-     - ``asrc_chip``
-     - the die with pads, bond pads, seal ring and fill
-   * - LEF
-     - ``asrc_core``
-     - abstract with pins, supply straps and blockages
-   * - Liberty
-     - ``asrc_core``
-     - timing model per corner, ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
-       ``fast_1p32V_m40C``
-   * - Verilog netlist
-     - both
-     - final netlists after routing
-   * - SPEF
-     - ``asrc_core``
-     - parasitics extracted by the flow (sign-off extracts its own per corner)
-   * - SDC
-     - both
-     - one file per mode, func and shift
+     - file
+     - made by
+     - from
+   * - chip GDS with seal ring and fill
+     - ``asrc_chip.gds``
+     - ``flow/chip/stream.sh`` (``make chip``), a KLayout stream with the
+       partition's GDS, the kit's ``sealring.py`` and our fill
+     - ``build/chip/6_final.gds``
+   * - chip netlist
+     - ``asrc_chip.v``
+     - ``write_verilog`` in ``flow/chip/4_route.tcl``, without fill cells
+     - ``build/chip/4_route.v``
+   * - chip SPEF, minimum and maximum RC
+     - ``asrc_chip.min_rc.spef``, ``asrc_chip.max_rc.spef``
+     - OpenRCX with the platform's rules in ``flow/handoff/chip_extract.tcl``
+     - ``build/chip/4_route.odb``
+   * - chip SDC, one per mode
+     - ``asrc_chip.func.sdc``, ``asrc_chip.shift.sdc``
+     - the constraints note
+     - ``constraints/``
    * - pad list
-     - ``asrc_chip``
-     - the pad note, with pad cells and order
+     - ``asrc_chip_pads.csv``
+     - ``flow/handoff/pad_list.tcl``
+     - the pad note and ``build/chip/4_route.odb``
+   * - partition GDS with metal fill
+     - ``asrc_core.gds``
+     - KLayout stream of ``6_final.def`` (``make finish``)
+     - ``build/flow/main/6_final.gds``
+   * - partition abstract
+     - ``asrc_core.lef``
+     - ``write_abstract_lef`` in ``flow/8_views.tcl`` (``make views``)
+     - ``build/flow/main/asrc_core.lef``
+   * - partition Liberty, slow, typical and fast
+     - ``asrc_core_slow.lib``, ``asrc_core_typ.lib``, ``asrc_core_fast.lib``
+     - ``write_timing_model`` in ``flow/8_views.tcl``, one corner per session
+     - ``build/flow/main/asrc_core_*.lib``
+   * - partition netlist
+     - ``asrc_core.v``
+     - ``write_verilog`` in ``flow/7_finish.tcl``, without fill cells
+     - ``build/flow/main/6_final.v``
+   * - partition SPEF, minimum and maximum RC
+     - ``asrc_core.min_rc.spef``, ``asrc_core.max_rc.spef``
+     - ``flow/6_extract.tcl`` (``make route``)
+     - ``build/flow/main/6_final.spef``, ``6_final_slow.spef``
+   * - partition SDC, one per mode
+     - ``asrc_core.func.sdc``, ``asrc_core.shift.sdc``
+     - the constraints note
+     - ``constraints/``
+   * - bank read slack
+     - ``bank_read_slack.txt``
+     - ``flow/handoff/bank_slack.tcl``
+     - ``build/flow/main/6_final.odb`` and both SPEF files
+   * - notes
+     - ``integration.rst``, ``floorplan.rst``
+     - this note and the floorplan note
+     - ``doc/``
 
-The views are built from the routed databases, which are not part of the
-checkout. Two make targets, provided by the flow, produce them:
+The Liberty views are corners ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
+``fast_1p32V_m40C``. The slow view is timed with the maximum-RC SPEF and the
+others with the nominal one. The minimum-RC files are the nominal extractions,
+which are also what the flow times the fast corner with. The maximum-RC files
+carry 1.17 times the nominal capacitance at equal resistance (the constraints
+note, section Clocks). The chip flow writes no SPEF of its own, so the chip's
+pair is extracted from its routed database with the same rules and factor.
+Sign-off extracts both levels again for its own timing.
 
-- ``make signoff`` rebuilds every level from a clean checkout to GDS and runs
-  sign-off on each level. It takes hours.
-- ``make handoff`` builds what is missing and collects the views listed above
-  in ``build/handoff``.
+The partition's SDC files take their port budgets from ``at_mean_arrival`` in
+``/opt/signoff/sdc.tcl``, which a session must be able to source. The chip's
+files stand alone.
 
-Figures for area, timing and IR drop come from the run records in ``runs/``.
+``make handoff`` works on the databases as they stand:
+
+- A missing database is built first (``make final``, then ``make chip``). The
+  chip is then built from the partition's views as they are, so it never
+  starts a rebuild of the partition.
+- An existing database is never rebuilt, even where a source has changed
+  since, because its views would then no longer be the ones that sign-off
+  judged. ``MANIFEST`` lists every source whose hash differs from the core
+  flow's stamps, every chip source newer than the chip GDS and every modified
+  file of the checkout, with the hash of each view.
+- It stops if a view is older than the database beside it, if the chip was
+  built from another or an older partition, or if the committed pad list
+  differs from the chip's database.
+- The views are gathered in ``build/handoff.partial`` and checked by
+  ``flow/handoff/check_views.sh``. Each must exist, be non-empty and have the
+  right content (GDS header and top cell, seal ring and fill in the chip GDS,
+  the macro in the LEF, the cell in each Liberty file, the design in each
+  SPEF, a clock in each SDC, 66 pads, all eight memories in the slack tables).
+  Only then do they replace the last hand-off.
+
+Pads
+----
+
+``doc/pad_list.csv`` is the pad list as integration reads it, one row per pad.
+It is generated by ``make pad-list`` from the pad note, through the same reader
+that the chip floorplan uses, and checked against the routed chip, where each
+pad must have the cell, side and place that the note gives. The columns are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - contents
+   * - ``side``, ``order``
+     - pad row and place in the row, counted from north to south on the west
+       and east rows and from west to east on the north and south rows
+   * - ``name``
+     - the chip port, or the supply of a supply pad
+   * - ``instance``, ``cell``
+     - pad instance in the chip netlist and its ``sg13g2_io`` cell
+   * - ``direction``
+     - ``in``, ``out`` or ``supply``
+   * - ``supply``
+     - ``IOVDD`` for a signal pad, which switches at the IO level, and the net
+       that a supply pad brings in
+   * - ``core_pin``
+     - the partition pin on the pad's core side, ``VDD`` or ``VSS`` for a core
+       supply pad, ``-`` for an IO supply pad
+
+The core supply is 1.2 V (``VDD``, ``VSS``) and the IO supply 3.3 V
+(``IOVDD``, ``IOVSS``), as in the kit's pad library. Four core supply pairs sit
+at the ends of the north and south rows, and each row has one IO pair.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - frequency
+     - source
+     - use
+   * - ``clk``
+     - 122.88 MHz (8.138 ns), 25 MHz (40 ns) in scan shift
+     - board oscillator
+     - every core register, the transmit ports, the receive domains in
+       ``test_mode``
+   * - ``rx0_bclk`` .. ``rx5_bclk``
+     - 24.576 MHz, within ±500 ppm of the core
+     - the source of each receive port
+     - that port's shift register and frame detection
+   * - ``tx0_bclk`` .. ``tx5_bclk``
+     - ``clk`` / 5, two core cycles high and three low
+     - generated in the chip, forwarded with the data
+     - the receiving device's bit clock
+
+- The output rate is 48 kHz = ``clk`` / 2,560. The tolerances of the core
+  clock and of a source add, so a board with a ±100 ppm core oscillator leaves
+  ±400 ppm for its sources.
+- Offsets beyond ±500 ppm are not specified. Frame periods outside
+  2,560 ± 3 core cycles (about ±1,170 ppm) are discarded by the tracker.
+- The receive clocks have no phase relation to ``clk`` or to each other. Every
+  crossing into the core passes a two-flop synchronizer, as set out in the
+  constraints note, section Crossings.
+- The six transmit ports share one frame, so their FSYNCs rise together.
+- In signoff-3 the ``clk`` pad adds 0.33 ns at the slow corner, and sign-off
+  gives the partition a mean clock latency of 2.32 ns.
+
+Resets
+------
+
+- ``rst_n`` is active low. It asserts asynchronously and clears the chip as soon
+  as it falls, and every output is low while it is low.
+- Its release is synchronized in each domain, by ``reset_sync`` for ``clk``
+  and by a two-stage synchronizer in each receive BCLK domain. The core counts
+  cycles from the second ``clk`` edge after the release. A receive domain leaves
+  reset two edges of its own BCLK after the release, so its source must run.
+- A soft reset clears one receive port without touching the rest (the
+  interface note, section Resets).
+- With ``test_mode`` high, ``rst_n`` reaches every register directly and the
+  soft resets have no effect. In shift mode ``rst_n`` is timed as a tester
+  input against ``clk``.
+
+Port budgets
+------------
+
+These are the budgets at the chip's pins, from the specification's limits and
+the chip's own SDC files. The partition's budgets follow from them through the
+pad cells and are derived in the constraints note, section Port budgets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - mode
+     - reference
+     - budget at the pin
+     - load or driver
+   * - ``rx*_sdin``, ``rx*_fsync``
+     - func
+     - falling ``rx*_bclk`` at its pin
+     - valid within 12 ns and held for 2 ns (input delay 2.0 to 12.0 ns)
+     - ``sg13g2_buf_4``
+   * - ``tx*_sdout``, ``tx*_fsync``
+     - func
+     - falling ``tx*_bclk`` at its pin
+     - change 0 to 8 ns after the fall (output delay 0.0 and -8.0 ns)
+     - 10 pF
+   * - ``tx*_bclk``
+     - func
+     - generated from ``clk``
+     - none, it is the reference of its port
+     - 10 pF
+   * - ``irq``, ``lock``
+     - func
+     - rising ``clk`` at its pin
+     - settle within two core periods (output delay 0.0 and -8.138 ns)
+     - 10 pF
+   * - ``scan_in[3:0]``
+     - func
+     - rising ``clk`` at its pin
+     - input delay 0.0 to 0.5 ns, held low by the board
+     - ``sg13g2_buf_4``
+   * - ``rst_n``
+     - func
+     - none
+     - reaches every reset synchronizer within one core period
+     - ``sg13g2_buf_4``
+   * - every input but ``clk`` and ``test_mode``
+     - shift
+     - rising ``clk`` at its pin
+     - driven 4.0 to 8.0 ns after the edge
+     - ``sg13g2_buf_4``
+   * - every output
+     - shift
+     - rising ``clk`` at its pin
+     - stable from the edge until 8.0 ns before the next
+     - 10 pF
+
+``scan_out`` has no budget in functional operation, because ``test_mode`` = 0
+holds it low through its gate in the partition. The route-3 views were built
+before that gate and before the two-period budget of ``irq`` and ``lock``.
+Signoff-3 timed them against one core period.
+
+Power
+-----
+
+The static IR drop may reach 3% per rail, shared between the levels because
+their drops add.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - path
+     - share
+     - signoff-3
+   * - ``asrc_core``
+     - supply pins to the cell rails and macro pins
+     - 1%
+     - 0.17% (2.0 mV) at 78.07 mW
+   * - ``asrc_chip``
+     - supply pads to the partition's supply pins
+     - 2%
+     - 1.235% on ``VDD`` (14.8 mV), ``VSS`` within its share
+
+The partition's supply pins are its TopMetal1 straps, which run north to south
+from y = 30.02 um to 1,935.58 um of its 1,965.6 um height.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - straps
+     - width (um)
+     - first strap at x (um)
+     - pitch (um)
+   * - ``VDD``
+     - 25
+     - 2.2
+     - 80.54
+     - 75.6
+   * - ``VSS``
+     - 26
+     - 2.2
+     - 42.74
+     - 75.6
+
+The abstract blocks Metal1 to TopMetal1 over the whole partition, so the chip
+joins these straps from TopMetal2 only. The chip note describes that grid.
+
+The partition's LEF does not yet carry antenna data for its pins. The chip
+therefore places a diode beside every partition input (the chip note, section
+Signal routing).
 
 Board
 -----
 
-Clocks
-~~~~~~
-
-- The core clock is 122.88 MHz on the ``clk`` pad and sets the output rate,
-  48 kHz = ``clk`` / 2,560.
-- Each receive source may be up to ±500 ppm away from the core clock. The
-  tolerances of the core clock and of the source add, so a board with a
-  ±100 ppm core oscillator leaves ±400 ppm for its sources.
-- Offsets beyond ±500 ppm are not specified. Frame periods outside
-  2,560 ± 3 core cycles (about ±1,170 ppm) are discarded by the tracker.
-
-Receive ports
-~~~~~~~~~~~~~
-
-- BCLK is 24.576 MHz. SDIN and FSYNC must change after BCLK falls, be valid
-  within 12 ns of the falling edge and stay for at least 2 ns after it,
-  measured at the pads. The chip samples them on the rising edge.
-- FSYNC is high for the bit clock that carries bit 31 of slot 0. A longer pulse
-  is also accepted.
-- The lock pin covers the ports enabled in ``PORT_ENABLE``, all six after reset.
-  A board that leaves a port unused clears its bit, or ``lock`` stays low.
-
-Transmit ports
-~~~~~~~~~~~~~~
-
-- The chip is the clock master. BCLK is ``clk`` / 5, high for two core cycles
-  (16.3 ns) and low for three (24.4 ns), so the receiving device must accept a
-  40% duty cycle.
-- SDOUT and FSYNC change 0 to 8 ns after BCLK falls, into 10 pF. The design
-  places them 4 to 5 ns after the fall. The receiver samples on the rising edge.
-- The six ports share one frame, so their FSYNCs rise together.
+- Inputs switch at the 3.3 V IO level. Sign-off drives every input through a
+  ``sg13g2_buf_4``, which gives edges of 0.40 ns at the pad at the slow corner
+  (signoff-3). A slower driver on the board uses up part of the input budgets
+  above.
+- Every output uses the 30 mA pad and may see at most 10 pF, trace and
+  receiver included. Into 10 pF its edges take 2.44 ns rising and 2.55 ns
+  falling at the slow corner (signoff-3).
+- Receive SDIN and FSYNC must change after BCLK falls. The chip samples them
+  on the rising edge. FSYNC is high for the bit clock that carries bit 31 of
+  slot 0, and a longer pulse is also accepted.
+- The lock pin covers the ports enabled in ``PORT_ENABLE``, all six after
+  reset. A board that leaves a port unused clears its bit, or ``lock`` stays
+  low.
+- The transmit ports are clock masters. Their BCLK is high for 16.3 ns and low
+  for 24.4 ns, so the receiving device must accept a 40% duty cycle. The
+  design places each change of SDOUT and FSYNC 4 to 5 ns after the BCLK fall.
+  The receiver samples on the rising edge.
 - Slot 15 of port 0 carries configuration answers and not audio.
+- ``test_mode``, ``scan_en`` and ``scan_in`` must be held low in functional
+  operation.
 
 Configuration channel
 ---------------------
@@ -147,7 +390,7 @@ Power-up
    zero, so a 32-tap kernel settles 32 frames after the seed.
 
 Open items
-----------
+------------
 
 The design is not signed off yet. Each miss stands in ``signoff/pending`` with
 its figure and cause. These items are known:
@@ -156,5 +399,7 @@ its figure and cause. These items are known:
   only a few words at a time in the configuration run. Loading a full kernel
   takes more frames than the testbench has time for.
 - The kit's slow-corner Liberty limits the load of ``sg13g2_IOPadOut30mA`` to
-  2.63 pF, below the 10 pF board load of the transmit pads. Their delay tables
+  2.63 pF, below the 10 pF board load of the output pads. Their delay tables
   reach 30 pF, so sign-off holds the pad pins to those tables instead.
+- The minimum-RC SPEF files are the nominal extraction, not an extraction at
+  minimum RC.

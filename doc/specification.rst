@@ -168,13 +168,14 @@ Lane count
 ~~~~~~~~~~
 
 We use two lanes (``LANES = 2``, a parameter of ``engine`` set in
-``asrc_core``). A third lane would shorten the window to 1,024 cycles at the
+``asrc_core``). Elaboration stops with an error for any other value, because
+the coefficient reader lacks the per-lane rotation that three lanes need. A third lane would shorten the window to 1,024 cycles at the
 cost of a multiplier, an interpolator, a crossbar output and the coefficient
 rotation above. The first synthesis already came out above the 30,000 cells
 that the requirements name (57,066 cells in run place-1, 47,897 after the
 tracker became serial in place-4), and a third lane only adds cells, so two
-lanes stay. The same plain Yosys script gives 31,280 cells at two lanes and
-37,055 at three (run record lanes). The RTL does not implement the mixed-port
+lanes stay. The same plain Yosys script gives 31,159 standard cells at two lanes
+and 36,931 at three (run record lanes). The RTL does not implement the mixed-port
 rotation that three lanes need, so the three-lane count stands only for the
 added hardware.
 
@@ -449,6 +450,10 @@ Scan and clock gating
   every change of clock edge along a chain goes from falling to rising. That
   keeps half a period of setup and hold at the change, so no lockup latch is
   needed, and ``scan_out`` always leaves from a rising-edge flop.
+- Each ``scan_out`` leaves through an AND gate with ``test_mode``
+  (``scan_out_gate``), so in functional operation the pins stay at 0. A chain's
+  last flop then drives no 10 pF pad at core rate, and a chain that ends on a
+  receive register needs no crossing at the pin.
 - No chain ends on the first stage of a synchronizer, which would add the
   scan-out route to the net that needs the most resolution time.
 - Clock gates are ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, with
@@ -492,11 +497,22 @@ of each macro are on one long edge, and the strips block Metal1 to Metal4.
 Sizes
 -----
 
-The cell figures below are the first estimates. The synthesized design is
-larger (0.73 mm² of cells in run place-4), which gives a core of 1,905 um and a
-die of about 2,726 um (see the floorplan and chip notes).
+The requirements name about 30,000 cells, which is what a plain flat Yosys
+mapping of this RTL gives (31,159 standard cells). We plan with the flow's own
+figures, measured in run route-3: 47,968 cells after synthesis and 55,819 in
+the routed partition. The run record lanes measures the causes:
 
-.. list-table::
+- ABC's area script in the flow builds multiplexers from NAND and OAI gates.
+  That gives 9,251 more cells than the plain mapping but only 4% more area.
+- Synthesis keeps every module, so 721 flip-flops that hold constants or copies
+  stay at module boundaries. Most are in the bank ports, whose 64-bit write
+  word holds one 24-bit sample twice.
+- Synthesis adds 4,219 buffers, which the floorplan removes again. Placement,
+  the clock tree and hold repair then add 9,725 buffers and delay cells.
+- The floorplan gives every tied pin its own tie cell. Of the 1,354 tie cells,
+  1,175 drive SRAM pins.
+
+.. list-table:: Routed partition, run route-3
    :header-rows: 1
 
    * - item
@@ -508,28 +524,38 @@ die of about 2,726 um (see the floorplan and chip notes).
    * - 256x32 macro
      - 1
      - 0.049
-   * - scan flip-flops (``sg13g2_sdfrbpq_1``, 63.5 um²)
-     - about 5,000
-     - 0.32
-   * - other cells, about 10.5 um² each
-     - about 25,000
-     - 0.26
+   * - scan flip-flops (``sg13g2_sdfrbpq_1`` and ``_2``)
+     - 7,289
+     - 0.463
+   * - gates, inverters and clock gates
+     - 37,025
+     - 0.329
+   * - buffers and hold delay cells
+     - 9,725
+     - 0.166
+   * - tie cells and antenna diodes
+     - 1,780
+     - 0.012
    * - total
      -
-     - 1.68
+     - 2.070
 
-- ``asrc_core`` is square. At 53% starting utilization its core is
-  1.68 / 0.53 = 3.17 mm², about 1,780 um a side.
-- The chip adds a 60 um channel around the partition, a pad ring 180 um deep and
-  140 um for the bond pads and seal ring, so the die is
-  1,780 + 2 x (60 + 180 + 140) = 2,540 um a side.
-- A row between the corners is 2,540 − 2 x (140 + 180) = 1,900 um long, room for
-  23 pad sites of 80 um. The west and east rows need 20 each.
+- ``asrc_core`` is square. Its core is sized at the floorplan, after the
+  synthesis buffers are removed and every flip-flop is replaced by its scan
+  version. There 0.797 mm² of cells and 1.100 mm² of macros at 53% starting
+  utilization need 3.58 mm², 1,892 um a side, which is rounded up to 1,905.12
+  um (63 x 30.24 um). The routed cells fill 57.0% of it.
+- With a 30.24 um margin on each side the partition is 1,965.6 um wide. The
+  chip adds a 60 um channel around it, a pad ring 180 um deep and 140 um for the
+  bond pads and seal ring, so the die is
+  1,965.6 + 2 x (60 + 180 + 140) = 2,725.6 um a side.
+- A row between the corners is 2,725.6 − 2 x (140 + 180) = 2,085.6 um long,
+  room for 26 pad sites of 80 um. The west and east rows need 20 each.
 
 All macros stay in R0 or MX, because their supply pins run upright on Metal4
-and only horizontal Metal5 straps can cross them. Two macros take 1,569 um of a
-1,780 um row, so the core holds four rows of two, pushed to its west and east
-edges with a gap of about 200 um in the middle. Banks 2 to 5 face the lanes in
+and only horizontal Metal5 straps can cross them. Two macros take 1,569 um of
+the 1,905 um core, so the core holds four rows of two, pushed to its west and
+east edges with a gap of 336 um in the middle. Banks 2 to 5 face the lanes in
 the centre band, and banks 0 and 1 reach it through the middle gap. The receive
 logic sits at the west end of the band and the transmit logic at its east
 end. The floorplan note gives the rows, channels and pin placement.
@@ -546,8 +572,13 @@ Power
 - Signals use Metal1 to Metal5 only.
 
 The 3% static IR drop per rail is shared between the levels, because their
-drops add. Strap currents stay within the current-density limits of the
-technology LEF, which a project script checks from sign-off's current files.
+drops add. The partition's own analysis gave 0.2% at its 78.07 mW (run
+signoff-3), so 1% leaves it room for five times that power. The chip carries
+the whole current from four pad pairs along a ring about 2 mm a side, and takes
+the other 2%, 24 mV at 1.2 V. The chip note gives its drop at 78 mW and at
+150 mW, which allows for the dense coefficient workload. Strap currents stay
+within the current-density limits of the technology LEF, which a project
+script checks from sign-off's current files.
 
 .. list-table::
    :header-rows: 1
@@ -557,10 +588,10 @@ technology LEF, which a project script checks from sign-off's current files.
      - IR drop
    * - ``asrc_chip``
      - pads to the partition's supply pins
-     - 1%
+     - 2%
    * - ``asrc_core``
      - supply pins to the cell rails and macro pins
-     - 2%
+     - 1%
 
 Verification
 ------------

@@ -14,6 +14,7 @@ Hierarchy
    asrc_chip
      asrc_core u_core
        reset_sync        u_reset_sync            core reset
+       scan_out_gate     g_scan_out[0..3]        scan outputs, low outside test mode
        rx_port           u_rx0 .. u_rx5          BCLK domain of each receive port
        rx_crossing       u_rxc0 .. u_rxc5        core side of each port's handshakes
        bank_writer       u_bank_writer           samples into bank write requests
@@ -37,7 +38,9 @@ Hierarchy
          route_table     u_routes
          tx_port         u_tx0 .. u_tx5          pad registers of each transmit port
 
-``LANES`` is a parameter of ``engine`` (2 or 3), set in ``asrc_core``.
+``LANES`` is a parameter of ``engine``, set in ``asrc_core``. Only 2 is built:
+elaboration stops with an error for any other value, since three lanes would
+need the coefficient reader's rotation for groups that span two ports.
 
 Wrappers
 --------
@@ -62,6 +65,10 @@ Kit cells stand only inside these wrappers.
    * - ``clock_gate``
      - ``clk, enable, test_enable, gated_clk``
      - ``sg13g2_slgcp_1``
+   * - ``scan_out_gate``
+     - ``chain_out, test_mode, scan_out``
+     - ``sg13g2_and2_2``; ``chain_out`` is tied to 0 in the RTL and joined to
+       the chain's last flip-flop at placement
    * - ``bank_sram``, ``coef_sram``
      - ``clk, enable, write, address[8:0], data_in[63:0], mask[63:0], data_out[63:0]``
      - the 512x64 macro, BIST inputs tied off, ``A_DLY`` tied to 1

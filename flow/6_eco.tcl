@@ -5,6 +5,16 @@ set input $run_dir/$::env(ECO_INPUT)
 set output $run_dir/$::env(ECO_OUTPUT)
 read_db $input.odb
 set ::clock_tree_built 1
+
+# MODE
+# A round repairs one mode. The shift round repairs only hold, on the paths that test mode makes synchronous, such as
+# receive registers into clk registers, which the functional SDC treats as crossings.
+set eco_mode $::env(ECO_MODE)
+if {$eco_mode eq "shift"} {
+  set ::env(SDC_FILE) $::env(SHIFT_SDC_FILE)
+} elseif {$eco_mode ne "func"} {
+  error "ECO_MODE must be func or shift, not $eco_mode"
+}
 read_constraints
 set reports $run_dir/reports
 set block [ord::get_db_block]
@@ -31,10 +41,14 @@ foreach inst [$block getInsts] {
 # Margins of 20% keep the repaired nets inside the limits once they are routed again.
 remove_fillers
 global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_buffering
+if {$eco_mode eq "func"} {
+  repair_design -slew_margin 20 -cap_margin 20
+  source [file join [file dirname [info script]] eco_loads.tcl]
+  lappend summary [strengthen_loaded_drivers $reports/${label}_loads.rpt $::env(ECO_LOAD_MARGIN)]
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffering
+}
 unset_dont_use [get_lib_cells */sg13g2_dlygate4sd3_1]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
 # Only new and resized cells move, so the routing of the rest stays as it is.
 set unchanged {}

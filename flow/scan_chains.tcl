@@ -64,9 +64,17 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
 
   set scan_in [$block findBTerm "scan_in\[$chain\]"]
-  set scan_out [$block findBTerm "scan_out\[$chain\]"]
-  if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
-    error "no port scan_in\[$chain\] or scan_out\[$chain\]"
+  if {$scan_in eq "NULL"} {
+    error "no port scan_in\[$chain\]"
+  }
+  set gate NULL
+  foreach inst [$block getInsts] {
+    if {[string map {\\ {} / .} [$inst getName]] eq "g_scan_out\[$chain\].u_gate.u_and"} {
+      set gate $inst
+    }
+  }
+  if {$gate eq "NULL"} {
+    error "no scan output gate for chain $chain"
   }
   set previous [$scan_in getNet]
   set position 0
@@ -81,8 +89,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     incr position
   }
 
-  # The RTL ties scan_out low. The port moves to the last flop, and its tie goes if nothing else uses it.
-  set tie_net [$scan_out getNet]
+  # The RTL ties the gate's chain input low. It moves to the last flop, and the tie goes if nothing else uses it.
+  set gate_input [$gate findITerm A]
+  set tie_net [$gate_input getNet]
   set drivers {}
   foreach iterm [$tie_net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -90,10 +99,10 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
   }
   if {[llength $drivers] != 1 || ![string match sg13g2_tie* [[[lindex $drivers 0] getMaster] getName]]} {
-    error "scan_out\[$chain\] is not driven by a tie cell"
+    error "the scan output gate of chain $chain is not driven by a tie cell"
   }
-  $scan_out disconnect
-  $scan_out connect $previous
+  $gate_input disconnect
+  $gate_input connect $previous
   if {[llength [$tie_net getITerms]] == 1 && [llength [$tie_net getBTerms]] == 0} {
     odb::dbInst_destroy [lindex $drivers 0]
     odb::dbNet_destroy $tie_net

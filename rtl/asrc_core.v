@@ -50,8 +50,19 @@ module asrc_core (
 
     localparam LANES = 2;
 
-    // Scan chains are stitched at placement and the RTL ties their outputs low.
-    assign scan_out = 4'd0;
+    // SCAN OUTPUTS
+    // Each chain's last flop is joined to its gate at placement. Outside test mode the pins stay low, so they carry
+    // no activity into the 10 pF pads in functional operation.
+    genvar chain;
+    generate
+        for (chain = 0; chain < 4; chain = chain + 1) begin : g_scan_out
+            scan_out_gate u_gate (
+                .chain_out(1'b0),
+                .test_mode(test_mode),
+                .scan_out (scan_out[chain])
+            );
+        end
+    endgenerate
 
     // CORE RESET
     wire core_rst_n;

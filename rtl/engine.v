@@ -251,6 +251,15 @@ module engine #(
         .lane_alpha     (lane_alpha)
     );
 
+    // LANE COUNT CHECK
+    // Only two lanes are built. At three, the groups that span two ports would need the coefficient reader's
+    // per-lane rotation, which is missing, so elaboration stops for any other value.
+    generate
+        if (LANES != 2) begin : g_lanes_unsupported
+            $fatal(1, "engine: only LANES = 2 is built");
+        end
+    endgenerate
+
     // LANES
     wire [LANES-1:0]    result_valid;
     wire [LANES*24-1:0] result;

@@ -3,7 +3,7 @@ kit = "ihp-sg13g2"
 cells = 150
 
 [limits]
-ir_drop_pct = 1.0
+ir_drop_pct = 2.0
 
 [routing]
 top_layer = "Metal5"
@@ -83,6 +83,14 @@ output_ns = [0.0, -8.0]
 load_ff = 10000
 against = "pin"
 
+# STATUS OUTPUTS
+[[timing.port]]
+name = ["irq", "lock"]
+modes = ["func"]
+output_ns = [0.0, -8.138]
+load_ff = 10000
+against = "pin"
+
 # THROUGHPUT
 [[goal]]
 figure = "bench_max_compute_cycles"
@@ -91,3 +99,8 @@ max = 1536
 [[goal]]
 figure = "bench_cycles"
 max = 50000
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"
+max = 7429000

@@ -3,7 +3,7 @@ kit = "ihp-sg13g2"
 cells = 60000
 
 [limits]
-ir_drop_pct = 2.0
+ir_drop_pct = 1.0
 
 [routing]
 top_layer = "Metal5"
@@ -33,3 +33,8 @@ name = "tx*_bclk"
 modes = ["func"]
 period_ns = 40.69
 uncertainty_ns = [0.05, 0.25]
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"
+max = 3863600

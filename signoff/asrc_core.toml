@@ -43,7 +43,7 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flip-flops and chains are inserted at floorplan and placement; the RTL ties scan_out low"
+reason = "scan flip-flops and chains are inserted at floorplan and placement; in the RTL each scan_out gate takes a constant 0 in place of its chain"
 
 # PORT BUDGETS
 [[timing.port]]
@@ -75,11 +75,6 @@ output_ns = [0.0, 6.0]
 
 [[timing.port]]
 name = "lock"
-modes = ["func"]
-output_ns = [0.0, 6.0]
-
-[[timing.port]]
-name = "scan_out*"
 modes = ["func"]
 output_ns = [0.0, 6.0]
 
@@ -117,13 +112,6 @@ scheme = "reset"
 from = ["u_config.soft_count", "u_config.soft_mask"]
 modes = ["func"]
 reason = "a soft reset pulse from clk resets one receive port's BCLK domain through that domain's reset_sync"
-
-[[crossing]]
-scheme = "other"
-from = ["u_rx*.*"]
-to = ["scan_out"]
-modes = ["func"]
-reason = "a scan chain can end on a receive register; scan_out carries data only in shift mode, where test_mode puts every receive domain on clk, and has no function in functional operation"
 
 [[crossing]]
 scheme = "qualified"

@@ -1,0 +1,94 @@
+# DRIVERS NEAR THEIR LIMITS
+# In an ECO session repair_design judges the nets that it changes without wire parasitics (EST-0027), so it leaves
+# most of the extracted load and slew misses as they are (route-3: 63 nets found, 3 buffers added, one load left
+# 0.3 fF over at sign-off). Here the extraction at the sign-off corner decides. Every driver within the margin of its
+# load or slew limit takes the next drive strength of its cell, or a buffer where the cell comes in one size only.
+proc limit_report {check file} {
+  report_check_types $check -max_count 20000 -digits 4 -scenes slow > $file
+  set rows {}
+  set channel [open $file]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^\s*(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)(\s+\((VIOLATED|MET)\))?\s*$} $line -> pin limit value slack]} {
+      lappend rows [list $pin $limit $value]
+    }
+  }
+  close $channel
+  return $rows
+}
+
+proc driver_of {pin_name} {
+  set block [ord::get_db_block]
+  set iterm [$block findITerm $pin_name]
+  if {$iterm eq "NULL"} {
+    return NULL
+  }
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    return NULL
+  }
+  foreach candidate [$net getITerms] {
+    if {[$candidate isOutputSignal]} {
+      return $candidate
+    }
+  }
+  return NULL
+}
+
+# Cells that the flow keeps out of repair, as in its set_dont_use.
+set ::eco_excluded_cells {sg13g2_dfrbp_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+
+proc next_drive {master_name} {
+  if {![regexp {^(sg13g2_.*_)([0-9]+)$} $master_name -> stem drive]} {
+    return ""
+  }
+  set best ""
+  foreach lib_cell [get_lib_cells -quiet */${stem}*] {
+    set name [get_name $lib_cell]
+    if {[regexp "^${stem}(\[0-9\]+)\$" $name -> size] && $size > $drive && $name ni $::eco_excluded_cells} {
+      if {$best eq "" || $size < [lindex $best 0]} {
+        set best [list $size $name]
+      }
+    }
+  }
+  return [lindex $best 1]
+}
+
+proc strengthen_loaded_drivers {file margin} {
+  set db [ord::get_db]
+  set rows [concat [limit_report -max_capacitance ${file}.cap] [limit_report -max_slew ${file}.slew]]
+  set drivers {}
+  foreach row $rows {
+    lassign $row pin limit value
+    if {$limit <= 0 || $value < (1.0 - $margin / 100.0) * $limit} {
+      continue
+    }
+    set driver [driver_of $pin]
+    if {$driver ne "NULL" && [[[$driver getInst] getMaster] getType] eq "CORE"} {
+      dict set drivers [[$driver getInst] getName] $driver
+    }
+  }
+  set sized 0
+  set buffered 0
+  set report [open $file w]
+  dict for {name driver} $drivers {
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    set stronger [next_drive $master]
+    if {$stronger ne ""} {
+      $inst swapMaster [$db findMaster $stronger]
+      puts $report "$name $master -> $stronger"
+      incr sized
+    } else {
+      set net_name [[$driver getNet] getName]
+      set net [sta::find_net $net_name]
+      if {$net eq "NULL"} {
+        error "net $net_name of $name not found in the timing graph"
+      }
+      insert_buffer -buffer_cell sg13g2_buf_4 -net $net -buffer_name eco_load_buffer_$buffered
+      puts $report "$name $master: sg13g2_buf_4 on $net_name"
+      incr buffered
+    }
+  }
+  close $report
+  return "drivers within ${margin}% of their load or slew limit at the slow corner: $sized sized up, $buffered nets buffered"
+}
