@@ -91,7 +91,12 @@
       "+case=soft_reset",
       "+case=stop_restart",
       "+case=skew",
-      "+case=gains"
+      "+case=gains",
+      "+case=dense",
+      "+case=dense_soft_reset",
+      "+case=dense_stop_restart",
+      "+case=dense_workload",
+      "+case=test_mode"
     ]
   },
   "spec": "doc/interface.rst",

@@ -60,12 +60,25 @@ pad carries the signal of the same name.
      - scan chain inputs
    * - ``scan_out[3:0]``
      - out
-     - scan chain outputs
+     - scan chain outputs, held at 0 while ``test_mode`` is 0
 
 While ``rst_n`` is low every output is low. ``test_mode`` and ``scan_en`` must
 be held low in functional operation. With
 ``test_mode`` high the receive ports run on ``clk``, the soft resets are held
 off and ``rst_n`` reaches every register directly.
+
+With ``test_mode`` high and ``scan_en`` low, the receive ports sample FSYNC and
+SDIN on the rising edge of ``clk`` and the configuration channel works as in
+functional operation. Every clock gate is open, so the trackers stay at their
+reset values, and ``lock`` and the audio slots are not specified. The core's
+cycle count starts two cycles earlier, because ``rst_n`` bypasses its
+synchronizer.
+
+``irq`` and ``lock`` are levels for a host that reads them through its own
+synchronizers. A change is valid at the pin, into 10 pF, no later than two
+periods of ``clk`` (16.276 ns) after the rising edge of ``clk`` at its pin that
+launches it, and never before that edge. A bench that samples them must allow
+those two periods.
 
 TDM16 format
 ------------

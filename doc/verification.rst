@@ -8,7 +8,9 @@ words, and compares every slot of the compared frames with the words that the
 reference model produced for the same stimulus. The bench is written from the
 Interface note alone and never looks inside the design, so the same bench
 serves the RTL and both netlists. Sign-off builds it once with Verilator and
-runs the six cases below on each.
+runs the twelve cases below on each. The 512x64 SRAMs are simulated with our
+own model of the kit's macro, which can preload the coefficient table (see
+Kernel preload).
 
 Stimulus
 --------
@@ -23,10 +25,15 @@ Stimulus
   with the bit at which it stopped.
 - ``rst_n`` is low from time 0 and released at an even time. A case may assert
   it a second time in mid-traffic.
-- ``test_mode``, ``scan_en`` and ``scan_in`` are held at 0.
+- ``scan_en`` and ``scan_in`` are held at 0. ``test_mode`` is held at 0 as
+  well, except in the ``test_mode`` run, which holds it high from time 0 and
+  drives every receive port from ``clk`` (see Test mode).
 - Configuration packets are ordinary stimulus words in slot 15 of receive
   port 0. Route, register and coefficient writes, reads and soft resets all
   come from the case file.
+- The four dense runs start with a dense kernel in the coefficient table,
+  which the SRAM model stores during initialization. Every other run uses the
+  default kernel that initialization writes.
 
 Checks
 ------
@@ -71,8 +78,19 @@ contents, so nothing is judged before reset has acted.
        before or after it
      - assertion, the run stops at once
    * - lock pin
-     - ``lock`` changes only at the start of a cycle with ``cyc`` = 897
+     - ``lock`` changes only at the start of a cycle with ``cyc`` = 929
      - error
+   * - scan outputs
+     - while ``test_mode`` is low, all four ``scan_out`` pins are low at every
+       ``clk`` falling edge and at every change, from the first ``clk`` edge
+       on and in reset too
+     - error, the first one printed and the rest counted
+   * - latency
+     - in a run with marked channels, each port's delay from input to output
+       FSYNC, less the kernel's delay, is at most two frames (see Latency).
+       The delays are printed as ``FIGURE latency_frames_port0`` to ``5`` and
+       ``FIGURE latency_frames_max``.
+     - error, also when a marked step never arrives
    * - answers
      - every answer on slot 15 of ``tx0`` has a ``0x5A`` header, opcode 4, 5
        or 6 and a correct CRC-32 check word, and the slot is zero between
@@ -116,9 +134,10 @@ counts below are core cycles after the last release.
        channels, the default kernel from reset. The frame starts of ports 1
        to 5 cross the tick within the compared frames, slower ports from
        before and faster ones from after, and port 0 reads at phase 63. One
-       read of ``COMPUTE_CYCLES``.
+       read of ``COMPUTE_CYCLES``. Slot 2 of port P steps from zero in input
+       frame 8 + P.
      - sustained conversion of every channel, bit-exact after lock, the
-       compute-cycle figure, and the activity for power
+       compute-cycle figure and the latency of each port
    * - ``config``
      - 186,920
      - 1 to 72
@@ -179,19 +198,152 @@ counts below are core cycles after the last release.
      - kp, ki and the lock limits used from the tick after their write:
        output slots change from frame 10, port 3 unlocks at frame 14 with
        ``lock`` low and ``irq`` high, and locks again at frame 20
+   * - ``dense``
+     - 186,920
+     - 7 to 72
+     - six ports at 0, +492, -491, +344, -197 and +98 ppm with the dense
+       kernel. Port 0 reads at phase 63 throughout, and port 1 starts high in
+       phase 63 and passes into phase 0 at window 41. Twelve phases are used.
+     - taps 2 to 31 with every multiplier active, interpolation between
+       phases and across the phase-63 wrap, and 66 frames compared, so every
+       history index and bank word is used again
+   * - ``dense_soft_reset``
+     - 66,600
+     - 6 to 25
+     - the ``soft_reset`` stimulus with the dense kernel
+     - the depth rule. Each port unmutes with a depth of about five after
+       its reseed, and taps from the depth up must read zero.
+   * - ``dense_stop_restart``
+     - 48,680
+     - 6 to 18
+     - the ``stop_restart`` stimulus with the dense kernel
+     - the depth rule after a source loss and after a pause
+   * - ``dense_workload``
+     - 48,680
+     - 7 to 18
+     - ports at +492 and -491 ppm in turn, audio on all 95 channels and the
+       dense kernel. The frame starts of ports 1 to 5 cross the tick as in
+       ``workload``, and port 0 passes from phase 63 to phase 0 at window 13.
+       One read of ``COMPUTE_CYCLES``.
+     - sustained conversion at the rate limits with every tap active, the
+       compute-cycle figure, and the activity for power
+   * - ``test_mode``
+     - 38,440
+     - 5 to 14
+     - ``test_mode`` high and the receive ports on ``clk``, with a ``GAIN``
+       read, a soft reset of all ports and a read in progress across the
+       reset's tick (see Test mode)
+     - port 0's receive path on ``clk``, configuration answers in test mode,
+       and soft resets held off
 
-The seven runs add up to 471,320 cycles and take about 5 s of RTL simulation
-on one thread. The ``gains`` run was seen to fail against a model that copies
-the loop settings at the write instead of after the tick update (878 slot
-mismatches from frame 9), and an RTL copy whose tracker takes the settings in
-every cycle fails it while ``config`` and ``workload`` still pass.
+The twelve runs add up to 860,640 cycles. The four dense runs share one
+kernel, a windowed sinc with a random offset on every tap, so that every tap
+of every phase is nonzero and no phase is symmetric. Its gain at DC lies
+between 0.65 and 0.86. The cases are generated for the RTL's two lanes. The
+``gains`` run was seen to fail against a model that copies the loop settings
+at the write instead of after the tick update (878 slot mismatches from frame
+9), and an RTL copy whose tracker takes the settings in every cycle fails it
+while ``config`` and ``workload`` still pass.
+
+Kernel preload
+--------------
+
+A dense kernel cannot be written through slot 15 within a bench run. A
+coefficient word takes a four-word packet at one word a frame, so the table's
+512 words would take over 2,000 frames. The dense runs therefore preload the
+coefficient table through its simulation model, and so bypass the coefficient
+write path.
+
+- ``tb/sram_512x64.sv`` has the pins of the kit's 512x64 SRAM and uses the
+  kit's behavioural core for the access rules, so it differs from the kit's
+  model only in the word written. It serves the six banks and the coefficient
+  table. The kit's core comes from the file that the 256x32 model needs too.
+- When the case has a file ``tests/cases/NAME.kernel``, the instance whose
+  path contains ``u_coef`` stores that file's word for the written address in
+  place of every word written to it. Initialization writes all 512 addresses
+  in cycles 0 to 511, so the table holds the dense kernel from then on and the
+  default kernel never reaches it. A second ``rst_n`` loads it again.
+- The instance is found by name, which both netlists keep
+  (``u_engine/u_coef/u_sram/u_macro`` in the routed one). No hierarchical
+  reference into the design is used, so the preload works on the RTL and on
+  both netlists, and from random starts.
+- The preload assumes that table address a holds coefficient word a with the
+  bit layout of the configuration channel. The ``config`` run confirms this
+  for the words it writes, because the lanes use them bit-exactly.
+- The coefficient write path is covered by the ``config`` run (words written
+  through slot 15, used by port 0's channels and read back), and
+  initialization's kernel by every default-kernel run.
+- Sign-off must simulate the macro with this model, which its ``[[macro]]``
+  entry names. With the kit's model all four dense runs fail from their first
+  compared frame (``dense``: 6,270 slot mismatches), while the other runs pass.
+
+Latency
+-------
+
+The specification derives 1.775 frames from the FSYNC that opens an input
+frame to the FSYNC that opens the output frame carrying it, plus the kernel's
+delay. The ``workload`` run measures this at the pins for every port.
+
+- Slot 2 of port P carries zero up to input frame 8 + P and 0x3A5A5A from
+  that frame on. Parameter words 47 to 54 give the slot, the kernel's delay
+  and each port's step frame, and the bench refuses a stimulus that is no such
+  step.
+- The default kernel interpolates linearly. The first nonzero output of the
+  marked channel is therefore x times the step, with x in (0, 1], and carries
+  the input position f - 1 + x, where f is the step frame and input frame f
+  opens at the BCLK rise that samples its FSYNC. One sample of kernel delay is
+  added to that position.
+- The bench converts the position into a time on the port's own bit clock
+  (word 9 + P plus 512 periods a frame) and measures from there to the
+  ``tx*_bclk`` rise that samples the output frame's FSYNC, in core frames of
+  2,560 cycles.
+
+The result must not exceed two frames, which is the requirement's two frames
+plus the filter's delay once the kernel's delay is taken off. The reading is
+exact to 2^-16 of a frame through the interpolation weight, and the time stamp
+adds one or two cycles.
+
+Test mode
+---------
+
+The Interface note says only that with ``test_mode`` high the receive ports
+run on ``clk``, the soft resets are held off and ``rst_n`` reaches every
+register directly. It gives nothing for the trackers, the filter or the time
+base in that mode. In the RTL every clock gate is open throughout test mode,
+so the tracker registers behind them load in every cycle, the ports never
+seed and every channel is muted. The ``test_mode`` run judges what the note
+gives and the configuration channel shows.
+
+- ``test_mode`` is high and ``scan_en`` low from time 0. Bit b of input frame
+  f of every port is sampled at the ``clk`` edge 2,560f + b cycles after
+  frame 0's, the lines change 1 ns after the ``clk`` fall before that edge,
+  and they stay low after bit 511. Word 9 + P gives frame 0's edge and word
+  3 + P the spacing in cycles.
+- Port 0 sends an ``IRQ_MASK`` write that keeps only the CRC and lost-word
+  flags, a ``GAIN`` read, a ``SOFT_RESET`` of all six ports, and an
+  ``IRQ_MASK`` read whose header arrives before the reset's tick and whose
+  check word after it.
+- The bench compares slot 15 of ``tx0`` with the two answers and the zeros
+  around them, and ``irq``, which must stay low. A soft reset that acted would
+  drop the read in progress and set the lost-word flag.
+- The time base is taken from the first transmit FSYNC, which opens frame 1,
+  and the BCLK, FSYNC and lock checks run from it, because the synchronizer
+  bypass moves the core's cycle count. ``lock``, the audio slots and
+  ``scan_out`` are not judged in this run.
+
+Ports 1 to 5 are driven as well, but nothing they receive reaches the pins in
+test mode, so a fault in their test-mode clock path is not seen.
 
 Case files
 ----------
 
 Each case has three files in ``tests/cases``: ``NAME.param``, ``NAME.stim``
 and ``NAME.expect``. They hold one 32-bit word per line in hex, with no
-address markers, after a first comment line. Times are in ps.
+address markers, after a first comment line. Times are in ps. A dense case
+has a fourth file, ``NAME.kernel``, with the 512 coefficient words of 64 bits
+in the same form, word a on line a (see Kernel preload). The generator
+``tests/cases/gen_cases.py`` writes them all and writes them again bit for
+bit.
 
 .. list-table:: parameter words
    :header-rows: 1
@@ -227,7 +379,15 @@ address markers, after a first comment line. Times are in ps.
      - delay of SDIN and FSYNC after the BCLK falling edge of port P
    * - 40 + P
      - restart mode of port P
-   * - 46 to 63
+   * - 46
+     - 1 for a test-mode case, else 0
+   * - 47
+     - marked slot plus one, 0 for none
+   * - 48
+     - delay of the case's kernel in samples, for the latency check
+   * - 49 + P
+     - input frame in which port P's marked channel steps from zero
+   * - 55 to 63
      - zero
 
 BCLK of port P rises at word 9 + P plus any whole number of periods. Bit b of
@@ -239,8 +399,14 @@ with FSYNC. After a stop the BCLK stays low. In restart mode 0 the rise at
 the restart time opens the frame after the last one whose start was sent, and
 in mode 1 it samples the bit after the last one sampled.
 
+In a test-mode case word 9 + P is instead the ``clk`` rising edge that
+samples FSYNC for frame 0, word 3 + P the spacing of frames in ``clk``
+cycles (2,557 to 2,563), and the stop, restart, second reset, delay and
+restart-mode words are zero.
+
 Expect word (k * 6 + Q) * 16 + s is slot s of transmit frame k of port Q, and
-word NFO * 96 + k is ``{30'b0, irq, lock}`` at the start of frame k + 1. The
+word NFO * 96 + k is ``{30'b0, irq, lock}`` at the start of frame k + 1. In a
+test-mode case only slot 15 of port 0 and ``irq`` are compared. The
 parameter file must hold exactly 64 words and the other two files at least
 96 * NFI and 97 * NFO words, or the run fails before it starts.
 
@@ -263,19 +429,20 @@ scan or static timing are not bench runs.
        banks and the default kernel. Sign-off repeats it on both netlists from
        random and all-ones starts.
    * - R2
-     - none
-     - the bench holds ``test_mode`` and ``scan_en`` low. The scan shift
-       simulation covers it.
+     - ``test_mode``
+     - port 0 receives on ``clk`` in test mode with ``scan_en`` low. Shift is
+       covered by the scan shift simulation.
    * - R3
-     - every run
+     - every run, ``workload``
      - the model places the results of window k in transmit frame k + 1, and
        the bench holds the RTL to those words and each FSYNC to cycle 2,560k.
-       The bench does not measure the latency on its own.
+       The ``workload`` run also measures each port's latency at the pins and
+       holds it to two frames (see Latency).
    * - R4
      - none
      - floorplan and power grid
    * - R5
-     - ``workload``
+     - ``workload``, ``dense_workload``
      - every channel is compared, including those of groups that span two
        ports, and ``FIGURE compute_cycles`` is held to its goal of 1,536. The
        bench does not know L, and the cases are generated for the L of the RTL.
@@ -292,10 +459,11 @@ scan or static timing are not bench runs.
      - a soft reset of port 0 sent on port 0, then a route write that must
        take effect
    * - R9
-     - ``workload``
+     - ``workload``, ``dense_workload``, ``dense``
      - the generator refuses a case in which a port does not cross the tick
-       in the compared frames or port 0 never reads at phase 63. The bench
-       cannot see phases and holds the RTL to the model over those frames.
+       in the compared frames or port 0 never reads at phase 63, and a dense
+       case that does not also read at phase 0. The bench cannot see phases
+       and holds the RTL to the model over those frames.
    * - R10
      - none
      - first synthesis and floorplan
@@ -311,29 +479,30 @@ scan or static timing are not bench runs.
      - port 3 is muted at the first tick 2,600 cycles after its last frame
        start, and port 4's 0.9-frame pause stays under the timeout
    * - 3
-     - none
-     - a dense 32-tap kernel over 64 frames is not run. Coefficients load at
-       one word per frame, so all 512 words take over 2,000 frames, against
-       51 frames in the longest run.
+     - ``dense``
+     - a dense 32-tap kernel, preloaded through the SRAM model, compared on
+       all channels over 66 frames, with phases 63 and 0 in use
    * - 4
      - ``config``
      - a bad check word is dropped and raises ``irq``, and in the lost-word
        case both misaligned packets are dropped without reaching the
        coefficient table
    * - 5
-     - ``soft_reset``, ``stop_restart``
+     - ``dense_soft_reset``, ``dense_stop_restart``
      - both compare the ports after their reseed against the model, which
-       applies the depth rule. With the default kernel only taps 0 and 1 are
-       nonzero, and the depth already exceeds 2 when the port unmutes, so a
-       fault in the rule does not show at the pins yet.
+       applies the depth rule, with all 32 taps nonzero. An RTL copy whose
+       depth starts one too high at the seed fails both (476 and 84 slot
+       mismatches), while ``soft_reset`` and ``stop_restart``, with the
+       default kernel, pass it.
 
 Not covered
 -----------
 
-- Scan shift, capture and ``test_mode``, which have their own simulation and
-  timing checks.
-- Kernels longer than two taps over a long run (second review case 3) and,
-  with it, a visible effect of the depth rule (case 5).
+- Scan shift and capture, which have their own simulation and timing checks.
+  In test mode only port 0's receive path and the configuration channel are
+  judged (see Test mode).
+- The coefficient write path with a dense kernel. The dense runs preload the
+  table, and the ``config`` run writes two words.
 - Receive pin timing. Every case drives SDIN and FSYNC 5 ns after the BCLK
   fall with exact periods and no jitter. The 12 ns valid and 2 ns hold
   budget is held by sign-off timing.
@@ -341,37 +510,53 @@ Not covered
   their effect on the pins.
 - Internal events such as phase 63, tick crossings and bank collisions. The
   generator confirms them in the model, and the bench sees only their result.
-- ``irq`` between frame starts, and ``scan_out``.
+- ``irq`` between frame starts.
+- Latency with a long kernel. It is measured with the default kernel only,
+  whose delay is one sample, and the 16-sample delay of a full kernel is
+  added by arithmetic.
 
 Surviving mutants
 -----------------
 
-Sign-off's mutation check passes (28 of 30 in the draw over all modules, 15 of
-20 in control logic, run on the serial tracker). The survivors and why no short
-test reaches them:
+Sign-off's mutation check passes with the twelve runs: 26 of 30 in the draw
+over all modules (26 needed) and 15 of 20 in control logic, on the RTL with
+the serial tracker and the ``scan_out`` gates. Mutant 13 is set aside by
+sign-off's RAM rule. The survivors and why no short test reaches them:
 
 .. list-table::
    :header-rows: 1
 
    * - mutant
      - why it survives
-   * - ``clock_mux`` input A1 stuck at 1
-     - the test-mode clock path, never active in functional runs
-   * - ``rx_crossing`` accept stuck at 1 (port 3)
+   * - 16, ``clock_mux`` input A1 stuck at 1 (port 1)
+     - the test-mode clock path of port 1. In test mode nothing that ports 1
+       to 5 receive reaches the pins (see Test mode), so the ``test_mode`` run
+       only sees port 0's path.
+   * - 18, ``rx_crossing`` accept stuck at 1 (port 3)
      - a word presented during the port's soft-reset pulse is written at the
-       current frame index, but the reset always reseeds the tracker and the
-       depth rule zeroes every sample up to that index, so it never reaches an
-       output
-   * - ``read_scheduler`` window start stuck at 1
+       current frame index n. The first frame after the reset gets index
+       n + 1, and the depth set at the reseed excludes every index below that,
+       so the word never reaches an output with any kernel. ``dense_soft_reset``
+       does not catch it either.
+   * - 21, ``bank_sram`` read enable held during writes
+     - the bank's output then shows the written word after a write, but the
+       read word is taken in the cycle after the read, before a later write
+       can change the output. Sign-off sets such a mutant aside for the kit's
+       model. It counts it here because the macro runs on our model.
+   * - 23, ``scan_out_gate`` input B stuck at 1
+     - in the RTL the gate's chain input is a constant 0, so ``scan_out``
+       stays low either way. The gate only matters in the netlists.
+   * - 92, ``read_scheduler`` window start stuck at 1
      - the read phases only change at the tick update or in a soft-reset
        pulse, both before the window starts, and a port in reset is muted
-   * - ``init_sequencer`` count bit 4 inverted
+   * - 94, ``init_sequencer`` count bit 4 inverted
      - the counter still visits all 512 addresses once with the same contents
        and finishes at cycle 512
-   * - ``config_unit`` read commit stuck at 1 (answer argument)
+   * - 102, ``config_unit`` read commit stuck at 1 (answer argument)
      - the next packet cannot be accepted before the answer's header has gone
        out, so the argument never changes in time to be seen
-   * - ``ratio_tracker`` gates_open and ``mac_lane`` total_done without reset
+   * - 108 and 110, ``ratio_tracker`` gates_open and ``mac_lane`` total_done
+       without reset
      - both clocks run during reset, so the register clears on the first edge
        while everything it feeds is still held in reset
 
@@ -379,23 +564,73 @@ Running the bench
 -----------------
 
 ``tb/run_bench.sh`` builds the bench with Verilator as sign-off does, with the
-RTL and the kit's SRAM, pad and cell models, in ``build/bench``. It then runs
-every case from the project's root and prints each verdict with its time.
+RTL, our model of the 512x64 SRAM and the kit's other SRAM, pad and cell
+models, in ``build/bench`` or the folder that ``BENCH_BUILD`` names. It then
+runs every case from the project's root and prints each verdict with its time.
 Names of cases can be given to run only those. ``BENCH_ARGS`` adds plusargs,
 for example ``+verilator+rand+reset+2 +verilator+seed+5`` for a random start
-like the gate-level runs. Logs are kept in ``build/bench/run.NAME.log``.
+like the gate-level runs. Logs are kept in the build folder as
+``run.NAME.log``.
 
 Results
 -------
 
 The RTL at two lanes with the serial tracker, built and run with
-``tb/run_bench.sh``: every run prints ``BENCH PASS`` (``workload`` 0.65 s,
-``config`` 1.85 s, ``reset_core`` 0.57 s, ``soft_reset`` 0.67 s,
-``stop_restart`` 0.50 s, ``skew`` 0.29 s), and ``workload`` prints
-``FIGURE compute_cycles 1536``. Random register starts (seeds 3 and 11) and the
-all-ones start give the same results. The sign-off bench check
-(``signoff run signoff/asrc_core.toml --only lock,design,bench``) passes with
-``bench_cycles`` 48,680 and ``bench_compute_cycles`` 1,536.
+``tb/run_bench.sh`` on one thread per run: every run prints ``BENCH PASS``.
+
+.. list-table:: RTL run times
+   :header-rows: 1
+
+   * - run
+     - s
+     - run
+     - s
+   * - ``workload``
+     - 0.52
+     - ``dense``
+     - 1.98
+   * - ``config``
+     - 1.98
+     - ``dense_soft_reset``
+     - 0.70
+   * - ``reset_core``
+     - 0.48
+     - ``dense_stop_restart``
+     - 0.54
+   * - ``soft_reset``
+     - 0.71
+     - ``dense_workload``
+     - 0.54
+   * - ``stop_restart``
+     - 0.54
+     - ``test_mode``
+     - 0.29
+   * - ``skew``
+     - 0.23
+     - ``gains``
+     - 0.57
+
+The twelve runs take 9.1 s together, and all pass from a random register
+start (seed 11) as well. ``dense``, ``dense_soft_reset``, ``dense_workload``
+and ``test_mode`` also pass from the all-ones start. ``workload`` and
+``dense_workload`` print ``FIGURE compute_cycles 1536``. ``workload`` measures a latency of 1.776, 1.775, 1.777, 1.774, 1.778 and 1.774
+frames on ports 0 to 5 (``FIGURE latency_frames_max 1.778``), against 1.775
+derived and two frames required. Run with the configuration that names
+``tb/sram_512x64.sv`` for the 512x64 macro, sign-off's bench check passes all
+twelve runs at both levels in 10 to 11 s, its coverage check reaches 99.75% of
+lines and 99.41% of branches in 19 s, and its mutation check takes 222 s.
+
+At gate level, sign-off's ``gatesim`` check on the netlists of route-3 took
+120 s. Every run passes on the synthesized netlist from three random starts
+and from all ones, and so does ``test_mode`` on the routed netlist. The other
+eleven runs match every compared slot on the routed netlist but fail the
+``scan_out`` check, because route-3 predates the ``scan_out`` gates and its
+chains end on the pins. The longest gate-level runs there are ``dense`` (17 to
+23 s) and ``config`` (21 to 22 s). In a gate-level build of our own (the
+routed netlist mapped onto the kit's Liberty functions by Yosys, then
+Verilator, outside the repository) with the four ``scan_out`` buffers tied low
+in place of the gates, all twelve runs pass from a random start in 33 s in
+all, ``dense`` taking 7.4 s.
 
 Two faults were found on the way and fixed in the RTL. A receive port took a
 high FSYNC on the first BCLK edge after its reset as no frame start, so it
@@ -404,10 +639,48 @@ random start the core reset could begin low with no falling edge, so the gated
 lanes never saw a reset and the result writer's assertion fired in the first
 window.
 
-Sign-off's gate-level check (run signoff-2) passes every bench run on the
-synthesized and the routed netlists of route-3 from random starts and from all
-ones, and its bench, coverage and mutation checks pass on the RTL with the
-seven cases.
+Sign-off's gate-level check (run signoff-2) passed every run of the seven
+cases then in use on the synthesized and the routed netlists of route-3 from
+random starts and from all ones.
+
+Each check added with the dense, latency and test-mode runs was seen to fail
+on a bad input:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 45 30
+
+   * - check
+     - bad input
+     - result
+   * - dense kernel
+     - ``dense.kernel`` with tap 31 of phase 63 changed by one, against the
+       unchanged expect words
+     - ``dense`` fails, 646 slot mismatches
+   * - kernel preload
+     - the kit's SRAM model in place of ours
+     - ``dense`` fails, 6,270 slot mismatches. The default-kernel runs pass.
+   * - depth rule
+     - RTL copy whose depth starts at 2 in place of 1 at the seed
+     - ``dense_soft_reset`` 476 and ``dense_stop_restart`` 84 slot
+       mismatches. ``soft_reset``, ``stop_restart``, ``dense`` and
+       ``workload`` pass.
+   * - latency
+     - ``workload`` with the kernel delay word at 0
+     - six latency errors, 2.774 to 2.777 frames
+   * - latency marks
+     - ``workload`` with port 3's marked word two frames before its step
+       made nonzero
+     - setup error, the port's slot is no step
+   * - ``scan_out``
+     - RTL copy whose gates pass a 1; the routed netlist of route-3
+     - ``workload`` fails on every ``clk`` edge; every functional run fails
+       in sign-off's ``gatesim`` on route-3
+   * - test mode
+     - RTL copy whose soft resets act in test mode; RTL copy with port 0's
+       test clock input stuck at 1
+     - ``test_mode`` fails (the read dropped and ``irq`` high; no answers).
+       The same copy for port 1 passes.
 
 Project checks
 --------------

@@ -85,6 +85,10 @@ PARAM_NFO = 32
 PARAM_READ_COMPUTE = 33
 PARAM_DELAY = 34
 PARAM_RESTART_MODE = 40
+PARAM_TEST_MODE = 46
+PARAM_MARK_SLOT = 47
+PARAM_KERNEL_DELAY = 48
+PARAM_STEP_FRAME = 49
 PARAM_WORDS = 64
 
 # EVENT ORDER WITHIN A CYCLE
@@ -178,6 +182,13 @@ def default_kernel():
     for p in range(PHASES):
         table[p][0] = 256 * p
         table[p][1] = 16384 - 256 * p
+    return table
+
+
+def kernel_from_words(words):
+    table = [[0] * TAPS for _ in range(PHASES)]
+    for address, value in enumerate(words):
+        store_coef_word(table, address, value)
     return table
 
 
@@ -447,9 +458,11 @@ class ConfigParser:
 
 # CHIP MODEL
 class AsrcModel:
-    def __init__(self, param, stim, lanes=2):
+    def __init__(self, param, stim, lanes=2, kernel=None):
         if len(param) != PARAM_WORDS:
             raise ValueError('param needs %d words' % PARAM_WORDS)
+        if param[PARAM_TEST_MODE]:
+            raise ValueError('the model has no test mode')
         self.param = param
         self.stim = stim
         self.lanes = lanes
@@ -467,7 +480,7 @@ class AsrcModel:
         self.frame_count = [0] * PORTS
         self.current_frame = [None] * PORTS
         self.history = [[0] * HISTORY for _ in range(CHANNELS)]
-        self.coef = default_kernel()
+        self.coef = [list(row) for row in kernel] if kernel else default_kernel()
         self.route = list(range(CHANNELS))
         self.registers = {REG_GAIN: 0x494, REG_LOCK_LEVEL: 0x0206, REG_PORT_ENABLE: 0x3F,
                           REG_IRQ_MASK: 0xF, REG_IRQ_STATUS: 0}
@@ -866,8 +879,8 @@ class AsrcModel:
         return words
 
 
-def simulate(param, stim, lanes=2):
-    return AsrcModel(param, stim, lanes).run()
+def simulate(param, stim, lanes=2, kernel=None):
+    return AsrcModel(param, stim, lanes, kernel).run()
 
 
 # CASE FILES
@@ -883,6 +896,17 @@ def read_hex(path):
 
 def load_case(prefix):
     return read_hex(prefix + '.param'), read_hex(prefix + '.stim')
+
+
+# A case with a .kernel file runs with that table in place of the default kernel.
+def load_kernel(prefix):
+    path = prefix + '.kernel'
+    if not os.path.exists(path):
+        return None
+    words = read_hex(path)
+    if len(words) != PHASES * 8:
+        raise ValueError('%s holds %d words, expected %d' % (path, len(words), PHASES * 8))
+    return kernel_from_words(words)
 
 
 # TRACE
@@ -912,7 +936,7 @@ def main():
     args = parser.parse_args()
 
     param, stim = load_case(args.case)
-    model = simulate(param, stim, args.lanes)
+    model = simulate(param, stim, args.lanes, load_kernel(args.case))
     if args.trace:
         print_trace(model)
 

@@ -54,6 +54,8 @@ def check_kernel(check):
 
     word = asrc.coef_word(table, 16 * 8)
     check.equal('coefficient word of phase 16', word, (12288 << 16) | 4096)
+    words = [asrc.coef_word(table, address) for address in range(asrc.PHASES * 8)]
+    check.equal('kernel from its words', asrc.kernel_from_words(words), table)
     asrc.store_coef_word(table, 3 * 8 + 1, 0xFF390135_04233C11)
     check.equal('stored taps', table[3][4:8], [0x3C11, 0x0423, 0x0135, -0x00C7])
 

@@ -3,10 +3,15 @@ design = "designs/asrc_chip.json"
 # The die is 2.7 mm on a side, so every tool gets three times its usual time.
 patience = 3
 
+# Another chip build or partition run is judged with -D chip=... or -D core=...
+[vars]
+chip = "build/chip"
+core = "build/flow/main"
+
 [files]
-synth = "build/chip/asrc_chip.v"
-odb = "build/chip/4_route.odb"
-gds = "build/chip/6_final.gds"
+synth = "$chip/asrc_chip.v"
+odb = "$chip/4_route.odb"
+gds = "$chip/6_final.gds"
 
 # MODES
 [[mode]]
@@ -33,12 +38,15 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3
 # PARTITION AND MEMORIES
 [[macro]]
 name = "asrc_core"
-lef = "build/flow/main/asrc_core.lef"
-gds = "build/flow/main/6_final.gds"
-lib = { slow = "build/flow/main/asrc_core_slow.lib", typical = "build/flow/main/asrc_core_typ.lib", fast = "build/flow/main/asrc_core_fast.lib" }
+lef = "$core/asrc_core.lef"
+gds = "$core/6_final.gds"
+lib = { slow = "$core/asrc_core_slow.lib", typical = "$core/asrc_core_typ.lib", fast = "$core/asrc_core_fast.lib" }
 
+# The coefficient table's model loads the dense kernel of a case in place of the words that initialization
+# writes, so that dense-kernel runs need no thousand-frame load through slot 15.
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["tb/sram_512x64.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
@@ -47,27 +55,9 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched inside asrc_core at placement; the RTL ties scan_out low"
+reason = "scan chains are stitched inside asrc_core at placement; in the RTL each scan_out gate takes a constant 0 in place of its chain"
 
 # PORT BUDGETS BEYOND THE SPECIFICATION'S
-[[timing.port]]
-name = "irq"
-modes = ["func"]
-output_ns = [0.0, 0.0]
-load_ff = 10000
-
-[[timing.port]]
-name = "lock"
-modes = ["func"]
-output_ns = [0.0, 0.0]
-load_ff = 10000
-
-[[timing.port]]
-name = "scan_out*"
-modes = ["func"]
-output_ns = [0.0, 0.0]
-load_ff = 10000
-
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
@@ -98,9 +88,7 @@ from = ["rst_n"]
 to = ["u_core.rst_n"]
 reason = "the reset pin enters asrc_core, whose own sign-off shows that it reaches only the reset synchronizers"
 
-[[crossing]]
-scheme = "other"
-from = ["u_core.scan_out*"]
-to = ["scan_out*"]
-modes = ["func"]
-reason = "a scan chain inside asrc_core can end on a receive register; scan_out carries data only in shift mode, where every receive domain runs on clk, and has no function in functional operation"
+# POWER
+# Activity from the dense-kernel workload, so that every tap's multiply is active.
+[power]
+workload = "case=dense_workload"

@@ -3,10 +3,14 @@ design = "designs/asrc_core.json"
 # The partition is 2 mm on a side with eight SRAMs, so every tool gets three times its usual time.
 patience = 3
 
+# A run other than main is judged with -D run=build/flow/NAME.
+[vars]
+run = "build/flow/main"
+
 [files]
-synth = "build/flow/main/1_synth.v"
-odb = "build/flow/main/6_final.odb"
-gds = "build/flow/main/6_final.gds"
+synth = "$run/1_synth.v"
+odb = "$run/6_final.odb"
+gds = "$run/6_final.gds"
 
 # MODES
 [[mode]]
@@ -32,8 +36,11 @@ name = "fast_1p32V_m40C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
 # MEMORIES
+# The coefficient table's model loads the dense kernel of a case in place of the words that initialization
+# writes, so that dense-kernel runs need no thousand-frame load through slot 15.
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["tb/sram_512x64.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
@@ -117,3 +124,8 @@ reason = "a soft reset pulse from clk resets one receive port's BCLK domain thro
 scheme = "qualified"
 from = ["u_rx*.word_data", "u_rx*.word_slot"]
 reason = "a receive port holds its slot word and slot number until the acknowledge returns; clk takes them only in the cycle that the synchronized word toggle marks"
+
+# POWER
+# Activity from the dense-kernel workload, so that every tap's multiply is active.
+[power]
+workload = "case=dense_workload"

@@ -22,6 +22,9 @@ module asrc_chip_tb;
   int compared_count;
   int final_segment;
   longint final_release_ps;
+  bit test_run = 1'b0;
+  int mark_slot = -1;                     // marked slot of every port, -1 for none
+  int kernel_delay;
 
   // PINS
   logic clk = 1'b0;
@@ -90,13 +93,16 @@ module asrc_chip_tb;
   // Gate-level runs fill uninitialised bench variables at random, so the
   // flags that always blocks read before the first release are initialised here.
   bit loaded = 1'b0;
+  bit clock_seen = 1'b0;
   int segment = 0;                        // rst_n releases so far
   int clock_edges = 0;                    // clk rising edges since the release, m
   longint cycle0_ps = 0;                  // start of core cycle 0
+  bit base_known = 1'b0;
 
   int frame_number [6];
   int bit_count [6];
   logic [31:0] slot_word [6][16];
+  longint fsync_ps [6];
   longint last_rise_ps [6];
   longint last_fall_ps [6];
   longint last_change_ps [6];
@@ -117,7 +123,12 @@ module asrc_chip_tb;
   int frame_errors = 0;
   int answer_errors = 0;
   int setup_errors = 0;
+  int latency_errors = 0;
+  int scan_errors = 0;
   int errors_shown = 0;
+
+  bit latency_seen [6];
+  real latency_frames [6];
 
   // Keep the two steps apart: Verilator 5.046 truncates $realtime to whole
   // nanoseconds when it is scaled in the same expression.
@@ -248,17 +259,70 @@ module asrc_chip_tb;
       report_error("the second reset must be even times after the first release");
       setup_errors++;
     end
+    for (int word = 55; word < PARAM_WORDS; word++) begin
+      if (param[word] != 0) begin
+        report_error($sformatf("parameter word %0d is %0h, expected zero", word, param[word]));
+        setup_errors++;
+      end
+    end
+    if (param[46] > 1 || param[47] > 16) begin
+      report_error("parameter words 46 and 47 are out of range");
+      setup_errors++;
+    end
+    test_run = param[46][0];
+    test_mode = test_run;
+    mark_slot = int'(param[47]) - 1;
+    kernel_delay = param[48];
+
+    // In test mode every port samples on clk. Word 9 + P is then the clk edge of frame 0's FSYNC, and
+    // word 3 + P the spacing of the port's frames in cycles.
     for (int port = 0; port < 6; port++) begin
-      if (param[3 + port] < 40670 || param[3 + port] > 40710 || param[3 + port] % 2 != 0 || param[9 + port] % 2 != 0
-          || param[23 + port] % 2 != 0 || param[34 + port] >= param[3 + port] / 2 || param[40 + port] > 1) begin
+      if (test_run) begin
+        if (param[9 + port] <= param[1] || (param[9 + port] - param[2]) % clock_period_ps != 0
+            || param[3 + port] < 2557 || param[3 + port] > 2563
+            || param[17 + port] != 0 || param[23 + port] != 0 || param[34 + port] != 0 || param[40 + port] != 0) begin
+          report_error($sformatf("receive port %0d timing words do not describe a port on clk", port));
+          setup_errors++;
+        end
+      end else if (param[3 + port] < 40670 || param[3 + port] > 40710 || param[3 + port] % 2 != 0
+                   || param[9 + port] % 2 != 0 || param[23 + port] % 2 != 0 || param[34 + port] >= param[3 + port] / 2
+                   || param[40 + port] > 1) begin
         report_error($sformatf("receive port %0d timing words are out of range", port));
         setup_errors++;
       end
     end
+    if (test_run && (param[29] != 0 || mark_slot >= 0 || first_compared < 2)) begin
+      report_error("a test-mode case has no second reset and no marks, and compares from frame 2 on");
+      setup_errors++;
+    end
+    if (mark_slot >= 0)
+      check_marks();
 
     final_segment = param[29] != 0 ? 2 : 1;
     final_release_ps = param[29] != 0 ? param[30] : param[1];
     loaded = 1'b1;
+  endtask
+
+  // Each marked channel must be zero before its step frame and hold one nonzero value from it on.
+  task automatic check_marks();
+    for (int port = 0; port < 6; port++) begin
+      int step;
+      logic [23:0] level;
+      step = param[49 + port];
+      if (mark_slot == 15 && port == 0 || step < 1 || step >= input_frames || param[17 + port] != 0 || kernel_delay > 31) begin
+        report_error($sformatf("latency mark of port %0d is out of range", port));
+        setup_errors++;
+        continue;
+      end
+      level = stim[(port * input_frames + step) * 16 + mark_slot][31:8];
+      for (int frame = 0; frame < input_frames; frame++) begin
+        if (stim[(port * input_frames + frame) * 16 + mark_slot][31:8] != (frame < step ? 24'h0 : level) || level == 0) begin
+          report_error($sformatf("port %0d slot %0d is no step in frame %0d", port, mark_slot, step));
+          setup_errors++;
+          break;
+        end
+      end
+    end
   endtask
 
   // CLOCK AND RESET
@@ -292,6 +356,7 @@ module asrc_chip_tb;
     end
     answer_left = 0;
     clock_edges = 0;
+    base_known = !test_run;
     segment++;
     rst_n = 1'b1;
   endtask
@@ -391,8 +456,27 @@ module asrc_chip_tb;
     end
   endtask
 
+  // Bit b of frame f is sampled at the clk edge that lies (spacing * f + b) cycles after frame 0's, and
+  // the lines change 1 ns after the clk fall before it. They stay low from bit 511 to the next frame.
+  task automatic drive_test_port(input int port);
+    longint first_edge, spacing, sample_at;
+    first_edge = param[9 + port];
+    spacing = param[3 + port];
+    drive_bit(port, -1);
+    for (longint index = 0; ; index++) begin
+      sample_at = first_edge + ((index / 512) * spacing + index % 512) * clock_period_ps;
+      wait_until(sample_at - clock_period_ps / 2 + 1000);
+      drive_bit(port, index);
+      if (index % 512 == 511) begin
+        wait_until(sample_at + clock_period_ps / 2 + 1000);
+        drive_bit(port, -1);
+      end
+    end
+  endtask
+
   // CORE CYCLE COUNT
   always @(posedge clk) begin
+    clock_seen <= 1'b1;
     if (rst_n) begin
       clock_edges <= clock_edges + 1;
       if (clock_edges == 1)
@@ -404,18 +488,36 @@ module asrc_chip_tb;
     return loaded && rst_n && segment > 0 && clock_edges >= 7;
   endfunction
 
+  // In test mode the core time base is taken from the first transmit FSYNC, which opens frame 1.
+  function automatic bit timed();
+    return judging() && base_known;
+  endfunction
+
   // TRANSMIT CLOCKS
   // Sample mid-cycle, where every BCLK shows the level of its whole cycle.
   always @(negedge clk) begin
-    if (judging()) begin
+    if (timed()) begin
+      longint cycle;
       logic high;
-      high = (clock_edges - 2) % 5 < 2;
+      cycle = (now_ps() - cycle0_ps) / clock_period_ps;
+      high = cycle % 5 < 2;
       for (int q = 0; q < 6; q++) begin
         if (tx_bclk[q] !== high) begin
           pin_errors++;
-          report_error($sformatf("tx%0d_bclk is %b in cycle %0d, expected %b", q, tx_bclk[q], clock_edges - 2, high));
+          report_error($sformatf("tx%0d_bclk is %b in cycle %0d, expected %b", q, tx_bclk[q], cycle, high));
         end
       end
+    end
+  end
+
+  // SCAN OUTPUTS
+  // Outside test mode every scan_out pin is low from the first clk edge on, in reset too. Only the first
+  // violation is printed, so that it does not hide other errors.
+  always @(negedge clk or scan_out) begin
+    if (loaded && clock_seen && !test_mode && scan_out !== 4'b0000) begin
+      if (scan_errors == 0)
+        report_error($sformatf("scan_out is %b with test_mode low", scan_out));
+      scan_errors++;
     end
   end
 
@@ -424,7 +526,10 @@ module asrc_chip_tb;
     if (judging()) begin
       longint offset;
       offset = now_ps() - cycle0_ps;
-      if (offset % clock_period_ps != 0 || (offset / clock_period_ps) % 2560 != 929) begin
+      if (!base_known) begin
+        pin_errors++;
+        report_error("lock changed before the first transmit FSYNC");
+      end else if (offset % clock_period_ps != 0 || (offset / clock_period_ps) % 2560 != 929) begin
         pin_errors++;
         report_error($sformatf("lock changed %0d ps into cycle %0d (cyc %0d), expected at the start of cyc 929",
                                offset % clock_period_ps, offset / clock_period_ps, (offset / clock_period_ps) % 2560));
@@ -489,9 +594,14 @@ module asrc_chip_tb;
       end
       frame_number[q]++;
       bit_count[q] = 0;
+      fsync_ps[q] = now_ps();
 
+      if (!base_known && frame_number[q] == 1) begin
+        cycle0_ps = now_ps() - 2560 * clock_period_ps;
+        base_known = 1'b1;
+      end
       expected_ps = cycle0_ps + longint'(frame_number[q]) * 2560 * clock_period_ps;
-      if (now_ps() != expected_ps) begin
+      if (!base_known || now_ps() != expected_ps) begin
         frame_errors++;
         report_error($sformatf("tx%0d FSYNC of frame %0d came %0d ps from cycle %0d", q, frame_number[q],
                                now_ps() - expected_ps, frame_number[q] * 2560));
@@ -522,6 +632,12 @@ module asrc_chip_tb;
     want = expected[output_frames * 96 + frame];
     got = {30'b0, irq, lock};
     status_checks++;
+
+    // The trackers, and with them the lock pin, are not specified in test mode.
+    if (test_run) begin
+      want[0] = 1'b0;
+      got[0] = 1'b0;
+    end
     if (got !== want) begin
       status_mismatches++;
       report_error($sformatf("frame %0d: irq, lock are %b, %b, expected %b, %b", frame, irq, lock, want[1], want[0]));
@@ -533,7 +649,10 @@ module asrc_chip_tb;
     logic [31:0] want;
     frame = frame_number[q];
     if (in_compare_range(frame)) begin
+      // The audio slots carry nothing specified in test mode, so only the answers on tx0 slot 15 count.
       for (int s = 0; s < 16; s++) begin
+        if (test_run && !(q == 0 && s == 15))
+          continue;
         want = expected[(frame * 6 + q) * 16 + s];
         slots_compared++;
         if (slot_word[q][s] !== want) begin
@@ -546,8 +665,37 @@ module asrc_chip_tb;
       end
       frames_compared[q]++;
     end
+    if (mark_slot >= 0 && segment == final_segment && !latency_seen[q] && slot_word[q][mark_slot][31:8] != 0)
+      measure_latency(q);
     if (q == 0)
       read_answer(slot_word[0][15]);
+  endfunction
+
+  // LATENCY
+  // The first nonzero output of a marked channel lies part way up its step, at a fraction x of the level,
+  // so it carries the input of x - 1 frames after the FSYNC that opens the step's frame. The kernel's delay
+  // is added to that position, and the latency runs from there to the FSYNC that opens the output frame.
+  function automatic void measure_latency(input int q);
+    int step;
+    real fraction, position, input_ps;
+    step = param[49 + q];
+    fraction = real'($signed(slot_word[q][mark_slot][31:8]))
+               / real'($signed(stim[(q * input_frames + step) * 16 + mark_slot][31:8]));
+    latency_seen[q] = 1'b1;
+    if (fraction <= 0.0 || fraction > 1.001) begin
+      latency_errors++;
+      report_error($sformatf("tx%0d slot %0d holds %08h, which is no part of its step", q, mark_slot,
+                             slot_word[q][mark_slot]));
+      return;
+    end
+    position = step - 1 + fraction + kernel_delay;
+    input_ps = real'(param[9 + q]) + position * 512.0 * real'(param[3 + q]);
+    latency_frames[q] = (real'(fsync_ps[q]) - input_ps) / (2560.0 * real'(clock_period_ps));
+    if (latency_frames[q] > 2.0) begin
+      latency_errors++;
+      report_error($sformatf("port %0d latency is %.3f frames after the kernel's %0d samples, over two frames",
+                             q, latency_frames[q], kernel_delay));
+    end
   endfunction
 
   // CONFIGURATION ANSWERS
@@ -598,6 +746,9 @@ module asrc_chip_tb;
       last_fall_ps[q] = 0;
       last_change_ps[q] = 0;
       frames_compared[q] = 0;
+      fsync_ps[q] = 0;
+      latency_seen[q] = 1'b0;
+      latency_frames[q] = 0.0;
       for (int frame = 0; frame < MAX_FRAMES; frame++)
         frame_mismatches[frame][q] = 0;
       for (int s = 0; s < 16; s++)
@@ -618,7 +769,10 @@ module asrc_chip_tb;
     for (int port = 0; port < 6; port++) begin
       automatic int this_port = port;
       fork
-        drive_receive_port(this_port);
+        if (test_run)
+          drive_test_port(this_port);
+        else
+          drive_receive_port(this_port);
       join_none
     end
 
@@ -653,6 +807,12 @@ module asrc_chip_tb;
       answer_errors++;
       report_error("no COMPUTE_CYCLES answer was seen on slot 15 of tx0");
     end
+    for (int q = 0; q < 6; q++) begin
+      if (mark_slot >= 0 && !latency_seen[q]) begin
+        latency_errors++;
+        report_error($sformatf("the step on tx%0d slot %0d never arrived", q, mark_slot));
+      end
+    end
 
     // Mismatch map
     for (int frame = 0; frame < MAX_FRAMES; frame++) begin
@@ -667,13 +827,24 @@ module asrc_chip_tb;
 
     $display("slots compared %0d, mismatches %0d", slots_compared, slot_mismatches);
     $display("irq and lock checks %0d, mismatches %0d", status_checks, status_mismatches);
-    $display("pin errors %0d, frame errors %0d, answer errors %0d, setup errors %0d",
-             pin_errors, frame_errors, answer_errors, setup_errors);
+    $display("pin errors %0d, scan_out errors %0d, frame errors %0d, answer errors %0d, latency errors %0d, setup errors %0d",
+             pin_errors, scan_errors, frame_errors, answer_errors, latency_errors, setup_errors);
     $display("FIGURE cycles %0d", param[0]);
     if (param[33] != 0 && compute_cycles_seen)
       $display("FIGURE compute_cycles %0d", compute_cycles);
+    if (mark_slot >= 0) begin
+      real worst;
+      worst = 0.0;
+      for (int q = 0; q < 6; q++) begin
+        $display("FIGURE latency_frames_port%0d %.3f", q, latency_frames[q]);
+        if (latency_frames[q] > worst)
+          worst = latency_frames[q];
+      end
+      $display("FIGURE latency_frames_max %.3f", worst);
+    end
 
-    failures = slot_mismatches + status_mismatches + pin_errors + frame_errors + answer_errors + setup_errors;
+    failures = slot_mismatches + status_mismatches + pin_errors + scan_errors + frame_errors + answer_errors
+               + latency_errors + setup_errors;
     if (failures == 0)
       $display("BENCH PASS");
     else

@@ -2,7 +2,7 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-build=$root/build/bench
+build=${BENCH_BUILD:-$root/build/bench}
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 mkdir -p "$build"
 
@@ -13,7 +13,7 @@ verilator --binary --timing --timescale 1ns/1ps \
   -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
   --top-module asrc_chip_tb -o bench --Mdir "$build/obj" -j 4 -CFLAGS -O1 \
   "$root"/rtl/*.v \
-  "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v" \
+  "$root/tb/sram_512x64.sv" \
   "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v" \
   "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
   "$kit/sg13g2_io/verilog/sg13g2_io.v" \
@@ -25,7 +25,8 @@ verilator --binary --timing --timescale 1ns/1ps \
 # Extra plusargs come from BENCH_ARGS, for example +verilator+rand+reset+2
 # +verilator+seed+5 for a random start like the gate-level runs.
 cases=("$@")
-[ ${#cases[@]} -eq 0 ] && cases=(workload config reset_core soft_reset stop_restart skew gains)
+[ ${#cases[@]} -eq 0 ] && cases=(workload config reset_core soft_reset stop_restart skew gains
+  dense dense_soft_reset dense_stop_restart dense_workload test_mode)
 failed=0
 cd "$root"
 for name in "${cases[@]}"; do
@@ -34,7 +35,7 @@ for name in "${cases[@]}"; do
   "$build/obj/bench" +verilator+seed+1 ${BENCH_ARGS:-} +case="$name" +period_ns=8.138 > "$log" 2>&1 || true
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   verdict=$(grep -E "^BENCH (PASS|FAIL)" "$log" | tail -1 || true)
-  printf "%-14s %6.2f s  %s\n" "$name" "$seconds" "${verdict:-no verdict, see $log}"
+  printf "%-19s %6.2f s  %s\n" "$name" "$seconds" "${verdict:-no verdict, see $log}"
   [ "$verdict" = "BENCH PASS" ] || failed=1
 done
 exit $failed

@@ -17,6 +17,10 @@ OUTPUT_DELAY = 5000
 FULL_SCALE = (1 << 23) - 1
 FRAME_PS = asrc.FRAME_CYCLES * asrc.CLK_PERIOD
 IDLE = 0
+FASTEST = 40670
+SLOWEST = 40710
+MARK_SLOT = 2
+MARK_LEVEL = 0x3A5A5A
 
 
 class CaseError(Exception):
@@ -145,10 +149,33 @@ def bad_check(packet):
     return packet[:-1] + [packet[-1] ^ 0x00010000]
 
 
+# DENSE KERNEL
+# A windowed sinc centred on tap 16 minus the phase fraction, with a random offset on every tap, so that
+# all 32 taps of every phase are nonzero and no phase is symmetric. The gain at DC stays between 0.65 and
+# 0.86, which keeps most outputs clear of the clamp.
+def dense_kernel():
+    rng = random.Random(11)
+    table = [[0] * asrc.TAPS for _ in range(asrc.PHASES)]
+    for p in range(asrc.PHASES):
+        for t in range(asrc.TAPS):
+            x = t + p / asrc.PHASES - 16.0
+            window = 0.42 + 0.5 * math.cos(math.pi * x / 16.5) + 0.08 * math.cos(2.0 * math.pi * x / 16.5)
+            sinc = 1.0 if x == 0 else math.sin(0.9 * math.pi * x) / (0.9 * math.pi * x)
+            value = round(10800 * sinc * window) + rng.randrange(-240, 241)
+            if abs(value) < 48:
+                value = 48 + rng.randrange(0, 64) if value >= 0 else -48 - rng.randrange(0, 64)
+            table[p][t] = value
+    return table
+
+
+def kernel_words(table):
+    return [asrc.coef_word(table, address) for address in range(asrc.PHASES * 8)]
+
+
 # MODEL QUERIES
-def run_model(param, stim, lanes):
+def run_model(param, stim, lanes, kernel=None):
     try:
-        return asrc.simulate(param, stim, lanes)
+        return asrc.simulate(param, stim, lanes, kernel)
     except asrc.AmbiguousCase as error:
         raise CaseError('ambiguous case: %s' % error)
 
@@ -179,6 +206,10 @@ def tick_offsets(model, port):
     return offsets
 
 
+def used_phases(model, first, last):
+    return {p for port in range(asrc.PORTS) for p in window_phases(model, port, first, last).values()}
+
+
 def window_phases(model, port, first, last):
     phases = {}
     for record in model.ticks:
@@ -196,18 +227,18 @@ def accepted(model, header):
 
 
 # FILES
-def write_words(path, words):
+def write_words(path, words, digits=8):
     with open(path, 'w') as handle:
         handle.write(HEADER + '\n')
         for word in words:
-            handle.write('%08x\n' % (word & 0xFFFFFFFF))
+            handle.write('%0*x\n' % (digits, word & ((1 << (4 * digits)) - 1)))
 
 
-def finish_case(name, param, stim, lanes, compare_first, last_frame, out_dir, notes):
+def finish_case(name, param, stim, lanes, compare_first, last_frame, out_dir, notes, kernel=None):
     param[asrc.PARAM_CYCLES] = asrc.FRAME_CYCLES * (last_frame + 1) + 40
     param[asrc.PARAM_NFI] = len(stim) // (asrc.PORTS * asrc.SLOTS)
     require(frames_needed(param) <= param[asrc.PARAM_NFI], '%s: stimulus too short' % name)
-    model = run_model(param, stim, lanes)
+    model = run_model(param, stim, lanes, kernel)
     frames = last_frame + 1
     require(model.frames_available() >= frames, '%s: model ends before frame %d' % (name, last_frame))
     param[asrc.PARAM_COMPARE_FIRST] = compare_first
@@ -218,10 +249,12 @@ def finish_case(name, param, stim, lanes, compare_first, last_frame, out_dir, no
     write_words(prefix + '.param', param)
     write_words(prefix + '.stim', stim)
     write_words(prefix + '.expect', expect)
+    if kernel:
+        write_words(prefix + '.kernel', kernel_words(kernel), 16)
 
     # round trip through the files
     param_back, stim_back = asrc.load_case(prefix)
-    again = run_model(param_back, stim_back, lanes).expect_words(frames)
+    again = run_model(param_back, stim_back, lanes, asrc.load_kernel(prefix)).expect_words(frames)
     require(again == asrc.read_hex(prefix + '.expect'), '%s: files do not reproduce the expect words' % name)
 
     locks = lock_frames(model)
@@ -237,7 +270,16 @@ def finish_case(name, param, stim, lanes, compare_first, last_frame, out_dir, no
 
 # WORKLOAD
 def case_workload(out_dir, lanes):
-    periods = [40690, 40698, 40676, 40704, 40670, 40710]
+    periods = [40690, 40698, 40676, 40704, FASTEST, SLOWEST]
+    return sustained_case(out_dir, lanes, 'workload', periods, 1, None, True, 300)
+
+
+def case_dense_workload(out_dir, lanes):
+    periods = [FASTEST, SLOWEST, FASTEST, SLOWEST, FASTEST, SLOWEST]
+    return sustained_case(out_dir, lanes, 'dense_workload', periods, 8, dense_kernel(), False, 310)
+
+
+def sustained_case(out_dir, lanes, name, periods, seed, kernel, marked, lead):
     slower = [port for port in range(1, asrc.PORTS) if periods[port] > NOMINAL_PERIOD]
     faster = [port for port in range(1, asrc.PORTS) if periods[port] < NOMINAL_PERIOD]
     cross_tick = {1: 9, 2: 10, 3: 11, 4: 12, 5: 13}
@@ -245,15 +287,16 @@ def case_workload(out_dir, lanes):
     param = base_param(periods)
     clock = core_clock(param)
 
-    # port 0 runs 300 cycles ahead of the tick, which puts its read phase at p = 63
-    param[asrc.PARAM_PHASE] = phase_for_frame(periods[0], edge_for_stamp(clock, asrc.TICK_CYCLE - 300), 0)
+    # Port 0 runs 300 cycles ahead of the tick, which puts its read phase at p = 63. At 310 cycles and
+    # +492 ppm its phase passes from 63 to 0 inside the compared windows.
+    param[asrc.PARAM_PHASE] = phase_for_frame(periods[0], edge_for_stamp(clock, asrc.TICK_CYCLE - lead), 0)
     for port, k in cross_tick.items():
         edge = edge_for_stamp(clock, k * asrc.FRAME_CYCLES + asrc.TICK_CYCLE)
         param[asrc.PARAM_PHASE + port] = phase_for_frame(periods[port], edge, k)
 
     param[asrc.PARAM_CYCLES] = asrc.FRAME_CYCLES * (last_frame + 1) + 40
-    stim, nfi = new_stimulus(param, 1)
-    probe = run_model(param, stim, lanes)
+    stim, nfi = new_stimulus(param, seed)
+    probe = run_model(param, stim, lanes, kernel)
     lock = all_locked_frame(probe)
 
     # compute-cycles read, answered from frame lock + 2
@@ -262,13 +305,24 @@ def case_workload(out_dir, lanes):
     param[asrc.PARAM_READ_COMPUTE] = 1
     compare_first = lock + 2
 
-    model = run_model(param, stim, lanes)
+    # latency marks: slot 2 of port P steps from zero in input frame lock + 3 + P
+    if marked:
+        param[asrc.PARAM_MARK_SLOT] = MARK_SLOT + 1
+        param[asrc.PARAM_KERNEL_DELAY] = 1
+        for port in range(asrc.PORTS):
+            step = lock + 3 + port
+            param[asrc.PARAM_STEP_FRAME + port] = step
+            for f in range(nfi):
+                index = (port * nfi + f) * asrc.SLOTS + MARK_SLOT
+                stim[index] = sample_word(MARK_LEVEL if f >= step else 0, stim[index])
+
+    model = run_model(param, stim, lanes, kernel)
     notes = []
     read_packets = accepted(model, read[0])
-    require(len(read_packets) == 1, 'workload: compute-cycles read not accepted')
+    require(len(read_packets) == 1, '%s: compute-cycles read not accepted' % name)
     answer_frame = read_packets[0]['commit_tick'] // asrc.FRAME_CYCLES
     require(compare_first <= answer_frame and answer_frame + 2 <= last_frame,
-            'workload: answer outside the compared frames')
+            '%s: answer outside the compared frames' % name)
     notes.append('compute-cycles answer %s in frames %d to %d'
                  % (' '.join('%08x' % w for w in read_packets[0]['answer']), answer_frame, answer_frame + 2))
 
@@ -279,7 +333,7 @@ def case_workload(out_dir, lanes):
         crossings = [k for k in ticks if k - 1 in offsets and k in offsets
                      and ((offsets[k - 1] < 0 <= offsets[k]) if port in slower
                           else (offsets[k - 1] >= 0 > offsets[k]))]
-        require(crossings, 'workload: port %d frame starts do not cross the tick' % port)
+        require(crossings, '%s: port %d frame starts do not cross the tick' % (name, port))
         side = 'before to after' if port in slower else 'after to before'
         hits = [k for k in ticks if offsets.get(k) == 0]
         notes.append('port %d crosses the tick from %s at tick %d (ts - T: %s)%s'
@@ -287,11 +341,88 @@ def case_workload(out_dir, lanes):
                         ', ts = T at tick %s' % ' '.join(map(str, hits)) if hits else ''))
     phases = window_phases(model, 0, compare_first, last_frame + 1)
     at_63 = [k for k, p in phases.items() if p == 63]
-    require(at_63, 'workload: port 0 never reads at phase 63')
+    require(at_63, '%s: port 0 never reads at phase 63' % name)
     notes.append('port 0 reads at p = 63 in windows %d to %d' % (min(at_63), max(at_63)))
+    if kernel:
+        at_0 = [k for k, p in phases.items() if p == 0]
+        require(at_0, '%s: port 0 never reads at phase 0' % name)
+        notes.append('port 0 reads at p = 0 in windows %d to %d, phases used: %s'
+                     % (min(at_0), max(at_0), ' '.join(map(str, sorted(used_phases(model, compare_first,
+                                                                                     last_frame + 1))))))
     notes.append('crossing ports: %d from before (slower clocks), %d from after (faster clocks)'
                  % (len(slower), len(faster)))
-    return finish_case('workload', param, stim, lanes, compare_first, last_frame, out_dir, notes)
+    if marked:
+        notes.extend(latency_notes(model, param, clock, compare_first, last_frame))
+    return finish_case(name, param, stim, lanes, compare_first, last_frame, out_dir, notes, kernel)
+
+
+# The output frame that first carries a marked step holds it part way, and its value places the input
+# position that the frame carries. The figure is taken the way the bench takes it, from the pins.
+def latency_notes(model, param, clock, compare_first, last_frame):
+    notes = []
+    figures = []
+    for port in range(asrc.PORTS):
+        step = param[asrc.PARAM_STEP_FRAME + port]
+        slot = port * asrc.SLOTS + MARK_SLOT
+        values = [asrc.to_signed(model.tx_frames[k][slot] >> 8, 24) for k in range(last_frame + 1)]
+        first = [k for k in range(last_frame + 1) if values[k] != 0]
+        require(first and compare_first < first[0] <= last_frame,
+                'latency: port %d step not seen inside the compared frames' % port)
+        k = first[0]
+        # Taps 0 and 1 of the default kernel add up to 1 - 2^-16 at most alphas, hence the margin.
+        require(0 < values[k] < MARK_LEVEL - 64 and abs(values[k + 1] - MARK_LEVEL) <= 64,
+                'latency: port %d frame %d does not hold the step part way' % (port, k))
+        position = step - 1 + values[k] / MARK_LEVEL + param[asrc.PARAM_KERNEL_DELAY]
+        period = param[asrc.PARAM_PERIOD + port]
+        input_ps = param[asrc.PARAM_PHASE + port] + position * asrc.FRAME_BITS * period
+        output_ps = clock.cycle_start(asrc.FRAME_CYCLES * k)
+        figures.append((output_ps - input_ps) / FRAME_PS)
+        notes.append('port %d steps in input frame %d, output frame %d holds %d of %d, latency %.3f frames'
+                     % (port, step, k, values[k], MARK_LEVEL, figures[-1]))
+    require(max(figures) <= 2.0, 'latency: %.3f frames exceeds two frames' % max(figures))
+    return notes
+
+
+# DENSE
+# Port 0 holds phase 63 and port 1, the fastest, starts high in phase 63 and passes into phase 0. More
+# than 64 frames are compared, so every history index and bank word is used again.
+def case_dense(out_dir, lanes):
+    periods = [NOMINAL_PERIOD, FASTEST, SLOWEST, 40676, 40698, 40686]
+    kernel = dense_kernel()
+    param = base_param(periods)
+    clock = core_clock(param)
+    leads = [300, 270, 1500, 620, 2200, 1040]
+    for port in range(asrc.PORTS):
+        edge = edge_for_stamp(clock, asrc.TICK_CYCLE - leads[port] + asrc.FRAME_CYCLES)
+        param[asrc.PARAM_PHASE + port] = phase_for_frame(periods[port], edge)
+    last_frame = 72
+    param[asrc.PARAM_CYCLES] = asrc.FRAME_CYCLES * (last_frame + 1) + 40
+    stim, _ = new_stimulus(param, 9)
+    model = run_model(param, stim, lanes, kernel)
+    compare_first = all_locked_frame(model) + 2
+    require(last_frame - compare_first + 1 > asrc.HISTORY, 'dense: %d frames compared'
+            % (last_frame - compare_first + 1))
+
+    notes = []
+    for port in (0, 1):
+        phases = window_phases(model, port, compare_first, last_frame + 1)
+        at_63 = [k for k, p in phases.items() if p == 63]
+        at_0 = [k for k, p in phases.items() if p == 0]
+        require(at_63, 'dense: port %d never reads at phase 63' % port)
+        require(port == 0 or (at_0 and max(at_63) < min(at_0)), 'dense: port 1 does not pass from phase 63 to 0')
+        notes.append('port %d reads at p = 63 in windows %d to %d%s'
+                     % (port, min(at_63), max(at_63),
+                        ' and at p = 0 in windows %d to %d' % (min(at_0), max(at_0)) if at_0 else ''))
+    notes.append('phases used: %s' % ' '.join(map(str, sorted(used_phases(model, compare_first, last_frame + 1)))))
+    return finish_case('dense', param, stim, lanes, compare_first, last_frame, out_dir, notes, kernel)
+
+
+def case_dense_soft_reset(out_dir, lanes):
+    return case_soft_reset(out_dir, lanes, 'dense_soft_reset', dense_kernel())
+
+
+def case_dense_stop_restart(out_dir, lanes):
+    return case_stop_restart(out_dir, lanes, 'dense_stop_restart', dense_kernel())
 
 
 # CONFIG
@@ -446,7 +577,7 @@ def case_reset_core(out_dir, lanes):
 
 
 # SOFT_RESET
-def case_soft_reset(out_dir, lanes):
+def case_soft_reset(out_dir, lanes, name='soft_reset', kernel=None):
     periods = [40690, 40686, 40700, 40678, 40706, 40672]
     param = base_param(periods)
     clock = core_clock(param)
@@ -468,7 +599,7 @@ def case_soft_reset(out_dir, lanes):
     for offset in range(1, 64):
         param[asrc.PARAM_PHASE] = phase_for_frame(periods[0], edge_for_stamp(clock, asrc.TICK_CYCLE + offset), 0)
         try:
-            model = asrc.simulate(param, stim, lanes)
+            model = asrc.simulate(param, stim, lanes, kernel)
         except asrc.AmbiguousCase:
             continue
         if not model.pulses[0]:
@@ -489,7 +620,7 @@ def case_soft_reset(out_dir, lanes):
     release = model.bit_clocks[4].edges_after(clock.cycle_start(pulse['last'] + 1), 3)
     require(release[2] == pulse['visible_time'], 'soft_reset: port 4 release edges do not match the model')
     param[asrc.PARAM_PHASE + 4] = phase_for_frame(periods[4], release[1])
-    model = run_model(param, stim, lanes)
+    model = run_model(param, stim, lanes, kernel)
 
     notes = []
     for port in (2, 0):
@@ -531,11 +662,11 @@ def case_soft_reset(out_dir, lanes):
                  '(%d ps) dropped, all locked again at frame %d'
                  % (', '.join(map(str, together)), shared['first'], shared['last'], release[1], relock[0]))
     last_frame = relock[0] + 2
-    return finish_case('soft_reset', param, stim, lanes, lock + 1, last_frame, out_dir, notes)
+    return finish_case(name, param, stim, lanes, lock + 1, last_frame, out_dir, notes, kernel)
 
 
 # STOP_RESTART
-def case_stop_restart(out_dir, lanes):
+def case_stop_restart(out_dir, lanes, name='stop_restart', kernel=None):
     periods = [40694, 40680, 40702, 40676, 40708, 40686]
     param = base_param(periods)
     clock = core_clock(param)
@@ -576,7 +707,7 @@ def case_stop_restart(out_dir, lanes):
     param[asrc.PARAM_CYCLES] = asrc.FRAME_CYCLES * (last_frame + 1) + 40
     stim, nfi = new_stimulus(param, 5)
     place_config_words(stim, nfi, lost_packet, header_frame)
-    model = run_model(param, stim, lanes)
+    model = run_model(param, stim, lanes, kernel)
 
     notes = []
     dropped = [p for p in model.packets if p['words'][0] == lost_packet[0]]
@@ -609,7 +740,7 @@ def case_stop_restart(out_dir, lanes):
                     require(t['ports'][other]['locked'], 'stop_restart: port %d disturbed' % other)
     notes.append('ports 0, 1, 2 and 5 stay locked')
     lock = all_locked_frame(model)
-    return finish_case('stop_restart', param, stim, lanes, lock + 1, last_frame, out_dir, notes)
+    return finish_case(name, param, stim, lanes, lock + 1, last_frame, out_dir, notes, kernel)
 
 
 # SKEW
@@ -734,14 +865,78 @@ def case_gains(out_dir, lanes):
     return finish_case('gains', param, stim, lanes, 1, last_frame, out_dir, notes)
 
 
+# TEST MODE
+# The receive ports sample on clk, one bit a cycle, with their frame starts 2,560 cycles apart. In test
+# mode the trackers are not specified, so only the configuration channel is judged: reads are answered,
+# and a soft reset of every port, which test mode holds off, must not drop the read that is in progress
+# at its tick or raise the lost-word flag. The model has no test mode, so the answers are placed here:
+# a packet whose check word comes in input frame f is accepted at the next frame start of port 0, 1,200
+# cycles past the tick, and is answered from the tick of frame f + 2.
+def case_test_mode(out_dir, lanes):
+    last_frame = 14
+    compare_first = 5
+    nfi = last_frame + 3
+    param = [0] * asrc.PARAM_WORDS
+    param[asrc.PARAM_RELEASE] = RELEASE
+    param[asrc.PARAM_CLK_FIRST] = CLK_FIRST
+    param[asrc.PARAM_TEST_MODE] = 1
+    clock = core_clock(param)
+    for port in range(asrc.PORTS):
+        param[asrc.PARAM_PERIOD + port] = asrc.FRAME_CYCLES
+        param[asrc.PARAM_PHASE + port] = clock.cycle_start(asrc.TICK_CYCLE + 1200 + 60 * port)
+    stim = audio_stimulus(nfi, 10)
+
+    mask = asrc.host_packet(asrc.OP_WRITE_REG, asrc.REG_IRQ_MASK, [asrc.FLAG_CRC | asrc.FLAG_LOST])
+    gain = asrc.host_packet(asrc.OP_READ_REG, asrc.REG_GAIN)
+    reset_all = asrc.host_packet(asrc.OP_WRITE_REG, asrc.REG_SOFT_RESET, [(1 << asrc.PORTS) - 1])
+    level = asrc.host_packet(asrc.OP_READ_REG, asrc.REG_IRQ_MASK)
+    words = mask + gain + reset_all + level
+    place_config_words(stim, nfi, words, 1)
+    answers = {}
+    for packet, first, value in ((gain, 1 + len(mask), 0x494), (level, 1 + len(words) - len(level),
+                                                                    asrc.FLAG_CRC | asrc.FLAG_LOST)):
+        header = (asrc.ANSWER_MARKER << 24) | (packet[0] & 0x00FFFFFF)
+        frame = first + len(packet) - 1 + 2
+        for i, word in enumerate([header, value, asrc.crc32_words([header, value])]):
+            answers[frame + i] = word
+    reset_tick = 1 + len(mask) + len(gain) + len(reset_all) - 1 + 2
+    require(reset_tick == 1 + len(words) - len(level) + 1, 'test_mode: the read does not straddle the reset tick')
+    require(max(answers) <= last_frame and len(mask) + 2 <= compare_first, 'test_mode: frames do not fit')
+
+    expect = []
+    for k in range(last_frame + 1):
+        expect.extend(answers.get(k, 0) if o == asrc.SLOTS - 1 else 0 for o in range(asrc.CHANNELS))
+    expect.extend([0] * (last_frame + 1))
+
+    param[asrc.PARAM_CYCLES] = asrc.FRAME_CYCLES * (last_frame + 1) + 40
+    param[asrc.PARAM_COMPARE_FIRST] = compare_first
+    param[asrc.PARAM_COMPARE_COUNT] = last_frame + 1 - compare_first
+    param[asrc.PARAM_NFI] = nfi
+    param[asrc.PARAM_NFO] = last_frame + 1
+    prefix = os.path.join(out_dir, 'test_mode')
+    write_words(prefix + '.param', param)
+    write_words(prefix + '.stim', stim)
+    write_words(prefix + '.expect', expect)
+    print('test_mode: %d cycles, compared frames %d to %d' % (param[asrc.PARAM_CYCLES], compare_first, last_frame))
+    print('  receive ports on clk, frame starts 1,200 to 1,500 cycles past the tick')
+    print('  answers on slot 15: %s' % ', '.join('frame %d %08x' % item for item in sorted(answers.items())))
+    print('  soft reset of every port at the tick of frame %d, while the IRQ_MASK read is in progress'
+          % reset_tick)
+
+
 CASES = {
     'workload': case_workload,
+    'dense_workload': case_dense_workload,
     'config': case_config,
     'reset_core': case_reset_core,
     'soft_reset': case_soft_reset,
     'stop_restart': case_stop_restart,
     'skew': case_skew,
     'gains': case_gains,
+    'dense': case_dense,
+    'dense_soft_reset': case_dense_soft_reset,
+    'dense_stop_restart': case_dense_stop_restart,
+    'test_mode': case_test_mode,
 }
 
 
@@ -755,11 +950,11 @@ def main():
     total = 0
     for name in names:
         try:
-            model = CASES[name](args.out, args.lanes)
+            CASES[name](args.out, args.lanes)
         except CaseError as error:
             print('FAILED %s' % error)
             return 1
-        total += model.param[asrc.PARAM_CYCLES]
+        total += asrc.read_hex(os.path.join(args.out, name + '.param'))[asrc.PARAM_CYCLES]
     print('total %d core cycles after release' % total)
     return 0
 
