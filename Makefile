@@ -59,6 +59,8 @@ export ROUTE_SLACK_LIMIT ?= -1.0
 export ECO_SETUP_MARGIN ?= 0.1
 export ECO_HOLD_MARGIN ?= 0.08
 export ECO_LOAD_MARGIN ?= 10
+# Register clock pins sit at about 40 ps of slew at the slow corner. One above 150 ps is a sink left on a trunk.
+export ECO_CLOCK_SLEW ?= 0.15
 
 # FINISHING
 # The SRAM libraries hold empty placeholder cells, which the stream may leave empty.
@@ -125,7 +127,7 @@ $(RUN_DIR)/6_1_extract.stamp: FORCE | $(RUN_DIR)/6_1_route.odb
 	$(call stamp,$(RUN_DIR)/6_1_route.odb flow/6_extract.tcl,)
 
 ECO_SCRIPTS := flow/setup.tcl flow/reports.tcl flow/route_layers.tcl flow/6_eco.tcl flow/eco_loads.tcl
-ECO_SETTINGS := $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_LOAD_MARGIN) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
+ECO_SETTINGS := $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_LOAD_MARGIN) $(ECO_CLOCK_SLEW) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
 
 $(RUN_DIR)/6_2_eco.stamp: FORCE | $(RUN_DIR)/6_1_route_slow.spef
 	$(call stamp,$(RUN_DIR)/6_1_route.odb $(RUN_DIR)/6_1_route.spef $(RUN_DIR)/6_1_route_slow.spef $(SDC_FILE) \

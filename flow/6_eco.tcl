@@ -45,6 +45,7 @@ if {$eco_mode eq "func"} {
   repair_design -slew_margin 20 -cap_margin 20
   source [file join [file dirname [info script]] eco_loads.tcl]
   lappend summary [strengthen_loaded_drivers $reports/${label}_loads.rpt $::env(ECO_LOAD_MARGIN)]
+  lappend summary [buffer_slow_clock_pins $reports/${label}_clock_pins.rpt $::env(ECO_CLOCK_SLEW)]
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffering
 }
 unset_dont_use [get_lib_cells */sg13g2_dlygate4sd3_1]

@@ -92,3 +92,32 @@ proc strengthen_loaded_drivers {file margin} {
   close $report
   return "drivers within ${margin}% of their load or slew limit at the slow corner: $sized sized up, $buffered nets buffered"
 }
+
+# CLOCK PINS WITH A SLOW EDGE
+# The tree can leave a register on a trunk net, far from the trunk's buffer (route-4: one flop in u_config at
+# 186 ps of clock slew at the typical corner, against sign-off's 150 ps). Every register clock pin whose slew at the
+# slow corner exceeds the limit gets a clock buffer of its own beside it. The timing repair that follows takes up
+# the shift in its clock arrival.
+proc buffer_slow_clock_pins {file limit_ns} {
+  set report [open $file w]
+  set count 0
+  foreach pin [get_pins -hierarchical */CLK] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $limit_ns} {
+      continue
+    }
+    set name [get_full_name $pin]
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {$inst eq "NULL"} {
+      error "no database instance for $name"
+    }
+    lassign [$inst getLocation] x y
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [list $pin] -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name eco_clock_buffer_$count
+    puts $report [format "%s %.3f ns" $name $slew]
+    incr count
+  }
+  close $report
+  return "register clock pins over $limit_ns ns of slew at the slow corner: $count given a clock buffer"
+}
