@@ -120,13 +120,14 @@ $(RUN_DIR)/5_cts.stamp: FORCE | $(RUN_DIR)/4_place.odb
 
 $(RUN_DIR)/6_route.stamp: FORCE | $(RUN_DIR)/5_cts.odb
 	$(call stamp,$(RUN_DIR)/5_cts.odb $(SDC_FILE) flow/setup.tcl flow/reports.tcl flow/route_layers.tcl \
-	  flow/6_route.tcl,\
+	  flow/6_route.tcl flow/antenna_repair.tcl,\
 	  $(SETUP_MARGIN) $(HOLD_MARGIN) $(ROUTE_SLACK_LIMIT) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
 
 $(RUN_DIR)/6_1_extract.stamp: FORCE | $(RUN_DIR)/6_1_route.odb
 	$(call stamp,$(RUN_DIR)/6_1_route.odb flow/6_extract.tcl,)
 
-ECO_SCRIPTS := flow/setup.tcl flow/reports.tcl flow/route_layers.tcl flow/6_eco.tcl flow/eco_loads.tcl
+ECO_SCRIPTS := flow/setup.tcl flow/reports.tcl flow/route_layers.tcl flow/6_eco.tcl flow/eco_loads.tcl \
+  flow/antenna_repair.tcl flow/metal_fill.tcl
 ECO_SETTINGS := $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_LOAD_MARGIN) $(ECO_CLOCK_SLEW) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
 
 $(RUN_DIR)/6_2_eco.stamp: FORCE | $(RUN_DIR)/6_1_route_slow.spef
@@ -151,7 +152,8 @@ $(RUN_DIR)/7_finish.stamp: FORCE | $(RUN_DIR)/6_final.odb
 	$(call stamp,$(RUN_DIR)/6_final.odb $(RUN_DIR)/6_final.def flow/7_finish.tcl,)
 
 $(RUN_DIR)/8_views.stamp: FORCE | $(RUN_DIR)/6_final.odb
-	$(call stamp,$(RUN_DIR)/6_final.odb $(RUN_DIR)/6_final.spef $(RUN_DIR)/6_final_slow.spef $(SDC_FILE) flow/8_views.tcl,)
+	$(call stamp,$(RUN_DIR)/6_final.odb $(RUN_DIR)/6_final.spef $(RUN_DIR)/6_final_slow.spef $(SDC_FILE) flow/8_views.tcl \
+	  flow/antenna_lef.py,)
 
 # SYNTHESIS
 $(RUN_DIR)/1_synth.v: $(RUN_DIR)/1_synth.stamp

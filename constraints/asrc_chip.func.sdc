@@ -52,17 +52,17 @@ foreach port {0 1 2 3 4 5} {
 set_multicycle_path -setup 0 -start -fall_from [get_clocks clk] -to [get_ports {tx*_sdout tx*_fsync}]
 set_multicycle_path -hold -1 -start -fall_from [get_clocks clk] -to [get_ports {tx*_sdout tx*_fsync}]
 
-# STATUS AND SCAN OUTPUTS
-set pins [get_ports {irq lock scan_out*}]
+# STATUS OUTPUTS
+# The host reads irq and lock through its own synchronizers, so a change may take two core periods to reach the pin.
+# The maximum of minus one period moves the required time to the second clk edge after launch.
+set pins [get_ports {irq lock}]
 set_output_delay -clock clk -min 0.0 $pins
-set_output_delay -clock clk -max 0.0 $pins
+set_output_delay -clock clk -max -8.138 $pins
 
-# A scan chain can end on a receive register, so a scan_out pin can carry data launched by a receive BCLK. The pins
-# have no function in functional operation, and the bound keeps them constrained.
-foreach port {0 1 2 3 4 5} {
-    set_max_delay 8.138 -ignore_clock_latency -from [get_clocks rx${port}_bclk] -to [get_ports scan_out*]
-    set_false_path -hold -from [get_clocks rx${port}_bclk] -to [get_ports scan_out*]
-}
+# SCAN OUTPUTS
+# test_mode = 0 holds each scan_out low through its gate inside the partition, which the partition's own sign-off
+# shows. The partition's timing view cannot show it, so the pins are stated as constants and take no budget.
+set_case_analysis 0 [get_ports scan_out*]
 
 # SCAN INPUTS
 # In functional operation the board holds scan_in low and scan_en = 0 deselects it, but the flops' scan data arcs

@@ -34,8 +34,8 @@ side has:
      - 62
      - the seal ring at the die edge and the space inside it
 
-With the planned partition of 1,780 um the die is
-1,780 + 2 x (60 + 180 + 78 + 62) = 2,540 um a side, 6.45 mm². The flow reads the
+With route-3's partition of 1,965.6 um the die is
+1,965.6 + 2 x (60 + 180 + 78 + 62) = 2,725.6 um a side, 7.43 mm². The flow reads the
 partition's size from its LEF and derives the die from these margins, so a
 larger partition grows the die by the same amount. The partition's origin is
 rounded up to the 0.48 um and 0.42 um routing pitches, so that its pins stay on
@@ -113,12 +113,13 @@ from TopMetal2.
      - size (um)
      - joins
    * - ring, VDD outside, VSS inside
-     - TopMetal1 west and east, TopMetal2 north and south
-     - 20 wide, 5 apart, 8 from the pads
+     - TopMetal1 and TopMetal2 on every side
+     - 24 wide, 5 apart, 3 from the pads and 4 from the partition
      - the supply straps below
    * - straps over the partition
      - TopMetal2, horizontal
-     - 20 wide, a VDD and VSS pair every 100
+     - 20 wide, a VDD and VSS pair every 100, VDD 10 wide between the outer
+       ring and the partition
      - the west and east ring, and every partition strap they cross
    * - strap ends
      - TopMetal1
@@ -126,56 +127,116 @@ from TopMetal2.
      - each partition strap to its ring segment, north and south
    * - VDD pad straps
      - TopMetal2
-     - two 28 wide
+     - two of 10 to 28 wide
      - the pad's TopMetal2 vdd pin to the outer ring
    * - VSS pad straps
      - TopMetal1
-     - two 28 wide
+     - two of 10 to 28 wide
      - the pad's TopMetal1 vss band to the inner ring, under the outer ring
    * - channel rails
      - Metal1
      - 0.44
-     - the diodes' rails, by via stacks to the west and east ring
+     - the diodes' rails, by via stacks of two cuts a layer to the west and
+       east ring
 
 - The TopMetal2 straps join the partition through a macro grid that has only an
   ``add_pdn_connect`` between TopMetal1 and TopMetal2.
+- pdngen draws the west and east ring sides on TopMetal1 and the north and
+  south sides on TopMetal2. The flow draws every side again on the other top
+  layer and joins the two with TopVia2 arrays of 0.9 um cuts at 1.06 um in the
+  gaps between pdngen's own vias, so the corners join on both layers. VDD has
+  both layers along its whole length, except on TopMetal1 where the VSS pad
+  straps cross its north and south sides. The VSS ring's west and east sides
+  have their TopMetal2 in pieces between the VDD straps that cross them.
+- Every TopVia2 array of the flow keeps its centre on the 5 nm manufacturing
+  grid. On the first GDS of this grid some arrays were centred on odd
+  nanometres, and the kit's deck gave 150,720 offgrid markers on TopVia2.
+- A piece stops 2 um short of a shape of the other net that crosses its side,
+  because its end edge is only as long as the ring is wide. It keeps 5 um from
+  a shape beside it over more than 50 um (TM2.bR).
+- Each VDD strap is narrowed to 10 um between the outer ring and the partition,
+  so the VSS ring loses 14 um of TopMetal2 at a crossing instead of 30. The
+  middle strap carries the most there, 18.5 mA at a partition power of 150 mW,
+  12% of the TopMetal2 limit.
 - The pad straps are drawn by the flow and not by pdngen. The kit's core supply
   pads reach vdd only on TopMetal2 and vss only on TopMetal1, and neither pin
   lies on the pad edge that faces the core, so pdngen's pad connection finds
   nothing. The VSS straps cross the VDD ring on TopMetal1 and land on the VSS
-  ring with TopVia2 arrays of 0.9 um cuts at 1.06 um. Each pad gets two straps
-  of 28 um, because metal wider than 30 um needs slits (Slt.c).
+  ring with TopVia2 arrays. Each pad gets two straps of up to 28 um, because
+  metal wider than 30 um needs slits (Slt.c). A strap that would come within
+  5 um of the other net's ring side is narrowed from its outer edge, and left
+  out only below 10 um. The south-east VSS pad's outer strap is 26 um wide.
+- The channel rails carry only the diodes' current. A via stack across the
+  whole ring runs parallel to it, and the analysis then sends ring current
+  through the stack's 0.62 um Metal4 and Metal5 landings, so each stack has two
+  cuts a layer.
 - A strap end at the partition's north or south edge that overlaps a pad strap
   of its own net joins it on TopMetal1 without vias of its own. One that would
-  come within 5 um of any other pad strap is left out.
+  come within 5 um of any other pad strap is left out. The straps of route-3's
+  partition stop 30 um inside its edge, so none is drawn.
+- The rings keep 4 um from the partition. With 25 um rings 2 um from it,
+  pdngen's straps no longer reached the VSS ring and ``check_power_grid``
+  failed.
 - The flow checks every supply net with ``check_power_grid`` after the grid is
   built.
 
-Of the 3% static IR drop, 1% belongs to the chip, 12 mV at 1.2 V. The longest
-resistive path runs from a supply pad along the north or south ring to a corner
-and down the west or east ring to the TopMetal2 straps. A 20 um TopMetal1 ring
-side carries half the current of its rail from both ends, which gives about
-0.13 ohm times the rail current at its middle. The TopMetal2 straps add under
-0.01 ohm, and the strap ends feed the partition's straps from the north and
-south as well. The chip's share therefore holds up to about 90 mA per rail,
-about 110 mW. This estimate did not hold. Sign-off's analysis with the
-partition's own 78.07 mW (run signoff-2) gives 1.235% on VDD and passes VSS.
-It places the partition's load at one point at its centre, and the ring
-already sits 6 mV below the pads next to them and 13 mV at the middle of the
-west and east sides. The path from the four VDD pads along the ring to the
-east-west straps is therefore the one to strengthen, for example with straps
-that run north-south from the pads across the partition. The miss is listed in
-``signoff/pending``.
+Of the 3% static IR drop, 2% belongs to the chip, 24 mV at 1.2 V (see the
+specification, Power). Sign-off feeds each net at its four bond pads and draws
+the partition's current from its TopMetal1 straps, whose pin shapes it joins in
+one node at the partition's centre. With the grid of signoff-3 VDD dropped
+1.235% at the partition's own 78.07 mW. The pad straps were not the cause, since
+29 mA in a 28 um TopMetal2 strap costs under 1 mV. The ring sat 3.8 mV below
+the pads at the north-west corner, 11.3 mV at the south corners and 13.3 mV in
+the middle of the west and east sides. The north-west pad fed 29 mA and each
+south pad about 8 mA. All current from the pads crossed a corner via array into
+a 20 um TopMetal1 side, which the analysis models as a chain of nodes.
 
-By these figures current density stays far from the technology LEF's limits.
-``tests/em`` on signoff-2's current files finds every strap and via under 78%
-of its limit except the 0.62 um Metal4 and Metal5 landings of the via stacks
-that join the channel rails to the ring's TopMetal1 at its south-west corner
-(up to 178%), where the analysis routes current across the 20 um ring through
-those landings. A 20 um TopMetal2
-strap may carry 320 mA, a 20 um TopMetal1 ring side 300 mA and a 28 um pad
-strap 420 mA. A TopVia2 cut takes 10 mA, and the array where a 2.2 um partition
-strap meets its ring segment has ten of them.
+.. list-table:: Drop at the partition's node, sign-off's power and IR checks
+   :header-rows: 1
+
+   * - partition power
+     - rail
+     - grid of signoff-3
+     - this grid (run chip-grid-1)
+   * - 78.07 mW
+     - VDD
+     - 1.235% (14.8 mV)
+     - 0.485% (5.8 mV)
+   * - 78.07 mW
+     - VSS
+     - 0.738% (8.9 mV)
+     - 0.625% (7.5 mV)
+   * - 150 mW
+     - VDD
+     - 2.374% (28.5 mV)
+     - 0.933% (11.2 mV)
+   * - 150 mW
+     - VSS
+     - 1.418% (17.0 mV)
+     - 1.202% (14.4 mV)
+
+The 150 mW rows allow for the dense coefficient workload, which may raise the
+partition's power 1.5 to 2 times. They come from a scratch configuration that
+sets ``[power] macro_mw`` and are estimates. The drop scales with the
+partition's power, so VSS reaches the chip's 2% at about 250 mW. Most of what
+remains lies along the VSS ring's west and east sides, where TopMetal1 alone
+carries the current past each VDD strap. Note that the analysis is sensitive to
+where the nodes fall. Without the necks, ending the VSS ring's TopMetal2 pieces
+2 um instead of 5 um from the VDD straps raised the VSS figure at 150 mW from
+1.26% to 1.49%, although it adds metal.
+
+We did not add north-south straps across the partition. TopMetal2 is the only
+free layer there, so each such strap would cut every strap of the other net
+that it crosses, and those would then reach the ring from one side only.
+
+``tests/em`` on the current files of the 150 mW run finds TopMetal2 at 37% of
+its limit (the middle VDD strap near the east edge of the partition), TopMetal1
+at 28%, TopVia2 at 2.4% and the rail stacks under 2%. On signoff-3's grid the
+stacks' landings at the south-west corner had carried 178% (Metal5) and 118%
+(Metal4) at 78.07 mW. A 20 um TopMetal2 strap may carry 320 mA, a 24 um
+TopMetal1 ring side 360 mA and a 28 um pad strap 420 mA. A TopVia2 cut takes
+10 mA, and the array where a 2.2 um partition strap meets a chip strap has ten
+of them.
 
 Signal routing
 --------------
@@ -237,11 +298,10 @@ Both are added to the GDS alone, in the top cell ``asrc_chip``.
 Status
 ------
 
-The partition has no abstract yet, so the flow was run on a generated
-placeholder kept in the build folder: a 1,780 um block with its pins on the
-edges that face their pads, TopMetal1 supply straps of 10 um every 60 um and
-Metal1 to Metal5 blocked. The netlist came from the chip RTL. Every figure
-below rests on that placeholder.
+The figures below come from run chip-grid-1: the chip flow around route-3's
+partition (``make -f flow/chip/chip.mk``, four threads), and sign-off's layout,
+timing, power and IR checks on its database with the partition at its own
+78.07 mW.
 
 .. list-table::
    :header-rows: 1
@@ -249,35 +309,33 @@ below rests on that placeholder.
    * - step
      - result
    * - floorplan
-     - 66 pads, 4 corners, fillers and 66 bond pads placed
+     - 66 pads, 4 corners, fillers and 66 bond pads. The die is 2,725.6 um a
+       side, 7,428,895 um², 105 um² inside the specification's outline goal.
    * - power grid
-     - ``check_power_grid`` clean on VDD, VSS, IOVDD and IOVSS. One strap of the
-       south-east VSS pad is left out beside the east ring.
+     - ``check_power_grid`` clean on VDD, VSS, IOVDD and IOVSS. 16 pad straps,
+       19 VDD straps narrowed, 54 ring pieces on the second top layer.
    * - placement
      - 50 antenna diodes, ``check_placement`` clean
    * - routing
-     - 50 nets, 0 router violations, 0 antenna violations
-   * - density
-     - Activ 46.4%, GatPoly 20.8%, Metal1 to Metal5 47.5% to 52.4%, TopMetal1
-       53.5%, TopMetal2 52.5%
+     - 50 nets, 0 router violations, 0 antenna violations. Sign-off's routing,
+       grid and macros checks pass.
+   * - timing
+     - Sign-off's slack check passes in both modes at all three corners. The
+       worst output is ``tx4_fsync`` with 0.448 ns at the slow corner, and
+       ``lock`` has 6.56 ns. The constrained check finds ``scan_out[2]``
+       unconstrained in shift mode (see the constraints note, Flow and views).
+   * - IR and current density
+     - see Core supply
+   * - GDS
+     - stream, seal ring and fill in 16 to 17 minutes
+   * - KLayout DRC of the layers this grid draws
+     - Metal1 to TopMetal2, their vias, slits and TopMetal fill: 0 markers,
+       4.9 minutes with four parts
    * - KLayout DRC, main and extra rules with density
-     - 864 markers, all inside kit cells (below), 12.5 minutes with four parts
+     - RESULT
+   * - LVS, sign-off's check
+     - 0 opens, 0 shorts, 22,562 instances, 104 nets and 54 ports compared.
+       Its item for the inside of ``asrc_core`` wants the partition's own
+       sign-off report, which was being rewritten at the time.
 
-The markers that remain lie inside the kit's own cells.
-
-.. list-table::
-   :header-rows: 1
-
-   * - rule
-     - markers
-     - where
-   * - Pad.kR
-     - 576
-     - TopVia2 under the opening of ``bondpad_70x70``, inside its own cell
-   * - metal1_pin_Offgrid
-     - 288
-     - Metal1 pin shapes of ``sg13g2_IOPadOut30mA``, 12 in each of the 24 pads
-
-LVS, sign-off, the IR analysis and the stricter antenna deck were not run. The
-fill took 4.5 minutes on the placeholder and will grow with the partition's own
-shapes.
+The stricter antenna deck and sign-off's own DRC were not run on this layout.

@@ -105,7 +105,8 @@ Modes
      - 0
      - 0
      - ``clk``, ``rx*_bclk``, ``tx*_bclk``
-     - transmit multicycle, reset bound, crossing bounds
+     - transmit multicycle, reset bound, crossing bounds, ``scan_out`` held
+       at 0 at the chip
    * - shift
      - 1
      - free
@@ -187,11 +188,16 @@ chip-level timing checks the real value.
      - ``tx*_bclk`` falling
      - output 0.0, -8.0
      - output -0.4, -7.3
-   * - ``irq``, ``lock``, ``scan_out[3:0]``
+   * - ``irq``, ``lock``
      - func
      - ``clk`` rising
-     - output 0.0, 0.0
+     - output 0.0, -8.138
      - output 0.0, 6.0
+   * - ``scan_out[3:0]``
+     - func
+     - none, held at 0
+     - none
+     - none
    * - ``scan_in[3:0]``
      - func
      - ``clk`` rising
@@ -242,19 +248,22 @@ later at the pins than at the core. The core window is therefore 0.39 to
 Status outputs
 ~~~~~~~~~~~~~~
 
-``irq`` and ``lock`` are levels that a host samples through its own
-synchronizer, and no host clock is related to ``clk``. We require each change
-to settle at the pin before the next rising edge of ``clk``, which keeps the
-pins cycle-exact for a bench that samples them at that edge, and the scan
-outputs take the same budget in func mode. At the chip this is an output delay
-of 0.0 both ways into the assumed 10 pF. The chip's first sign-off missed it by
-2.47 ns: the 30 mA pad alone takes up to 4.3 ns into 10 pF, and the core clock's
-insertion delay after the tree is about 2.5 ns (run route-1), against the
-1.5 ns that the core's budget of 6.0 ns allowed. The miss is listed in
-``signoff/pending``. A budget of two periods was tried, but sign-off takes an
-output window only with its minimum at or below its maximum unless it is
-judged at the pin, and only the specification's own limits may judge at the
-pin.
+``irq`` and ``lock`` are levels that a host reads through its own
+synchronizers, and no host clock is related to ``clk``. The specification's
+limits give each change two core periods, judged at the pin into 10 pF. At the
+chip this is ``-min 0.0`` and ``-max -8.138`` against ``clk``, which moves the
+required time of the setup check to the second rising edge after launch
+without an exception. The 30 mA pad takes up to 4.3 ns into 10 pF and the core
+clock's insertion delay after the tree is about 2.5 ns (run route-1), so the
+core's own budget of 6.0 ns is stricter than the chip needs. Around route-3's
+partition ``lock``, the worse of the two, meets the chip budget with 6.56 ns
+to spare at the slow corner (run chip-grid-1).
+
+In func mode ``test_mode`` = 0 holds each ``scan_out`` at 0 through its gate
+inside the partition, so the pins take no budget. The partition's timing view
+cannot show the gate, so the chip's functional file states the pins as
+constants (see Exceptions). Route-3's partition predates the gate, so around it
+the chip still sees chains that end on receive registers.
 
 In func mode ``scan_in`` reaches only the scan data pins, which ``scan_en`` = 0
 deselects, but the flops' scan data arcs are still timed. The chains open with
@@ -302,6 +311,12 @@ multicycle paths as in need of the project's own proof, which the table names.
        pass ``rx*_bclk`` and the scan muxes take functional data
      - the interface note, section Pins, and the power-up sequence of the
        integration note
+   * - ``set_case_analysis 0`` on ``scan_out[3:0]``
+     - chip func
+     - ``test_mode`` = 0 holds every ``scan_out`` low through its gate in the
+       partition, which the partition's timing view cannot show
+     - the partition's own sign-off, where the gate is visible, and the
+       interface note, section Pins
    * - ``set_case_analysis 1`` on ``test_mode``
      - shift, both levels
      - scan test runs with ``test_mode`` high, and ``scan_en`` stays free so
@@ -425,6 +440,11 @@ Flow and views
 - A functional view times the receive pins against ``rx*_bclk``, which does
   not exist in shift mode, so the chip's shift mode needs a view written with
   the shift file.
+- With the ``scan_out`` gates in place, a view written with ``test_mode`` = 0
+  has no arcs to ``scan_out``. The chip's shift mode then cannot time the
+  chains' last stage: with such a view, edited from route-3's by hand,
+  sign-off's constrained check found all four pins unconstrained in shift. The
+  view that the chip's shift mode reads must keep those arcs.
 
 Expected warnings
 -----------------

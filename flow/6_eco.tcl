@@ -20,6 +20,7 @@ set reports $run_dir/reports
 set block [ord::get_db_block]
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlygate4sd*}
 source [file join [file dirname [info script]] route_layers.tcl]
+source [file join [file dirname [info script]] antenna_repair.tcl]
 
 # EXTRACTED PARASITICS
 # Routed wires on long nets carry more capacitance than global routing estimated, so slews, loads and slack are
@@ -105,16 +106,7 @@ filler_placement $fillers
 global_connect
 check_placement
 
-set rounds 0
-while {[check_antennas -report_file $reports/${label}_antenna.rpt] > 0 && $rounds < 3} {
-  remove_fillers
-  repair_antennas sg13g2_antennanp -ratio_margin 20
-  filler_placement $fillers
-  global_connect
-  detailed_route {*}$route_options
-  incr rounds
-}
-set antenna_nets [check_antennas -report_file $reports/${label}_antenna.rpt]
+set antenna_nets [repair_routed_antennas $reports/${label}_antenna.rpt $route_options $fillers]
 set drc_count [regexp -all -line {^\s*violation type:} [exec cat $reports/${label}_drc.rpt]]
 if {![design_is_routed -verbose]} {
   error "nets left unrouted"
@@ -123,19 +115,10 @@ lappend summary "ECO detailed route: $drc_count DRC violations, $antenna_nets ne
 lappend summary [area_line]
 
 # METAL FILL
-# The chip's 800 um density windows need 25% of Metal1 to Metal5, and the routing alone leaves Metal2 at about 16%
-# over the logic, so the partition carries its own fill shapes, by the platform's fill rules. The top metals are left
-# out, since the chip's grid runs over the partition on TopMetal2. The router does not see fill, so only the last
-# round adds it.
+# The chip's 800 um density windows need 25% of Metal1 to Metal5 over the partition too. The router does not see
+# fill, so only the last round adds it.
 if {$::env(ECO_FILL)} {
-  set fill_rules $run_dir/fill_metal1_to_metal5.json
-  exec python3 -c {
-import json, sys
-rules = json.load(open(sys.argv[1]))
-rules["layers"] = {name: layer for name, layer in rules["layers"].items() if name in ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5")}
-json.dump(rules, open(sys.argv[2], "w"), indent=2)
-} $::env(PLATFORM_DIR)/fill.json $fill_rules
-  density_fill -rules $fill_rules
+  source [file join [file dirname [info script]] metal_fill.tcl]
 }
 
 set summary_file [open $reports/${label}_summary.rpt w]

@@ -10,6 +10,7 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_
 # GLOBAL ROUTE
 # Overflow ends the stage here, before any detailed routing, with the congestion report left for review.
 source [file join [file dirname [info script]] route_layers.tcl]
+source [file join [file dirname [info script]] antenna_repair.tcl]
 pin_access
 utl::teeStringBegin
 set failed [catch {global_route -congestion_report_file $reports/6_congestion.rpt -verbose} message]
@@ -66,17 +67,7 @@ set route_options [list -output_drc $reports/6_route_drc.rpt -verbose 1]
 detailed_route {*}$route_options
 
 # Diodes need free sites, so the fill is taken out for each further round and put back after it.
-set rounds 0
-while {[check_antennas -report_file $reports/6_antenna.rpt] > 0 && $rounds < 3} {
-  remove_fillers
-  repair_antennas sg13g2_antennanp -ratio_margin 20
-  filler_placement $fillers
-  global_connect
-  detailed_route {*}$route_options
-  incr rounds
-}
-
-set antenna_nets [check_antennas -report_file $reports/6_antenna.rpt]
+set antenna_nets [repair_routed_antennas $reports/6_antenna.rpt $route_options $fillers]
 set drc_count [regexp -all -line {^\s*violation type:} [exec cat $reports/6_route_drc.rpt]]
 if {![design_is_routed -verbose]} {
   error "nets left unrouted"

@@ -31,4 +31,10 @@ set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name asrc_core_$corner -cell_name asrc_core $run_dir/asrc_core_$corner.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $run_dir/asrc_core.lef
+
+  # ANTENNA FIGURES
+  # write_abstract_lef gives the pins no antenna figures, so the chip's check_antennas would see no gate behind our
+  # inputs. The script reads the pin models through odb, which only the Python interface returns.
+  puts [exec openroad -no_splash -no_init -python -exit [file join [file dirname [info script]] antenna_lef.py] \
+    $run_dir/6_final.odb $run_dir/asrc_core.lef 2>@1]
 }

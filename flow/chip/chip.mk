@@ -10,7 +10,11 @@ CHIP_THREADS ?= 4
 CORE_LEF ?= $(CHIP_ROOT)/build/flow/main/asrc_core.lef
 CORE_GDS ?= $(CHIP_ROOT)/build/flow/main/6_final.gds
 
-export CHIP_ROOT CHIP_DIR CHIP_BUILD CHIP_THREADS CORE_LEF CORE_GDS
+# The partition's GDS holds the SRAMs' empty placeholder cells. The top Makefile
+# sets the same pattern for the partition's own stream.
+GDS_ALLOW_EMPTY ?= RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
+export CHIP_ROOT CHIP_DIR CHIP_BUILD CHIP_THREADS CORE_LEF CORE_GDS GDS_ALLOW_EMPTY
 
 DRC_DIR = $(CHIP_BUILD)/drc
 DRC = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
