@@ -100,6 +100,15 @@ compared with.
      - 0
      - router 0
      - 970,241
+   * - route-4
+     - :doc:`route-4`
+     - whole flow with gated scan outputs and three ECO rounds; sign-off preview
+     - +0.145 (flow, 1.17x); +0.352 (sign-off)
+     - 0.000
+     - +0.081 (fast); +0.076 (sign-off)
+     - 0
+     - router 0, kit deck 0
+     - 961,676
    * - signoff-2
      - :doc:`signoff-2`
      - sign-off of route-3 and the chip around it
