@@ -208,10 +208,38 @@ proc reaches_port {net port} {
     }
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {![$iterm isOutputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        lappend pending [[$inst findITerm X] getNet]
+      } elseif {[is_scan_out_gate $inst] && [[$iterm getMTerm] getName] eq "A"} {
         lappend pending [[$inst findITerm X] getNet]
       }
     }
+  }
+  return 0
+}
+
+# A chain leaves through its scan_out gate, whose other input must come from test_mode through buffers only.
+proc is_scan_out_gate {inst} {
+  return [regexp {^g_scan_out\[[0-9]+\]\.u_gate\.u_and$} [string map {\\ {} / .} [$inst getName]]]
+}
+proc driven_by_port {net port} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq $port} {
+        return 1
+      }
+    }
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        set next [[$inst findITerm A] getNet]
+      }
+    }
+    set net $next
   }
   return 0
 }
@@ -239,6 +267,13 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
     set complete [expr {$net ne "NULL" && [reaches_port $net "scan_out\[$chain\]"]}]
   }
   verdict $complete "chain $chain runs from scan_in\[$chain\] to scan_out\[$chain\] through $length flops"
+  set gated 0
+  foreach inst [$block getInsts] {
+    if {[is_scan_out_gate $inst] && [string map {\\ {} / .} [$inst getName]] eq "g_scan_out\[$chain\].u_gate.u_and"} {
+      set gated [driven_by_port [[$inst findITerm B] getNet] test_mode]
+    }
+  }
+  verdict $gated "scan_out\[$chain\] is gated by test_mode"
   lappend lengths $length
 }
 set chained [tcl::mathop::+ {*}$lengths]
