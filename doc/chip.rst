@@ -44,7 +44,7 @@ the chip's tracks.
 Pad ring
 --------
 
-A row between two corners is 1,900 um long and has 23 sites of 80 um. We spread
+A row between two corners is 2,725.6 − 2 x (140 + 180) = 2,085.6 um long and has 26 sites of 80 um. We spread
 the pads of each row at an equal pitch in the order of the pad note (Pads, Pad
 order), so that every gap between two pads takes I/O fillers. No pad abuts
 another, which keeps the kit's supply pads clear of the rule they break when
@@ -60,24 +60,24 @@ they abut.
      - free sites
    * - west
      - 20
-     - 95.00
-     - 15.00
-     - 3
+     - 104.28
+     - 24.28
+     - 6
    * - east
      - 20
-     - 95.00
-     - 15.00
-     - 3
+     - 104.28
+     - 24.28
+     - 6
    * - north
      - 10
-     - 190.00
-     - 110.00
-     - 13
+     - 208.56
+     - 128.56
+     - 16
    * - south
      - 16
-     - 118.75
-     - 38.75
-     - 7
+     - 130.35
+     - 50.35
+     - 10
 
 - Pads are found by query. A signal pad is the pad on the net of the chip port
   with the signal's name, and the supply pads of a row are taken in name order

@@ -207,8 +207,8 @@ Power grid
   gets no via.
 - A TopMetal1 strap carries up to 33 mA (15 mA/um). With 25 straps a net the
   partition's pins carry about 0.8 A, far above any current of this design. The
-  static IR drop (2% inside ``asrc_core``) is measured by sign-off and was not
-  run here.
+  static IR drop (1% inside ``asrc_core``, the specification's share) is
+  measured by sign-off, not by this note.
 
 Scan chains
 -----------
@@ -292,7 +292,7 @@ figures are at the slow corner with 5% derate and ideal clocks.
 
 - With every capture register beside its DOUT pin, every bank has the same
   read slack (0.79 ns at placement parasitics with ideal clocks), so the
-  farthest bank (bank 0) is no worse than the nearest.
+  farthest bank is no worse than the nearest.
 - The clock tree stage takes the SRAMs' clock pins off the net while the tree
   is built, then drives each macro from its own ``sg13g2_buf_8`` on the branch
   that arrives 0.9 ns before its capture registers. Balanced with its registers,

@@ -301,9 +301,13 @@ from y = 30.02 um to 1,935.58 um of its 1,965.6 um height.
 The abstract blocks Metal1 to TopMetal1 over the whole partition, so the chip
 joins these straps from TopMetal2 only. The chip note describes that grid.
 
-The partition's LEF does not yet carry antenna data for its pins. The chip
-therefore places a diode beside every partition input (the chip note, section
-Signal routing).
+The partition's LEF carries antenna data for its pins, written from the
+routed database when the views are made: ``ANTENNAGATEAREA`` on each input pin
+(the largest gate area that the pin drives inside), ``ANTENNADIFFAREA`` on each
+output pin (its driver's diffusion), and the partial metal and cut areas of
+the pin's net by layer. A top that reads the LEF can therefore judge the wires
+that it adds to a pin. The chip also places a diode beside every partition
+input (the chip note, section Signal routing), which predates the data.
 
 Board
 -----

@@ -305,9 +305,10 @@ SRAM's clock to arrive no later than the clock of its capture registers. An
 early SRAM clock costs little on the request side. Address and data setup at the
 SRAM are negative, and the enables need up to about 1 ns at slow input slews.
 
-The path from edge 3 to edge 4 carries the longest wire. The DOUT pins of banks
-0 and 1 are about 1,500 um from the crossbar by Manhattan distance, inside one
-cycle of flight.
+The path from edge 3 to edge 4 carries the longest wire. Where the crossbar's
+registers settle decides which bank is farthest: in route-3 it was bank 4, whose
+capture registers lie 1,481 um from them by Manhattan distance, inside one cycle
+of flight, and the nearest was bank 3 at 527 um.
 The read slack of each bank is given in the floorplan note.
 
 Latency between frame boundaries
