@@ -24,8 +24,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 # TESTER INPUTS
 # The receive BCLK pins are held low by the tester in shift, where the clock muxes pass clk instead. The partition's
-# timing view comes from functional constraints and clocks a chain that ends on a receive register from its BCLK
-# pin, so the held pins are also stated as constants.
+# timing view comes from functional constraints and relates the receive pins to their BCLK pins, so the held pins
+# are also stated as constants.
 set_case_analysis 0 [get_ports rx*_bclk]
 set pins [get_ports {rst_n scan_en scan_in* rx*_bclk rx*_sdin rx*_fsync}]
 set_input_delay -clock clk -min 4.0 $pins

@@ -442,9 +442,12 @@ Flow and views
   the shift file.
 - With the ``scan_out`` gates in place, a view written with ``test_mode`` = 0
   has no arcs to ``scan_out``. The chip's shift mode then cannot time the
-  chains' last stage: with such a view, edited from route-3's by hand,
-  sign-off's constrained check found all four pins unconstrained in shift. The
-  view that the chip's shift mode reads must keep those arcs.
+  chains' last stage, and signoff-4 found all four pins unconstrained there.
+  The views are therefore written with the constant on every load of the
+  ``test_mode`` tree except the four gates, which keeps the clock muxes and
+  reset bypasses in their functional setting and gives each ``scan_out`` an
+  arc from ``clk`` and one from ``test_mode``. The chip's functional file
+  holds the ``scan_out`` pins at 0 instead.
 
 Expected warnings
 -----------------

@@ -218,8 +218,13 @@ exists. After global placement the flops are stitched into four chains by a
 serpentine walk over 100 um strips, each chain taking a quarter of them. The
 falling-edge transmit registers open the chains, so every change of clock edge
 goes from falling to rising with half a period of margin and needs no lockup
-latch, and ``scan_out`` leaves from a rising-edge flop. A chain whose last flop
-would be a synchronizer's first stage swaps it with the flop before. In place-1
+latch, and ``scan_out`` leaves from a rising-edge flop. Each chain ends on its
+last member that ``clk`` clocks through buffers and clock gates alone and that
+is no synchronizer's first stage, which is moved to the end. The partition's
+timing views are written with functional constraints, so a chain that ended on
+a receive register would give its ``scan_out`` an arc from an ``rx*_bclk`` pin,
+which the chip holds in shift. In signoff-4, chain 2 ended so and the chip's
+shift mode found ``scan_out[2]`` unconstrained. In place-1
 the falling-edge registers ended the chains, and ``scan_out`` then left half a
 period late against its functional budget (-4.08 ns). Run place-4 has chains of
 1,793 and 1,794 flops.

@@ -715,13 +715,16 @@ a bad input and seen to fail.
        1,716 errors
    * - ``flow/check_floorplan.tcl``
      - utilization, halos, pin sides, macro orientation, chains and routing
-       layers of the placed design against the flow's settings, and each
-       ``scan_out`` gated by ``test_mode``
+       layers of the placed design against the flow's settings, each
+       ``scan_out`` gated by ``test_mode``, and each chain ending on a flop
+       that ``clk`` clocks
      - CI, ``make signoff``
      - a placed trial database with bank 2 turned R180, ``rx0_sdin`` moved
        off the west edge and ``scan_in[1]`` cut: six ``FAIL`` lines. Route-4's
        placed database with the ``test_mode`` input of chain 1's gate cut:
-       ``FAIL scan_out[1] is gated by test_mode``
+       ``FAIL scan_out[1] is gated by test_mode``. The placed database of
+       signoff-4, stitched before the chain-end rule: ``FAIL chain 2 ends on
+       a flop clocked from clk (u_rx1/word_slot[2]...)``
    * - ``tests/flat/flat_timing.tcl``
      - both levels' netlists and sign-off's parasitics in one ``sta``
        session, func and shift, slow and fast corners

@@ -27,6 +27,42 @@ delete_generated_clock [get_clocks tx*_bclk]
 unset_timing_derate
 set_clock_latency -source 0 [all_clocks]
 
+# SCAN OUTPUT ARCS
+# test_mode = 0 would leave scan_out without arcs, and the chip's shift mode could not time the chains' last stage.
+# The constant is therefore placed on every load of the test_mode tree except the scan_out gates, with its polarity
+# behind the tree's inverters, so that the clock muxes and reset bypasses keep their functional setting.
+unset_case_analysis [get_ports test_mode]
+set block [ord::get_db_block]
+set front [list [list [$block findNet test_mode] 0]]
+set gate_pins 0
+while {[llength $front] > 0} {
+  lassign [lindex $front 0] net value
+  set front [lrange $front 1 end]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set pin_name [$inst getName]/[[$iterm getMTerm] getName]
+    if {[regexp {^sg13g2_(buf|inv)_} $master]} {
+      set next [expr {[string match sg13g2_inv_* $master] ? 1 - $value : $value}]
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend front [list [$output getNet] $next]
+        }
+      }
+    } elseif {[string match {g_scan_out*u_gate/u_and} [string map {\\ {}} [$inst getName]]]} {
+      incr gate_pins
+    } else {
+      set_case_analysis $value [get_pins $pin_name]
+    }
+  }
+}
+if {$gate_pins != 4} {
+  error "test_mode reaches $gate_pins scan_out gates, not 4"
+}
+
 # VIEWS
 write_timing_model -library_name asrc_core_$corner -cell_name asrc_core $run_dir/asrc_core_$corner.lib
 if {$corner eq "slow"} {

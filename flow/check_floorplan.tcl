@@ -244,11 +244,37 @@ proc driven_by_port {net port} {
   return 0
 }
 
+# The last flop of a chain must take its clock from the clk port, through buffers, inverters and clock gates only,
+# since the partition's timing view relates scan_out to that flop's clock pin.
+proc clock_source {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      set driver [$iterm getInst]
+      if {![$iterm isOutputSignal] || ![regexp {^sg13g2_(buf|inv|slgcp|lgcp)_} [[$driver getMaster] getName]]} {
+        continue
+      }
+      set input [$driver findITerm CLK]
+      if {$input eq "NULL"} {
+        set input [$driver findITerm A]
+      }
+      set next [$input getNet]
+    }
+    set net $next
+  }
+  return ""
+}
+
 set lengths {}
 for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
   set scan_in [$block findBTerm "scan_in\[$chain\]"]
   set length 0
   set complete 0
+  set last ""
   if {$scan_in ne "NULL"} {
     set net [$scan_in getNet]
     set seen [dict create]
@@ -258,6 +284,7 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
         break
       }
       dict set seen [$flop getName] 1
+      set last $flop
       incr length
       set net [[$flop findITerm Q] getNet]
       if {$net eq "NULL"} {
@@ -274,6 +301,8 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
     }
   }
   verdict $gated "scan_out\[$chain\] is gated by test_mode"
+  set source [expr {$last eq "" ? "" : [clock_source $last]}]
+  verdict [expr {$source eq "clk"}] "chain $chain ends on a flop clocked from clk ([expr {$last eq "" ? "none" : [$last getName]}])"
   lappend lengths $length
 }
 set chained [tcl::mathop::+ {*}$lengths]

@@ -28,6 +28,38 @@ foreach inst [$block getInsts] {
 }
 puts "scan flops: [llength $rising] rising edge, [llength $falling] falling edge"
 
+# CLOCK SOURCES
+# A flop's clock is traced back through buffers, inverters and clock gates to a port, or to a clock mux.
+proc clock_source {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 32} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    if {[string match sg13g2_mux2_* [[$driver getMaster] getName]]} {
+      return mux
+    }
+    set input [$driver findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$driver findITerm A]
+    }
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
 # ORDER BY LOCATION
 # Flops are walked in a serpentine over horizontal strips, so that each chain takes a compact region.
 set strip [expr {round($::env(SCAN_STRIP) * $dbu)}]
@@ -57,11 +89,21 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set last_falling [expr {($chain + 1) * [llength $falling_order] / $chain_count - 1}]
   set members [concat [lrange $falling_order $first_falling $last_falling] [lrange $rising_order $first_rising $last_rising]]
 
-  # A chain must not end on a synchronizer's first stage, so such a flop trades places with the one before it.
-  set last [expr {[llength $members] - 1}]
-  if {[string match *first_stage* [[lindex $members $last] getName]]} {
-    set members [lreplace $members [expr {$last - 1}] $last [lindex $members $last] [lindex $members [expr {$last - 1}]]]
+  # CHAIN END
+  # The chain ends on the last member that clk clocks directly and that is no synchronizer's first stage. A chain
+  # that ended on a receive register would leave scan_out clocked from an rx*_bclk pin in the partition's timing
+  # view, whose functional constraints set the clock muxes, and the chip's shift mode holds those pins.
+  set end [llength $members]
+  while {[incr end -1] >= 0} {
+    set inst [lindex $members $end]
+    if {[clock_source $inst] eq "clk" && ![string match *first_stage* [$inst getName]]} {
+      break
+    }
   }
+  if {$end < 0} {
+    error "chain $chain has no flop clocked from clk to end on"
+  }
+  set members [concat [lreplace $members $end $end] [list [lindex $members $end]]]
 
   set scan_in [$block findBTerm "scan_in\[$chain\]"]
   if {$scan_in eq "NULL"} {
