@@ -727,7 +727,9 @@ a bad input and seen to fail.
        a flop clocked from clk (u_rx1/word_slot[2]...)``
    * - ``tests/flat/flat_timing.tcl``
      - both levels' netlists and sign-off's parasitics in one ``sta``
-       session, func and shift, slow and fast corners
+       session, func and shift, slow and fast corners, with the standard
+       cells' and the 512x64 SRAM's Liberty from the flow's platform, as the
+       flow and sign-off read them
      - ``make signoff``
      - a missing chip netlist: ``FLAT FAIL: missing ...``. It also failed on
        route-1 itself (setup -1.544 ns)

@@ -6,15 +6,22 @@ set core_out $::env(CORE_OUT)
 set mode $::env(MODE)
 set corner $::env(CORNER)
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 
 # LIBRARIES
+# The flow and sign-off read the standard cells and the 512x64 SRAM from the flow's platform, whose copies differ
+# from the kit's (cell library revision 0.1.3 against the kit's 0.1.4), so flat timing reads the same files.
 array set std {slow sg13g2_stdcell_slow_1p08V_125C fast sg13g2_stdcell_fast_1p32V_m40C}
 array set io {slow sg13g2_io_slow_1p08V_3p0V_125C fast sg13g2_io_fast_1p32V_3p6V_m40C}
 array set sram {slow slow_1p08V_125C fast fast_1p32V_m55C}
-read_liberty $kit/sg13g2_stdcell/lib/$std($corner).lib
+read_liberty $platform/$std($corner).lib
 read_liberty $kit/sg13g2_io/lib/$io($corner).lib
 foreach macro {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} {
-    read_liberty $kit/sg13g2_sram/lib/${macro}_$sram($corner).lib
+    set file $platform/${macro}_$sram($corner).lib
+    if {![file exists $file]} {
+        set file $kit/sg13g2_sram/lib/${macro}_$sram($corner).lib
+    }
+    read_liberty $file
 }
 
 # NETLISTS AND PARASITICS
