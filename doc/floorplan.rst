@@ -365,14 +365,14 @@ stages are listed beside the banks'.
 
 Stage 5 is shared by all six banks, because the crossbar has selected the bank
 by then. The figures below come from ``flow/handoff/bank_slack.tcl`` (``make
-bank-slack``) on the database of run route-3 (``build/flow/main``). Setup is
+bank-slack``) on the database of run signoff-4, the partition that sign-off passed. Setup is
 taken at the slow corner with the flow's extraction at 1.17 times the
 capacitance, and hold at the fast corner with the nominal extraction. The SRAMs
 are timed by the kit's Liberty of the same corner, and the SDC's 5% derate and
 uncertainty apply. The DOUT column is the Manhattan distance from the centre of
 the macro's DOUT pins to the centre of the crossbar's ``lane_word`` registers.
 
-.. list-table:: Setup slack (ns), route-3, slow corner, maximum RC
+.. list-table:: Setup slack (ns), signoff-4, slow corner, maximum RC
    :header-rows: 1
 
    * - memory
@@ -383,63 +383,63 @@ the macro's DOUT pins to the centre of the crossbar's ``lane_word`` registers.
      - stage 4
      - stage 5
    * - bank 0
-     - 1,167
-     - 4.001
-     - 5.973
-     - 1.485
-     - 4.514
-     - 5.760
+     - 1,184
+     - 3.906
+     - 5.701
+     - 1.550
+     - 4.267
+     - 6.101
    * - bank 1
-     - 801
-     - 3.923
-     - 6.080
-     - 1.386
-     - 4.478
-     - 5.760
+     - 802
+     - 4.138
+     - 5.950
+     - 1.443
+     - 4.535
+     - 6.101
    * - bank 2
-     - 892
-     - 4.202
-     - 5.786
-     - 1.657
-     - 4.839
-     - 5.760
+     - 909
+     - 3.896
+     - 5.719
+     - 1.679
+     - 4.965
+     - 6.101
    * - bank 3
-     - 527
-     - 4.027
-     - 5.763
-     - 1.620
-     - 4.904
-     - 5.760
+     - 528
+     - 3.424
+     - 5.125
+     - 1.379
+     - 5.044
+     - 6.101
    * - bank 4
-     - 1,481
-     - 3.914
-     - 5.724
-     - 1.654
-     - 4.579
-     - 5.760
+     - 1,480
+     - 4.036
+     - 5.675
+     - 1.675
+     - 4.657
+     - 6.101
    * - bank 5
-     - 1,115
-     - 3.755
-     - 5.855
-     - 1.625
-     - 4.197
-     - 5.760
+     - 1,098
+     - 3.503
+     - 5.425
+     - 1.602
+     - 4.510
+     - 6.101
    * - coefficient table
      -
-     - 4.524
-     - 5.836
-     - 1.492
-     - 4.361
-     - 5.261
+     - 4.528
+     - 5.736
+     - 1.585
+     - 4.333
+     - 5.367
    * - transmit buffer
      -
-     - 5.131
-     - 5.736
-     - 2.862
-     - 4.574
+     - 4.747
+     - 5.991
+     - 2.805
+     - 4.509
      -
 
-.. list-table:: Hold slack (ns), route-3, fast corner, nominal RC
+.. list-table:: Hold slack (ns), signoff-4, fast corner, nominal RC
    :header-rows: 1
 
    * - memory
@@ -449,73 +449,74 @@ the macro's DOUT pins to the centre of the crossbar's ``lane_word`` registers.
      - stage 4
      - stage 5
    * - bank 0
-     - 0.285
-     - 0.098
-     - 1.823
-     - 0.603
-     - 0.220
+     - 0.327
+     - 0.185
+     - 1.801
+     - 0.569
+     - 0.107
    * - bank 1
-     - 0.410
-     - 0.050
-     - 1.880
      - 0.398
-     - 0.220
-   * - bank 2
-     - 0.320
-     - 0.172
-     - 1.710
-     - 0.474
-     - 0.220
-   * - bank 3
-     - 0.211
-     - 0.084
-     - 1.790
-     - 0.344
-     - 0.220
-   * - bank 4
-     - 0.424
-     - 0.121
-     - 1.785
-     - 0.511
-     - 0.220
-   * - bank 5
-     - 0.430
      - 0.085
-     - 1.754
-     - 0.448
-     - 0.220
+     - 1.836
+     - 0.407
+     - 0.107
+   * - bank 2
+     - 0.389
+     - 0.140
+     - 1.757
+     - 0.427
+     - 0.107
+   * - bank 3
+     - 0.268
+     - 0.093
+     - 1.859
+     - 0.274
+     - 0.107
+   * - bank 4
+     - 0.475
+     - 0.117
+     - 1.774
+     - 0.442
+     - 0.107
+   * - bank 5
+     - 0.479
+     - 0.146
+     - 1.684
+     - 0.388
+     - 0.107
    * - coefficient table
-     - 0.183
-     - 0.148
-     - 1.746
-     - 0.326
-     - 0.323
+     - 0.173
+     - 0.172
+     - 1.715
+     - 0.315
+     - 0.339
    * - transmit buffer
-     - 0.286
-     - 0.151
-     - 1.376
-     - 0.466
+     - 0.275
+     - 0.129
+     - 1.426
+     - 0.577
      -
 
-- Stage 3 decides the read on every memory. The banks keep 1.386 to
-  1.657 ns there and more than 3.7 ns on every other stage.
-- The crossbar's registers settled north-east of the core centre in route-3
-  (x 1,037 to 1,260 um, y 1,244 to 1,376 um), so the farthest bank is bank 4
-  in the south inner row (1,481 um) and the nearest is bank 3 (527 um), not
-  banks 0 and 1 as the specification expected. Bank 4 loses 0.325 ns against
-  bank 3 on stage 4 (4.579 against 4.904 ns) and is 0.034 ns better on stage 3
-  (1.654 against 1.620 ns). Distance therefore costs a few tenths of a
-  nanosecond on a stage with over 4 ns to spare.
-- The worst bank is bank 1 (1.386 ns on stage 3), whose SRAM clock leads its
-  capture registers by the least (below).
-- The least hold slack is on stage 2, at the SRAM inputs (0.050 ns on bank 1),
+- Stage 3 decides the read on every memory. The banks keep 1.379 to
+  1.679 ns there and more than 3.4 ns on every other stage.
+- The farthest bank from the crossbar's ``lane_word`` registers is bank 4 in
+  the south inner row (1,480 um) and the nearest is bank 3 (528 um), not banks
+  0 and 1 as the specification first expected, because the crossbar settles
+  north-east of the core centre. Bank 4 loses 0.387 ns against bank 3 on
+  stage 4 (4.657 against 5.044 ns) and is 0.296 ns better on stage 3 (1.675
+  against 1.379 ns). Distance therefore costs a few tenths of a nanosecond on a
+  stage with over 4 ns to spare, and stage 3 depends on the SRAM clock's lead
+  instead.
+- The worst bank is bank 3 (1.379 ns on stage 3), whose SRAM clock leads its
+  capture registers by 0.811 ns, the least of the six banks (below).
+- The least hold slack is on stage 2, at the SRAM inputs (0.085 ns on bank 1),
   which is the price of the early SRAM clocks.
 
 The clock tree stage clocks every SRAM ahead of its capture registers by
 ``SRAM_CLOCK_LEAD`` (0.9 ns), measured on placement parasitics. The routed lead
 differs from macro to macro.
 
-.. list-table:: SRAM clock lead, route-3 (ns)
+.. list-table:: SRAM clock lead, signoff-4 (ns)
    :header-rows: 1
 
    * - memory
@@ -526,69 +527,69 @@ differs from macro to macro.
      - stage 3 setup without the lead
      - stage 2 hold without the lead
    * - bank 0
-     - 1.812
-     - 2.653
-     - 0.841
-     - 0.335
-     - 0.644
-     - -0.236
+     - 1.680
+     - 2.597
+     - 0.917
+     - 0.366
+     - 0.633
+     - -0.181
    * - bank 1
-     - 1.806
-     - 2.591
-     - 0.785
-     - 0.306
-     - 0.601
-     - -0.256
+     - 1.631
+     - 2.465
+     - 0.833
+     - 0.321
+     - 0.609
+     - -0.236
    * - bank 2
-     - 1.460
-     - 2.571
-     - 1.111
-     - 0.457
-     - 0.546
-     - -0.285
+     - 1.378
+     - 2.499
+     - 1.121
+     - 0.431
+     - 0.558
+     - -0.291
    * - bank 3
-     - 1.513
-     - 2.513
-     - 1.000
-     - 0.387
-     - 0.620
-     - -0.302
+     - 1.576
+     - 2.387
+     - 0.811
+     - 0.292
+     - 0.568
+     - -0.199
    * - bank 4
-     - 1.437
-     - 2.420
-     - 0.983
-     - 0.404
-     - 0.671
-     - -0.283
+     - 1.303
+     - 2.320
+     - 1.017
+     - 0.413
+     - 0.658
+     - -0.296
    * - bank 5
-     - 1.502
-     - 2.525
-     - 1.024
-     - 0.405
-     - 0.602
-     - -0.319
+     - 1.277
+     - 2.376
+     - 1.099
+     - 0.447
+     - 0.503
+     - -0.300
    * - coefficient table
-     - 1.572
-     - 2.545
-     - 0.973
-     - 0.412
-     - 0.519
+     - 1.383
+     - 2.446
+     - 1.062
+     - 0.435
+     - 0.523
      - -0.264
    * - transmit buffer
-     - 1.561
-     - 2.503
-     - 0.942
-     - 0.375
-     - 1.921
-     - -0.224
+     - 1.667
+     - 2.447
+     - 0.781
+     - 0.324
+     - 2.025
+     - -0.196
 
 The capture clock is the mean arrival at the registers on the DOUT nets. The
 last two columns are estimates, the routed slack less the lead, with no new
-repair. The early clocks buy 0.79 to 1.11 ns on stage 3 at the slow corner.
-Clocked with their capture registers, the banks and the coefficient table would
-keep only 0.52 to 0.67 ns on their reads, and every SRAM input would miss hold
-at the fast corner by 0.22 to 0.32 ns. Stage 2 pays the lead in setup, where
-it has more than 5.7 ns.
+repair. The early clocks buy 0.81 to 1.12 ns on stage 3 of the banks at the
+slow corner. Clocked with their capture registers, the banks and the
+coefficient table would keep only 0.50 to 0.66 ns on their reads, and every
+SRAM input would miss hold at the fast corner by 0.18 to 0.30 ns. Stage 2 pays
+the lead in setup, where it has more than 5.1 ns.
 
 The same tables can be printed for any run with ``make bank-slack RUN=name``,
 and ``make handoff`` writes them for the handed-over database.

@@ -12,8 +12,11 @@ Hand-off views
 --------------
 
 ``make handoff`` collects the views in ``build/handoff`` (variable
-``HANDOFF``). The current views come from run route-3 (``build/flow/main``)
-and the chip built around it for sign-off run signoff-3 (``build/chip``).
+``HANDOFF``). The current views come from run signoff-4, a ``make signoff``
+from a clean checkout of commit 700ac89 (``build/flow/main`` and
+``build/chip``), whose partition passed sign-off and whose chip did not (the
+run record lists why). ``make handoff`` was run on it from an empty HOME and
+passed its view checks.
 
 .. list-table::
    :header-rows: 1
@@ -250,9 +253,10 @@ pad cells and are derived in the constraints note, section Port budgets.
      - 10 pF
 
 ``scan_out`` has no budget in functional operation, because ``test_mode`` = 0
-holds it low through its gate in the partition. The route-3 views were built
-before that gate and before the two-period budget of ``irq`` and ``lock``.
-Signoff-3 timed them against one core period.
+holds it low through its gate in the partition. The signoff-4 views were
+written with ``test_mode`` = 0 and therefore carry no arcs to ``scan_out``, so
+the chip cannot time those pins in shift from them. The views of later runs
+keep the arcs (the constraints note, section Flow and views).
 
 Power
 -----
@@ -266,15 +270,15 @@ their drops add.
    * - level
      - path
      - share
-     - signoff-3
+     - signoff-4
    * - ``asrc_core``
      - supply pins to the cell rails and macro pins
      - 1%
-     - 0.17% (2.0 mV) at 78.07 mW
+     - 0.13% (1.51 mV) at 73.17 mW, dense workload
    * - ``asrc_chip``
      - supply pads to the partition's supply pins
      - 2%
-     - 1.235% on ``VDD`` (14.8 mV), ``VSS`` within its share
+     - 0.59% (7.04 mV)
 
 The partition's supply pins are its TopMetal1 straps, which run north to south
 from y = 30.02 um to 1,935.58 um of its 1,965.6 um height.

@@ -4,7 +4,7 @@ Runs
 Every run of the core flow that decided something is listed here, failed ones too. Figures are at the slow corner
 (1.08 V, 125 C) with 5% derates and 0.25 ns setup uncertainty, from the run's own reports. Hold is not timed before
 the clock tree. DRC counts come from the kit's KLayout deck and are blank where no GDS was made. ``runs/signoff.csv`` is written by
-``signoff run signoff/asrc_core.toml --record`` (last from route-1) and holds the figures that later runs are
+``signoff run signoff/asrc_core.toml --record`` and the chip's (last from signoff-4) and holds the figures that later runs are
 compared with.
 
 .. list-table::
@@ -127,6 +127,15 @@ compared with.
      - 0
      - core 0; chip density windows only
      - 970,241
+   * - signoff-4
+     - :doc:`signoff-4`
+     - make signoff from a clean checkout of 700ac89; asrc_core PASS (also with --release), chip FAIL
+     - +0.351 (sign-off, max RC)
+     - 0
+     - +0.076
+     - 0
+     - 0 at both levels
+     - 961,852
    * - lanes
      - :doc:`lanes`
      - synthesis only, two and three lanes

@@ -7,70 +7,73 @@ ports that the chip clocks at core/5. The core runs at 122.88 MHz and holds eigh
 coefficient table and a transmit buffer). Slot 15 of port 0 carries CRC-checked configuration packets both ways. The
 die has two levels: `asrc_chip` (66 pads, seal ring, fill) around the hardened partition `asrc_core`.
 
-<img src="runs/route-3.png" width="320" alt="asrc_core routed (run route-3)">
+<img src="runs/signoff-4.png" width="320" alt="asrc_core routed (run signoff-4)">
 
-*asrc_core routed, run route-3: banks 0 to 3 in the north rows, banks 4 and 5, the coefficient table and the
-transmit buffer in the south rows, logic in the centre band, metal fill in the free areas. The chip around it is
-in runs/chip-route-3.png.*
+*asrc_core routed in run signoff-4: banks 0 to 3 in the north rows, banks 4 and 5, the coefficient table and the
+transmit buffer in the south rows, logic in the centre band, metal fill in the free areas. The chip around it is in
+runs/chip-signoff-4.png.*
 
-**The design is not signed off.** Both levels are built to GDS and have a complete sign-off run from one commit
-(signoff-3). `asrc_core` passes 28 of its checks, setup and hold in both modes at every corner, DRC and LVS among
-them, and stays open on one load 0.3 fF over its limit (SIGNOFF OPEN). The chip passes 25, LVS among them, and stays
-open on its status-output budget, its share of the IR-drop limit, the metal density over the partition, the
-antenna check that cannot run at the chip, and the partition's own verdict. Every miss is listed with its figure in
-`signoff/pending`.
+**The design is not signed off, and release 1.0 has not been made.** The last `make signoff` from a clean checkout
+(run signoff-4, commit 700ac89, 4 h 13 min) gave `SIGNOFF PASS` at `asrc_core`, which also passes with `--release`,
+and `SIGNOFF FAIL` at `asrc_chip` on three checks: the four `scan_out` pins are unconstrained in shift and read as
+asynchronous there, because the partition's timing views had no arcs to them, and the chip's draw of mutants
+catches 24 of 30 against 26. The scan causes are fixed in the flow since (commits 1f09d45 and 9960b03, shown on
+signoff-4's database and at placement) but no clean run has been made with them. Every miss is listed with its
+figure in `signoff/pending`.
 
 ## Targets and results
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, setup | 8.138 ns at 1.08 V, 125 C, 250 ps uncertainty, 5% derate | asrc_core WNS +0.137 ns at sign-off (maximum RC); flow -0.051 ns at 1.17 times the capacitance | signoff-3; route-3 |
-| hold | 50 ps uncertainty, fast corner too | asrc_core +0.015 ns worst over both modes and all corners; flat across both levels -0.013 ns in shift at the fast corner | signoff-3 |
-| transmit outputs | 0 to 8 ns after BCLK falling, into 10 pF | met at the chip pins in sign-off at every corner | signoff-3 |
-| status outputs | our budget: settle within one core period at the pin | missed by up to 2.425 ns at the slow corner (irq, lock, scan_out; the 30 mA pad takes 4.3 ns into 10 pF) | signoff-3 |
-| size | about 30,000 cells, eight SRAMs | 47,968 cells after synthesis (43,749 without its buffers), 55,819 routed; eight SRAMs | route-3 |
-| bank read, request to lane | at most 5 cycles, equal on all six banks | 5 cycles on every bank (RTL assertion, bit-exact bench, gate-level runs) | signoff-3 |
-| lane work per frame | at most 1,536 of 2,560 cycles | 1,536 (`COMPUTE_CYCLES` read back) | bench workload |
-| exit run length | at most 50,000 core cycles | 48,680, all 95 channels bit-exact after lock | bench workload |
-| latency | two frames plus the filter's 16-sample delay | 1.775 frames FSYNC to FSYNC plus the filter delay (derived in the specification; held by the bit-exact match) | bench workload |
-| starting utilization | 53%, square core | 52.2% at floorplan, core 1,905.12 um square; 57.0% routed | place-4; route-3 |
-| static IR drop | 3% per rail, shared 2% core and 1% chip | core 0.2% at 78.07 mW; chip VDD 1.235% (miss), VSS within 1% | signoff-3 |
-| strap currents | within the LEF's DCCURRENTDENSITY | core: Metal1 rails at 26% of the limit; chip: two via landings over (see signoff/pending) | signoff-3 |
-| DRC, LVS | clean, no waivers | asrc_core: kit DRC (with its metal fill) and LVS clean, antennas clean; chip: LVS clean, DRC misses only the 800 um density windows over the partition on Metal1 to Metal4 | signoff-3 |
-| gate level | same read latency on every bank | every bench run passes on the synthesized and routed netlists from random and all-ones starts | signoff-3 |
-| pads | 66, receive west, transmit east | 66 in the RTL and the chip flow | |
+| core clock, setup | 8.138 ns at 1.08 V, 125 C, 250 ps uncertainty, 5% derate | asrc_core +0.351 ns at sign-off (maximum RC); flat across both levels +0.351 ns | signoff-4 |
+| hold | 50 ps uncertainty, fast corner too | asrc_core +0.076 ns over both modes and all corners; flat +0.029 ns (func) and +0.075 ns (shift) at the fast corner | signoff-4 |
+| transmit outputs | 0 to 8 ns after BCLK falling, into 10 pF | met at the chip pins at every corner | signoff-4 |
+| status outputs | the specification's two core periods at the pin | met at every corner | signoff-4 |
+| scan shift | 25 MHz, four chains | every chain shifts in the routed netlist (1,822 to 1,823 flops); the chip leaves `scan_out` unconstrained in shift (fixed since, not yet rerun) | signoff-4 |
+| size | about 30,000 cells, eight SRAMs | 47,968 cells after synthesis (43,722 without its buffers), 55,948 placed; eight SRAMs (runs/lanes.rst takes the gap apart) | signoff-4 |
+| bank read, request to lane | at most 5 cycles, equal on all six banks | 5 cycles on every bank (RTL assertion, bit-exact bench, gate-level runs) | signoff-4 |
+| lane work per frame | at most 1,536 of 2,560 cycles | 1,536 (`COMPUTE_CYCLES` read back) | signoff-4, bench workload |
+| exit run length | at most 50,000 core cycles | 48,680, all 95 channels bit-exact after lock | signoff-4, bench workload |
+| latency | two frames plus the filter's 16-sample delay | measured FSYNC to FSYNC, less the kernel's delay: 1.774 to 1.778 frames over the six ports | signoff-4, bench workload |
+| starting utilization | 53%, square core | 52.2% at floorplan, core 1,905.12 um square; 56.8% routed | place-4; signoff-4 |
+| static IR drop | 3% per rail, shared 1% core and 2% chip | core 0.13% (1.51 mV) at 73.17 mW on the dense workload; chip 0.59% (7.04 mV) | signoff-4 |
+| strap currents | within the LEF's DCCURRENTDENSITY | no layer over its limit at either level | signoff-4 |
+| DRC, LVS, antennas | clean, no waivers | clean at both levels, density windows included; the kit's strict antenna deck passes the chip GDS | signoff-4 |
+| gate level | same read latency on every bank | every bench run passes on the synthesized and routed netlists from random and all-ones starts | signoff-4 |
+| pads | 66, receive west, transmit east | 66 in the RTL and the chip flow (`doc/pad_list.csv`) | signoff-4 |
 
 ## RTL freeze
 
 The RTL is frozen at commit 3d53dd6 (configuration answer register). Since then an RTL change needs a reason from a
-report, a review or a failing test, named in its commit. Later commits changed the model, the cases, the testbench
-list, constraints, flow scripts and documents, not `rtl/`.
+report, a review or a failing test, named in its commit. The scan output gates and the lane-count check came in
+this way (commit 1dac341, from the review of the first sign-off).
 
 ## Status
 
 Closed:
-- Specification (`doc/`), bit-exact reference model (`model/`), case generator and seven cases (`tests/cases/`).
-- Full RTL at LANES = 2 (`rtl/`), one module per file, with wrappers for the SRAMs, synchronizers, clock gates and
-  clock muxes.
-- Self-checking testbench `tb/asrc_chip_tb.sv`: seven runs, all bit-exact against the model on the RTL and on both
-  netlists.
-- Coverage in CI (lines 99.75%, branches 99.21% in signoff-3), mutants, equivalence and crossings pass.
-- Back end of `asrc_core`: scan chains, clock trees with the SRAMs and the receive clock muxes tapped from the tree,
-  routing on Metal2 to Metal5, two ECO rounds on the extracted database, metal fill, GDS, LEF and a Liberty view
-  per corner. Shift-mode clock skew and hold now pass.
-- Chip: pad ring, bond pads, power grid, routing, seal ring and fill; GDS.
+- Specification (`doc/`), bit-exact reference model (`model/`), case generator and cases (`tests/cases/`).
+- Full RTL at LANES = 2 (`rtl/`), one module per file, with wrappers for the SRAMs, synchronizers, clock gates,
+  clock muxes and scan output gates. Elaboration stops for any other lane count.
+- Self-checking testbench `tb/asrc_chip_tb.sv` with dense 32-tap kernel runs and a test-mode run, bit-exact
+  against the model on the RTL and on both netlists. Coverage 99.75% of lines and 99.41% of branches (signoff-4).
+- `asrc_core`: signed off by `make signoff` from a clean checkout (signoff-4), with `--release` as well.
+- Chip: pad ring, bond pads, power grid with ring joins to every core supply pad, routing, seal ring and fill;
+  DRC, LVS, antenna, IR drop and strap currents pass.
+- Hand-off: `make handoff` (views, pad list, read-slack tables), `doc/integration.rst`, `doc/floorplan.rst`.
 - Own checks: scan shift simulation, four-state reset check, flat timing of both levels, floorplan check, strap
   current density (`tests/em`), strict antenna deck on the chip GDS (`tests/antenna`), each seen to fail on a bad
-  input (`doc/verification.rst`, section Project checks).
+  input (`doc/verification.rst`, section Project checks). All pass on signoff-4.
 
 Open (each with its figure in `signoff/pending`):
-- asrc_core: one output load of 300.3 fF against 300 fF.
-- Chip: status outputs miss their one-period budget by up to 2.425 ns; VDD drop 1.235% against 1%; metal density
-  over the partition (Metal2 18.8% against 25% in the flat GDS); the chip antenna check cannot run (`tool:` row; the
-  strict deck stands in and marks three gates inside the partition at ratios up to 261); flat shift hold -0.013 ns;
-  two via landings over the current limit in the chip's current file.
+- Chip, shift mode: `scan_out` unconstrained (fixed in the views and the chain stitcher, to be shown by a clean run).
+- Chip mutants: 24 of 30 caught against 26. Two survivors cannot show in the RTL (`scan_out` is a constant there);
+  two more of the other four need better tests. asrc_core catches exactly its bars (26 of 30, 15 of 20).
+- The kit's newer standard-cell Liberty (revision 0.1.4) gives -0.025 ns on one path that the flow's revision 0.1.3,
+  which the flow and sign-off read, passes.
 - Cell count above the requirements' 30,000 (47,968 after synthesis).
-- A dense 32-tap kernel run (second review case 3), and a visible effect of the depth rule (case 5).
+- Release 1.0: waits for `SIGNOFF PASS` at both levels from one clean `make signoff`.
+
+CI (`make ci`) passed 12 of 12 at commit 700ac89 from a fresh clone with an empty HOME in 19.5 minutes.
 
 ## Building and testing
 
@@ -83,7 +86,7 @@ line.
 | target | what it builds |
 |---|---|
 | `make synth floorplan pdn place` | the core flow stages in `build/flow/main/` |
-| `make final` | the core through the tree, routing, two ECO rounds and fill, its GDS, netlist, LEF and Liberty views |
+| `make final` | the core through the tree, routing, three ECO rounds and fill, its GDS, netlist, LEF and Liberty views |
 | `make chip` | the chip GDS from the core's views (`flow/chip/chip.mk`); `make chip-image` its picture |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, and the project's own checks |
 | `make current-density` | strap and via currents of both levels against the technology LEF (`tests/em`) |
