@@ -9,8 +9,8 @@ reference model produced for the same stimulus. The bench is written from the
 Interface note alone and never looks inside the design, so the same bench
 serves the RTL and both netlists. Sign-off builds it once with Verilator and
 runs the twelve cases below on each. The 512x64 SRAMs are simulated with our
-own model of the kit's macro, which can preload the coefficient table (see
-Kernel preload).
+own model of the kit's macro, which can preload the coefficient table and
+refuses an access that reads and writes at once (see Kernel preload).
 
 Stimulus
 --------
@@ -85,6 +85,11 @@ contents, so nothing is judged before reset has acted.
        ``clk`` falling edge and at every change, from the first ``clk`` edge
        on and in reset too
      - error, the first one printed and the rest counted
+   * - SRAM access
+     - no access of a 512x64 macro (the six banks and the coefficient table)
+       has ``A_WEN`` and ``A_REN`` high together, from the macro's second
+       clock edge on (see Kernel preload)
+     - ``$error`` in the SRAM model, the run stops at once
    * - latency
      - in a run with marked channels, each port's delay from input to output
        FSYNC, less the kernel's delay, is at most two frames (see Latency).
@@ -139,8 +144,8 @@ counts below are core cycles after the last release.
      - sustained conversion of every channel, bit-exact after lock, the
        compute-cycle figure and the latency of each port
    * - ``config``
-     - 186,920
-     - 1 to 72
+     - 929,320
+     - 1 to 362
      - route writes and reads (output slots 18 and 35 swapped, slot 50 routed
        to channel 100, slot 17 from channel 77 and slot 95 from channel 1),
        ``IRQ_MASK`` at 0x5 while a bad check word, an unknown opcode and a
@@ -148,10 +153,10 @@ counts below are core cycles after the last release.
        ``PERIOD_3``, ``STEP_3``, ``PHASE_ERROR_3`` and ``IRQ_STATUS``, a
        ``GAIN`` write, coefficient words with no zero byte for port 0's phase
        and the next, one read back, an ``IRQ_STATUS`` clear, a packet with a
-       bad check word, and a lost word before a packet whose data word holds
-       the marker
-     - parsing, CRC, answers, routing, the effect of written coefficients,
-       and ``irq`` rising and falling
+       bad check word, the route sweep (see Route sweep), and a lost word
+       before a packet whose data word holds the marker
+     - parsing, CRC, answers, routing, a write to every routing entry, the
+       effect of written coefficients, and ``irq`` rising and falling
    * - ``reset_core``
      - 33,320
      - 7 to 12
@@ -236,7 +241,7 @@ counts below are core cycles after the last release.
      - port 0's receive path on ``clk``, configuration answers in test mode,
        and soft resets held off
 
-The twelve runs add up to 860,640 cycles. The four dense runs share one
+The twelve runs add up to 1,603,040 cycles. The four dense runs share one
 kernel, a windowed sinc with a random offset on every tap, so that every tap
 of every phase is nonzero and no phase is symmetric. Its gain at DC lies
 between 0.65 and 0.86. The cases are generated for the RTL's two lanes. The
@@ -256,8 +261,19 @@ write path.
 
 - ``tb/sram_512x64.sv`` has the pins of the kit's 512x64 SRAM and uses the
   kit's behavioural core for the access rules, so it differs from the kit's
-  model only in the word written. It serves the six banks and the coefficient
-  table. The kit's core comes from the file that the 256x32 model needs too.
+  model only in the word written and in the access check below. It serves the
+  six banks and the coefficient table. The kit's core comes from the file that
+  the 256x32 model needs too.
+- The model stops the run with ``$error`` at an access with ``A_MEN``,
+  ``A_WEN`` and ``A_REN`` all high, which the kit's core would serve as a
+  write-through. The Interface note gives each bank cycle either to a lane
+  read or to one port's write, and lists the coefficient table's window reads,
+  writes and configuration reads as separate requests, so every access is a
+  read or a write. A write-through leaves no trace at the pins, because the
+  lanes take the read word in the cycle after the read, before a later write
+  can change ``A_DOUT``. The first clock edge is not judged, because a netlist
+  from a random start resets the macro's input registers only at that edge.
+  The 256x32 transmit buffer runs on the kit's own model and is not checked.
 - When the case has a file ``tests/cases/NAME.kernel``, the instance whose
   path contains ``u_coef`` stores that file's word for the written address in
   place of every word written to it. Initialization writes all 512 addresses
@@ -302,6 +318,32 @@ The result must not exceed two frames, which is the requirement's two frames
 plus the filter's delay once the kernel's delay is taken off. The reading is
 exact to 2^-16 of a frame through the interpolation weight, and the time stamp
 adds one or two cycles.
+
+Route sweep
+-----------
+
+The routing table has one write comparator per output slot, and a write that
+misses its entry, or reaches a second one, shows only in the slots routed
+from that entry. The ``config`` run therefore writes every one of the 96
+entries once, after its other packets, and then reads back entry 15, whose
+slot carries the configuration channel and never its route.
+
+- Every entry gets a channel other than the one it holds, and no two entries
+  get the same one, so a lost or stray write leaves a wrong channel in the
+  table up to the end of the run. Every slot of every compared frame then
+  shows it, because each channel carries its own audio.
+- The 72 entries of slots 0 to 4 and 9 to 15 of each transmit port are
+  written first, while all channels carry audio, so the bench also sees the
+  frame in which each write takes effect.
+- Slots 5 to 8 are fetched across the tick, so the Interface note leaves the
+  first frame of a change there open. Their 24 entries are written last and
+  routed among themselves, and the generator sets the samples of those 24
+  input channels to zero in input frames 275 to 356, around the writes. Old
+  and new channel then both give zero while a write takes effect, and the
+  frames after the silence show the new routes.
+- A packet takes three frames at one word a frame, so the sweep and its read
+  add 290 frames (742,400 cycles) to the run. The writes take effect in frames
+  67 to 352.
 
 Test mode
 ---------
@@ -514,51 +556,85 @@ Not covered
 - Latency with a long kernel. It is measured with the default kernel only,
   whose delay is one sample, and the 16-sample delay of a full kernel is
   added by arithmetic.
+- The bank writes of ports 1 to 5 in test mode. A check in the SRAM model
+  that compared every bank write of the ``test_mode`` run with the stimulus
+  caught chip mutant 16, but it is not in the bench. With it, about 11 of 30
+  random starts of the RTL stop at the first ``clk`` edge on the five-cycle
+  read assertion in ``engine``, whose ``disable iff`` follows the synchronized
+  reset, and a random start can begin with that reset already released. The
+  assertion needs to wait for a reset that has acted before the check can go
+  in.
 
 Surviving mutants
 -----------------
 
-Sign-off's mutation check passes with the twelve runs: 26 of 30 in the draw
-over all modules (26 needed) and 15 of 20 in control logic, on the RTL with
-the serial tracker and the ``scan_out`` gates. Mutant 13 is set aside by
-sign-off's RAM rule. The survivors and why no short test reaches them:
+Sign-off's mutation check passes with the twelve runs at both levels, on the
+RTL with the serial tracker and the ``scan_out`` gates. Each level draws its
+own mutants, so the numbers differ between them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - over all modules (26 needed)
+     - control logic (14 needed)
+   * - ``asrc_core``
+     - 27 of 30
+     - 15 of 20
+   * - ``asrc_chip``
+     - 26 of 30
+     - 16 of 20
+
+The route sweep catches the chip's mutant 19 (entry 59's write comparator
+matching slot 43), and the SRAM access check catches mutant 21 at both levels
+(a bank's read enable held during writes). The survivors and why no short test
+reaches them:
 
 .. list-table::
    :header-rows: 1
 
    * - mutant
      - why it survives
-   * - 16, ``clock_mux`` input A1 stuck at 1 (port 1)
-     - the test-mode clock path of port 1. In test mode nothing that ports 1
-       to 5 receive reaches the pins (see Test mode), so the ``test_mode`` run
-       only sees port 0's path.
-   * - 18, ``rx_crossing`` accept stuck at 1 (port 3)
+   * - core 16, ``clock_mux`` input A1 stuck at 1 (port 1); chip 16, the same
+       input stuck at 0 (port 5)
+     - the test-mode clock path of ports 1 to 5. In test mode nothing that
+       ports 1 to 5 receive reaches the pins (see Test mode), so the
+       ``test_mode`` run only sees port 0's path.
+   * - core 18, ``rx_crossing`` accept stuck at 1 (port 3)
      - a word presented during the port's soft-reset pulse is written at the
        current frame index n. The first frame after the reset gets index
        n + 1, and the depth set at the reseed excludes every index below that,
        so the word never reaches an output with any kernel. ``dense_soft_reset``
        does not catch it either.
-   * - 21, ``bank_sram`` read enable held during writes
-     - the bank's output then shows the written word after a write, but the
-       read word is taken in the cycle after the read, before a later write
-       can change the output. Sign-off sets such a mutant aside for the kit's
-       model. It counts it here because the macro runs on our model.
-   * - 23, ``scan_out_gate`` input B stuck at 1
+   * - chip 15, ``clock_gate`` clock inverted at port 5's depth gate
+     - port 5's depth register then loads at the falling edge of ``clk``, half
+       a cycle early, with the same value. The register is only read at the
+       window start, long after the tick update and the clear of a soft reset
+       have written it.
+   * - core 23 and chip 22, ``scan_out_gate`` input B stuck at 1; chip 11,
+       ``scan_out[3]`` stuck at 0 at its pad
      - in the RTL the gate's chain input is a constant 0, so ``scan_out``
-       stays low either way. The gate only matters in the netlists.
-   * - 92, ``read_scheduler`` window start stuck at 1
+       stays low either way. The gates and pads only matter in the netlists.
+   * - core and chip 92, ``read_scheduler`` window start stuck at 1
      - the read phases only change at the tick update or in a soft-reset
        pulse, both before the window starts, and a port in reset is muted
-   * - 94, ``init_sequencer`` count bit 4 inverted
+   * - core 94, ``init_sequencer`` count bit 4 inverted
      - the counter still visits all 512 addresses once with the same contents
        and finishes at cycle 512
-   * - 102, ``config_unit`` read commit stuck at 1 (answer argument)
+   * - core 102, ``config_unit`` read commit stuck at 1 (answer argument)
      - the next packet cannot be accepted before the answer's header has gone
        out, so the argument never changes in time to be seen
-   * - 108 and 110, ``ratio_tracker`` gates_open and ``mac_lane`` total_done
-       without reset
-     - both clocks run during reset, so the register clears on the first edge
+   * - core 108 and 110, ``ratio_tracker`` gates_open and ``mac_lane``
+       total_done without reset; chip 94, ``mac_lane`` result_valid without
+       reset
+     - the clocks run during reset, so the register clears on the first edge
        while everything it feeds is still held in reset
+   * - chip 108, ``rx_port`` word taken at a frame start (port 1)
+     - a frame start on the bit that ends a slot needs a frame cut short,
+       and port 1 never stops in any case
+   * - chip 111, ``ratio_tracker`` source loss taken outside the tick (port 1)
+     - port 1 never loses its source in any case. ``stop_restart`` stops
+       port 3.
 
 Running the bench
 -----------------
@@ -575,8 +651,10 @@ like the gate-level runs. Logs are kept in the build folder as
 Results
 -------
 
-The RTL at two lanes with the serial tracker, built and run with
-``tb/run_bench.sh`` on one thread per run: every run prints ``BENCH PASS``.
+The RTL at two lanes with the serial tracker, run by sign-off's bench check
+(``signoff run signoff/asrc_chip.toml --only design,bench``) on a shared
+machine with one thread per run: every run prints ``BENCH PASS``. The times
+are Verilator's wall times from the run logs.
 
 .. list-table:: RTL run times
    :header-rows: 1
@@ -586,39 +664,47 @@ The RTL at two lanes with the serial tracker, built and run with
      - run
      - s
    * - ``workload``
-     - 0.52
+     - 0.77
      - ``dense``
-     - 1.98
+     - 2.72
    * - ``config``
-     - 1.98
+     - 11.74
      - ``dense_soft_reset``
-     - 0.70
+     - 1.29
    * - ``reset_core``
-     - 0.48
+     - 0.64
      - ``dense_stop_restart``
-     - 0.54
+     - 0.63
    * - ``soft_reset``
-     - 0.71
+     - 1.03
      - ``dense_workload``
-     - 0.54
+     - 1.29
    * - ``stop_restart``
-     - 0.54
+     - 0.84
      - ``test_mode``
-     - 0.29
+     - 0.30
    * - ``skew``
-     - 0.23
+     - 0.30
      - ``gains``
-     - 0.57
+     - 1.02
 
-The twelve runs take 9.1 s together, and all pass from a random register
-start (seed 11) as well. ``dense``, ``dense_soft_reset``, ``dense_workload``
-and ``test_mode`` also pass from the all-ones start. ``workload`` and
+The twelve runs take 22.6 s together, against sign-off's 40 s, and the route
+sweep makes ``config`` half of that. Before the sweep the same runs took 9.1 s
+on a quiet machine, ``config`` 1.98 s. All twelve pass from a random register
+start (seed 11) as well. ``config``, ``dense``, ``dense_soft_reset``,
+``dense_workload`` and ``test_mode`` also pass from the all-ones start. The
+bench's time stamps were 32 bits wide and wrapped at 2.147 ms, which only the
+longer ``config`` reaches, so they are 64 bits wide now. Gate-level runs have
+not been repeated with the longer ``config``. ``workload`` and
 ``dense_workload`` print ``FIGURE compute_cycles 1536``. ``workload`` measures a latency of 1.776, 1.775, 1.777, 1.774, 1.778 and 1.774
 frames on ports 0 to 5 (``FIGURE latency_frames_max 1.778``), against 1.775
 derived and two frames required. Run with the configuration that names
 ``tb/sram_512x64.sv`` for the 512x64 macro, sign-off's bench check passes all
-twelve runs at both levels in 10 to 11 s, its coverage check reaches 99.75% of
-lines and 99.41% of branches in 19 s, and its mutation check takes 222 s.
+twelve runs at both levels. Before the route sweep it took 10 to 11 s, its
+coverage check reached 99.75% of lines and 99.41% of branches in 19 s, and its
+mutation check took 222 s. With the sweep the same runs took 33.7 s at the
+core, at a load average of 10 on the shared machine, and the mutation check
+took 506 s at the chip and 471 s at the core. Coverage has not been run again.
 
 At gate level, sign-off's ``gatesim`` check on the netlists of route-3 took
 120 s. Every run passes on the synthesized netlist from three random starts
@@ -681,6 +767,15 @@ on a bad input:
        test clock input stuck at 1
      - ``test_mode`` fails (the read dropped and ``irq`` high; no answers).
        The same copy for port 1 passes.
+   * - route sweep
+     - sign-off's mutant whose write comparator for entry 59 matches slot 43
+       (bit 4 of its constant inverted)
+     - ``config`` fails with 203 slot mismatches on ``tx3`` slot 11, from
+       frame 160, where the write to slot 43 takes effect
+   * - SRAM access
+     - sign-off's mutant that holds bank 1's ``A_REN`` high during writes
+     - every run stops at the first initialization write (131 ns, 115 ns in
+       ``test_mode``)
 
 Project checks
 --------------

@@ -131,12 +131,13 @@ module asrc_chip_tb;
   real latency_frames [6];
 
   // Keep the two steps apart: Verilator 5.046 truncates $realtime to whole
-  // nanoseconds when it is scaled in the same expression.
+  // nanoseconds when it is scaled in the same expression. The cast rounds to a
+  // 64-bit count, because $rtoi gives 32 bits and wraps at 2.147 ms.
   function automatic longint now_ps();
     real scaled;
     scaled = $realtime;
     scaled = scaled * 1000.0;
-    return $rtoi(scaled + 0.5);
+    return longint'(scaled);
   endfunction
 
   task automatic wait_until(input longint time_ps);

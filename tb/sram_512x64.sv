@@ -54,9 +54,23 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
         return 1'b0;
     endfunction
 
+    // ACCESS CHECK
+    // The banks give each cycle to a lane read or to one port's write, and the coefficient table takes its
+    // writes and reads apart too, so no access asks for the kit's write-through. One that does shows the
+    // written word at A_DOUT in place of the word last read. The first edge is not judged, because a
+    // netlist from a random start has its input registers reset only at that edge.
+    bit clocked = 1'b0;
+
+    always @(posedge A_CLK) begin
+        if (clocked && A_MEN && A_WEN && A_REN)
+            $error("read and write enabled together at address %0d", A_ADDR);
+        clocked <= 1'b1;
+    end
+
     // MEMORY
     // The kit's own behavioural core keeps the access rules (masked write, registered read, write-through
-    // with both enables, BIST port), so the model differs from the kit's only in the written word.
+    // with both enables, BIST port), so the model differs from the kit's only in the written word and the
+    // access check above.
     SRAM_1P_behavioral_bm_bist #(
         .P_DATA_WIDTH(64),
         .P_ADDR_WIDTH(9)

@@ -426,6 +426,24 @@ def case_dense_stop_restart(out_dir, lanes):
 
 
 # CONFIG
+# The sweep keeps slots 5 to 8, which are fetched across the tick, apart from the others and permutes each
+# group with a fixed stride, so every entry gets a channel other than the one it holds.
+SWEEP_QUIET = 5
+
+
+def route_sweep(earlier):
+    near_tick = [o for o in range(asrc.CHANNELS) if 5 <= o % asrc.SLOTS <= 8]
+    open_slots = [o for o in range(asrc.CHANNELS) if o not in near_tick]
+    route = {}
+    for group, stride, shift in ((open_slots, 37, 11), (near_tick, 5, 7)):
+        for k, o in enumerate(group):
+            route[o] = group[(stride * k + shift) % len(group)]
+    for o in range(asrc.CHANNELS):
+        require(route[o] != earlier.get(o, o), 'config: sweep leaves route %d unchanged' % o)
+    require(sorted(route.values()) == list(range(asrc.CHANNELS)), 'config: sweep is no permutation')
+    return near_tick, open_slots, route
+
+
 def case_config(out_dir, lanes):
     periods = [40690, 40702, 40684, 40674, 40708, 40696]
     param = base_param(periods)
@@ -486,23 +504,40 @@ def case_config(out_dir, lanes):
         unmask,
     ]
 
+    # route sweep: every entry is written once with its own channel, so that a write that misses its entry
+    # or also reaches another one leaves a wrong channel in the table for good
+    earlier = {swap_a: swap_b, swap_b: swap_a, muted: 100, 17: rerouted[17], 95: rerouted[95]}
+    near_tick, open_slots, sweep_route = route_sweep(earlier)
+    sweep = [asrc.host_packet(asrc.OP_WRITE_ROUTE, o, [sweep_route[o]]) for o in open_slots + near_tick]
+    sweep.append(asrc.host_packet(asrc.OP_READ_ROUTE, asrc.SLOTS - 1))
+
     # lost word: packet one loses its first data word, and a data word of packet two holds the marker
     first = asrc.host_packet(asrc.OP_WRITE_COEF, phase * 8, [0x13572468, 0x24681357])
     second = asrc.host_packet(asrc.OP_WRITE_COEF, (phase + 1) * 8, [0xA5401234, 0x5A5AA5A5])
     lost = [first[0]] + first[2:] + second
     require(lost[-1] >> 24 != asrc.HOST_MARKER, 'config: check word of packet two holds the marker')
-    words = schedule_packets(packets + [lost], 0)
-    require(IDLE not in words, 'config: packets leave idle frames')
+    words = schedule_packets(packets + sweep + [lost], 0)
+    require(len(words) == sum(map(len, packets + sweep + [lost])), 'config: packets leave idle frames')
     last_frame = len(words) + 1
     param[asrc.PARAM_CYCLES] = asrc.FRAME_CYCLES * (last_frame + 1) + 40
     stim, nfi = new_stimulus(param, 2)
     place_config_words(stim, nfi, words)
 
+    # Slots 5 to 8 are fetched across the tick, so their entries are written while both the old and the
+    # new channel are silent, and the input frames around those writes carry zero samples on them.
+    near_first = len(schedule_packets(packets + sweep[:len(open_slots)], 0))
+    near_last = near_first + 3 * len(near_tick)
+    for channel in near_tick:
+        port, slot = divmod(channel, asrc.SLOTS)
+        for f in range(near_first - SWEEP_QUIET, near_last + SWEEP_QUIET):
+            index = (port * nfi + f) * asrc.SLOTS + slot
+            stim[index] = sample_word(0, stim[index])
+
     model = run_model(param, stim, lanes)
     notes = []
     refused = {'crc error': 'bad check word', 'unknown opcode': 'unknown opcode',
                'read dropped, answer busy': 'read during an answer'}
-    for packet in packets:
+    for packet in packets + sweep:
         found = [p for p in model.packets if p['words'] == packet]
         require(found, 'config: packet %08x not parsed' % packet[0])
         if found[0]['status'] in refused:
@@ -521,8 +556,16 @@ def case_config(out_dir, lanes):
                 'config: packet %08x not refused as %s' % (packet[0], status))
     for slot, channel in rerouted.items():
         answer = accepted(model, asrc.host_packet(asrc.OP_READ_ROUTE, slot)[0])[0]['answer']
-        require(answer[1] == model.route[slot] == channel != slot, 'config: route %d not changed' % slot)
-    strays = [p for _, p in model.applied if p['words'] not in packets]
+        require(answer[1] == channel != slot, 'config: route %d not changed' % slot)
+    require(model.route == [sweep_route[o] for o in range(asrc.CHANNELS)], 'config: route sweep not applied')
+    require(accepted(model, sweep[-1][0])[0]['answer'][1] == sweep_route[asrc.SLOTS - 1],
+            'config: route of the configuration slot not read back')
+    sweep_frames = [p['commit_tick'] // asrc.FRAME_CYCLES for p in model.packets if p['words'] in sweep[:-1]]
+    notes.append('route sweep committed from frame %d to %d, slots 5 to 8 from frame %d, with their channels '
+                 'silent in input frames %d to %d'
+                 % (min(sweep_frames), max(sweep_frames), sweep_frames[len(open_slots)],
+                    near_first - SWEEP_QUIET, near_last + SWEEP_QUIET - 1))
+    strays = [p for _, p in model.applied if p['words'] not in packets + sweep]
     require(not strays, 'config: a packet outside the schedule was applied')
     lost_results = [(p['words'][0], p['status']) for p in model.packets[-2:]]
     require(lost_results == [(first[0], 'crc error'), (second[1], 'crc error')],
