@@ -17,9 +17,10 @@ runs/chip-signoff-4.png.*
 (run signoff-4, commit 700ac89, 4 h 13 min) gave `SIGNOFF PASS` at `asrc_core`, which also passes with `--release`,
 and `SIGNOFF FAIL` at `asrc_chip` on three checks: the four `scan_out` pins are unconstrained in shift and read as
 asynchronous there, because the partition's timing views had no arcs to them, and the chip's draw of mutants
-catches 24 of 30 against 26. The scan causes are fixed in the flow since (commits 1f09d45 and 9960b03, shown on
-signoff-4's database and at placement) but no clean run has been made with them. Every miss is listed with its
-figure in `signoff/pending`.
+catches 24 of 30 against 26. Both are answered since: the views keep the `scan_out` arcs and every scan chain
+ends on a `clk` flop (commit 1f09d45, shown on signoff-4's database and at placement), and the bench's route sweep
+and SRAM access check bring the chip's mutants to 26 of 30 (commit cbd6e85, mutation runs alone). No clean run has
+been made with them yet. Every open item is listed with its figure in `signoff/pending`.
 
 ## Targets and results
 
@@ -66,14 +67,17 @@ Closed:
 
 Open (each with its figure in `signoff/pending`):
 - Chip, shift mode: `scan_out` unconstrained (fixed in the views and the chain stitcher, to be shown by a clean run).
-- Chip mutants: 24 of 30 caught against 26. Two survivors cannot show in the RTL (`scan_out` is a constant there);
-  two more of the other four need better tests. asrc_core catches exactly its bars (26 of 30, 15 of 20).
+- Mutants: 24 of 30 at the chip in signoff-4; 26 of 30 (chip) and 27 of 30 (core) with the current bench, in
+  mutation runs alone. Two chip survivors cannot show in the RTL (`scan_out` is a constant there), and the
+  test-mode path of ports 1 to 5 is not judged (verification plan, Not covered).
 - The kit's newer standard-cell Liberty (revision 0.1.4) gives -0.025 ns on one path that the flow's revision 0.1.3,
   which the flow and sign-off read, passes.
 - Cell count above the requirements' 30,000 (47,968 after synthesis).
 - Release 1.0: waits for `SIGNOFF PASS` at both levels from one clean `make signoff`.
 
-CI (`make ci`) passed 12 of 12 at commit 700ac89 from a fresh clone with an empty HOME in 19.5 minutes.
+CI (`make ci`) passed 12 of 12 from a fresh clone with an empty HOME at commits 700ac89 (19.5 minutes), 9960b03
+and cbd6e85 (23.2 minutes, the longer `config` run adds to the mutation check). `make handoff` passed from an empty
+HOME on signoff-4's databases.
 
 ## Building and testing
 
