@@ -34,8 +34,8 @@ passed its view checks.
      - ``asrc_chip.v``
      - ``write_verilog`` in ``flow/chip/4_route.tcl``, without fill cells
      - ``build/chip/4_route.v``
-   * - chip SPEF, minimum and maximum RC
-     - ``asrc_chip.min_rc.spef``, ``asrc_chip.max_rc.spef``
+   * - chip SPEF, nominal and maximum RC
+     - ``asrc_chip.nom_rc.spef``, ``asrc_chip.max_rc.spef``
      - OpenRCX with the platform's rules in ``flow/handoff/chip_extract.tcl``
      - ``build/chip/4_route.odb``
    * - chip SDC, one per mode
@@ -62,8 +62,8 @@ passed its view checks.
      - ``asrc_core.v``
      - ``write_verilog`` in ``flow/7_finish.tcl``, without fill cells
      - ``build/flow/main/6_final.v``
-   * - partition SPEF, minimum and maximum RC
-     - ``asrc_core.min_rc.spef``, ``asrc_core.max_rc.spef``
+   * - partition SPEF, nominal and maximum RC
+     - ``asrc_core.nom_rc.spef``, ``asrc_core.max_rc.spef``
      - ``flow/6_extract.tcl`` (``make route``)
      - ``build/flow/main/6_final.spef``, ``6_final_slow.spef``
    * - partition SDC, one per mode
@@ -81,18 +81,50 @@ passed its view checks.
 
 The Liberty views are corners ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
 ``fast_1p32V_m40C``. The slow view is timed with the maximum-RC SPEF and the
-others with the nominal one. The minimum-RC files are the nominal extractions,
-which are also what the flow times the fast corner with. The maximum-RC files
-carry 1.17 times the nominal capacitance at equal resistance (the constraints
-note, section Clocks). The chip flow writes no SPEF of its own, so the chip's
-pair is extracted from its routed database with the same rules and factor.
-Sign-off extracts both levels again for its own timing.
+others with the nominal one.
+
+Two parasitic corners are handed over for each level. The chip flow writes no
+SPEF of its own, so the chip's pair is extracted from its routed database with
+the same rules and factor as the partition's. Sign-off extracts both levels
+again for its own timing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - files
+     - extraction
+     - timed with it in the flow
+   * - nominal
+     - ``asrc_core.nom_rc.spef``, ``asrc_chip.nom_rc.spef``
+     - OpenRCX with the platform's ``rcx_patterns.rules``, which are the kit's
+       reference rules
+     - typical and fast corners
+   * - maximum RC
+     - ``asrc_core.max_rc.spef``, ``asrc_chip.max_rc.spef``
+     - the nominal extraction with 1.17 times its capacitance at equal
+       resistance (the constraints note, section Clocks)
+     - slow corner
+
+No minimum-RC extraction is handed over. The kit's reference rules are nominal
+only. The kit also holds minimum, nominal and maximum rule sets made with
+open-source tools, which its own LibreLane setup leaves switched off, and they
+do not agree with the reference rules. On the signoff-4 partition their minimum
+set gives 1,096 pF of net capacitance in total, against 470 pF from the nominal
+file and 550 pF from the maximum-RC file, so a file extracted with it would not
+be a minimum beside the other two. Hold is timed with the nominal files, as in
+the flow.
 
 The partition's SDC files take their port budgets from ``at_mean_arrival`` in
 ``/opt/signoff/sdc.tcl``, which a session must be able to source. The chip's
 files stand alone.
 
-``make handoff`` works on the databases as they stand:
+``make handoff`` works on the databases as they stand, and ``HANDOFF_RUN``
+must name the run that built them (``HANDOFF_RUN=signoff-5 make handoff``).
+``MANIFEST`` gives that name for every view taken from a database, and
+``checkout`` for the files copied from the repository.
+
+The target behaves as follows:
 
 - A missing database is built first (``make final``, then ``make chip``). The
   chip is then built from the partition's views as they are, so it never
@@ -409,5 +441,3 @@ its figure and cause. These items are known:
 - The kit's slow-corner Liberty limits the load of ``sg13g2_IOPadOut30mA`` to
   2.63 pF, below the 10 pF board load of the output pads. Their delay tables
   reach 30 pF, so sign-off holds the pad pins to those tables instead.
-- The minimum-RC SPEF files are the nominal extraction, not an extraction at
-  minimum RC.

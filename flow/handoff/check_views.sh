@@ -43,7 +43,7 @@ slack_tables() {
 # CHIP
 check asrc_chip.gds "a GDS of asrc_chip with seal ring and fill" gds asrc_chip "seal yes fill yes"
 check asrc_chip.v "the netlist of asrc_chip" grep -q '^module asrc_chip'
-check asrc_chip.min_rc.spef "a SPEF of asrc_chip" grep -q '^\*DESIGN "asrc_chip"'
+check asrc_chip.nom_rc.spef "a SPEF of asrc_chip" grep -q '^\*DESIGN "asrc_chip"'
 check asrc_chip.max_rc.spef "a SPEF of asrc_chip" grep -q '^\*DESIGN "asrc_chip"'
 check asrc_chip.func.sdc "an SDC" grep -q '^create_clock'
 check asrc_chip.shift.sdc "an SDC" grep -q '^create_clock'
@@ -56,7 +56,7 @@ for corner in slow typ fast; do
   check asrc_core_$corner.lib "a Liberty view of asrc_core" grep -Eq "^\s*cell ?\(\"?asrc_core\"?\)"
 done
 check asrc_core.v "the netlist of asrc_core" grep -q '^module asrc_core'
-check asrc_core.min_rc.spef "a SPEF of asrc_core" grep -q '^\*DESIGN "asrc_core"'
+check asrc_core.nom_rc.spef "a SPEF of asrc_core" grep -q '^\*DESIGN "asrc_core"'
 check asrc_core.max_rc.spef "a SPEF of asrc_core" grep -q '^\*DESIGN "asrc_core"'
 check asrc_core.func.sdc "an SDC" grep -q '^create_clock'
 check asrc_core.shift.sdc "an SDC" grep -q '^create_clock'

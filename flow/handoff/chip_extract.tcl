@@ -5,7 +5,7 @@ set output $::env(SPEF_DIR)/asrc_chip
 # NOMINAL
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $output.min_rc.spef
+write_spef $output.nom_rc.spef
 
 # MAXIMUM RC
 # The partition's slow-corner file carries 1.17 times the nominal capacitance, and the chip's file takes the same

@@ -7,6 +7,7 @@ partial=$handoff.partial
 core=$RUN_DIR
 chip=$CHIP_BUILD
 openroad="openroad -no_splash -no_init -threads $HANDOFF_THREADS -exit"
+run=${HANDOFF_RUN:?name the run that built the databases, for example HANDOFF_RUN=signoff-5}
 
 # FOLDER
 # The views are gathered in a folder of their own and replace the last hand-off only once every check has passed.
@@ -53,7 +54,7 @@ for corner in slow typ fast; do
   cp "$core/asrc_core_$corner.lib" "$partial/"
 done
 cp "$core/6_final.v" "$partial/asrc_core.v"
-cp "$core/6_final.spef" "$partial/asrc_core.min_rc.spef"
+cp "$core/6_final.spef" "$partial/asrc_core.nom_rc.spef"
 cp "$core/6_final_slow.spef" "$partial/asrc_core.max_rc.spef"
 cp constraints/asrc_core.func.sdc constraints/asrc_core.shift.sdc "$partial/"
 
@@ -92,23 +93,29 @@ modified=$(git status --porcelain --untracked-files=no | sed 's/^...//')
   echo "Samarinda-ASRC hand-off"
   echo
   echo "checkout   $(git rev-parse --short HEAD), $(echo -n "$modified" | grep -c . || true) tracked files modified"
+  echo "run        $run"
   echo "asrc_core  $core, 6_final.odb of $(date -r "$core/6_final.odb" '+%Y-%m-%d %H:%M')"
   echo "asrc_chip  $chip, 4_route.odb of $(date -r "$chip/4_route.odb" '+%Y-%m-%d %H:%M')"
   echo
-  echo "view                     source"
+  echo "view                     run          source"
   for pair in asrc_core.gds:$core/6_final.gds asrc_core.lef:$core/asrc_core.lef \
       asrc_core_slow.lib:$core/asrc_core_slow.lib asrc_core_typ.lib:$core/asrc_core_typ.lib \
       asrc_core_fast.lib:$core/asrc_core_fast.lib asrc_core.v:$core/6_final.v \
-      asrc_core.min_rc.spef:$core/6_final.spef asrc_core.max_rc.spef:$core/6_final_slow.spef \
+      asrc_core.nom_rc.spef:$core/6_final.spef asrc_core.max_rc.spef:$core/6_final_slow.spef \
       asrc_core.func.sdc:constraints/asrc_core.func.sdc asrc_core.shift.sdc:constraints/asrc_core.shift.sdc \
       asrc_chip.gds:$chip/6_final.gds asrc_chip.v:$chip/4_route.v \
-      "asrc_chip.min_rc.spef:$chip/4_route.odb, flow/handoff/chip_extract.tcl" \
+      "asrc_chip.nom_rc.spef:$chip/4_route.odb, flow/handoff/chip_extract.tcl" \
       "asrc_chip.max_rc.spef:$chip/4_route.odb, flow/handoff/chip_extract.tcl" \
       asrc_chip.func.sdc:constraints/asrc_chip.func.sdc asrc_chip.shift.sdc:constraints/asrc_chip.shift.sdc \
       "asrc_chip_pads.csv:doc/pads.rst and $chip/4_route.odb, flow/handoff/pad_list.tcl" \
       "bank_read_slack.txt:$core/6_final.odb, flow/handoff/bank_slack.tcl" \
       integration.rst:doc/integration.rst floorplan.rst:doc/floorplan.rst; do
-    printf "%-24s %s\n" "${pair%%:*}" "${pair#*:}"
+    source=${pair#*:}
+    case $source in
+      "$core"/*|"$chip"/*|*" $core"/*|*" $chip"/*) made_by=$run ;;
+      *) made_by=checkout ;;
+    esac
+    printf "%-24s %-12s %s\n" "${pair%%:*}" "$made_by" "$source"
   done
   echo
   echo "Sources changed since asrc_core was built (stamp hashes):"

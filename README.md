@@ -94,7 +94,7 @@ line.
 | `make chip` | the chip GDS from the core's views (`flow/chip/chip.mk`); `make chip-image` its picture |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, and the project's own checks |
 | `make current-density` | strap and via currents of both levels against the technology LEF (`tests/em`) |
-| `make handoff` | GDS, netlists, SPEF (nominal and maximum RC), LEF, Liberty, SDC and the pad list in `build/handoff` |
+| `HANDOFF_RUN=NAME make handoff` | GDS, netlists, SPEF (nominal and maximum RC), LEF, Liberty, SDC and the pad list in `build/handoff`, the manifest naming run NAME |
 | `bash tests/antenna/run.sh GDS TOP` | the strict antenna deck on a GDS |
 | `bash tb/run_bench.sh` | the testbench on the RTL in Verilator |
 | `python3 tests/cases/gen_cases.py` | the case files, from the reference model |
