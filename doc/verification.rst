@@ -587,54 +587,83 @@ own mutants, so the numbers differ between them.
 
 The route sweep catches the chip's mutant 19 (entry 59's write comparator
 matching slot 43), and the SRAM access check catches mutant 21 at both levels
-(a bank's read enable held during writes). The survivors and why no short test
-reaches them:
+(a bank's read enable held during writes). The survivors, why no short test
+reaches them, and the test that would catch each:
 
 .. list-table::
    :header-rows: 1
+   :widths: 25 40 35
 
    * - mutant
      - why it survives
+     - test that would catch it
    * - core 16, ``clock_mux`` input A1 stuck at 1 (port 1); chip 16, the same
        input stuck at 0 (port 5)
      - the test-mode clock path of ports 1 to 5. In test mode nothing that
        ports 1 to 5 receive reaches the pins (see Test mode), so the
        ``test_mode`` run only sees port 0's path.
+     - the SRAM model's comparison of every bank write in the ``test_mode``
+       run with the stimulus (see Not covered). It caught chip 16 once and
+       goes in when the five-cycle read assertion waits for a reset that has
+       acted.
    * - core 18, ``rx_crossing`` accept stuck at 1 (port 3)
      - a word presented during the port's soft-reset pulse is written at the
        current frame index n. The first frame after the reset gets index
        n + 1, and the depth set at the reseed excludes every index below that,
        so the word never reaches an output with any kernel. ``dense_soft_reset``
        does not catch it either.
+     - an assertion in the bank SRAM model that no word of a port's channels
+       is written while that port's soft reset is asserted, run in
+       ``soft_reset``. It reads the reset inside the design, so it does not
+       fit a bench that sees only the pins.
    * - chip 15, ``clock_gate`` clock inverted at port 5's depth gate
      - port 5's depth register then loads at the falling edge of ``clk``, half
        a cycle early, with the same value. The register is only read at the
        window start, long after the tick update and the clear of a soft reset
        have written it.
+     - none at the pins. An assertion in ``ratio_tracker`` that the depth
+       register changes only at a rising edge of ``clk`` would catch it in
+       every run.
    * - core 23 and chip 22, ``scan_out_gate`` input B stuck at 1; chip 11,
        ``scan_out[3]`` stuck at 0 at its pad
      - in the RTL the gate's chain input is a constant 0, so ``scan_out``
        stays low either way. The gates and pads only matter in the netlists.
+     - the scan shift simulation (``tests/scan``), which flushes every chain
+       of the routed netlist through these gates and pads. Sign-off draws its
+       mutants in the RTL, where the chains do not exist yet.
    * - core and chip 92, ``read_scheduler`` window start stuck at 1
      - the read phases only change at the tick update or in a soft-reset
        pulse, both before the window starts, and a port in reset is muted
+     - none in simulation. A proof that ``port_fraction`` holds its value
+       through the window would set it aside as equivalent.
    * - core 94, ``init_sequencer`` count bit 4 inverted
      - the counter still visits all 512 addresses once with the same contents
        and finishes at cycle 512
+     - none. The order of the initialization writes is free, so the mutant is
+       equivalent at the pins.
    * - core 102, ``config_unit`` read commit stuck at 1 (answer argument)
      - the next packet cannot be accepted before the answer's header has gone
        out, so the argument never changes in time to be seen
+     - none at the pins, for the reason given. An assertion inside
+       ``config_unit`` that the argument is stable while the answer is sent
+       would show it.
    * - core 108 and 110, ``ratio_tracker`` gates_open and ``mac_lane``
        total_done without reset; chip 94, ``mac_lane`` result_valid without
        reset
      - the clocks run during reset, so the register clears on the first edge
        while everything it feeds is still held in reset
+     - a random-start run in which ``clk`` starts only at the release of
+       ``rst_n``. Every bench case and the four-state check
+       (``tests/xprop``) keep ``clk`` running through reset.
    * - chip 108, ``rx_port`` word taken at a frame start (port 1)
      - a frame start on the bit that ends a slot needs a frame cut short,
        and port 1 never stops in any case
+     - a case that cuts one frame of port 1 short, with FSYNC on the last bit
+       of a slot
    * - chip 111, ``ratio_tracker`` source loss taken outside the tick (port 1)
      - port 1 never loses its source in any case. ``stop_restart`` stops
        port 3.
+     - ``stop_restart`` run a second time with port 1 stopped
 
 Running the bench
 -----------------
