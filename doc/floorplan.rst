@@ -365,14 +365,14 @@ stages are listed beside the banks'.
 
 Stage 5 is shared by all six banks, because the crossbar has selected the bank
 by then. The figures below come from ``flow/handoff/bank_slack.tcl`` (``make
-bank-slack``) on the database of run signoff-4, the partition that sign-off passed. Setup is
+bank-slack``) on the database of run signoff-5, which sign-off passed at both levels. Setup is
 taken at the slow corner with the flow's extraction at 1.17 times the
 capacitance, and hold at the fast corner with the nominal extraction. The SRAMs
 are timed by the kit's Liberty of the same corner, and the SDC's 5% derate and
 uncertainty apply. The DOUT column is the Manhattan distance from the centre of
 the macro's DOUT pins to the centre of the crossbar's ``lane_word`` registers.
 
-.. list-table:: Setup slack (ns), signoff-4, slow corner, maximum RC
+.. list-table:: Setup slack (ns), signoff-5, slow corner, maximum RC
    :header-rows: 1
 
    * - memory
@@ -384,62 +384,62 @@ the macro's DOUT pins to the centre of the crossbar's ``lane_word`` registers.
      - stage 5
    * - bank 0
      - 1,184
-     - 3.906
-     - 5.701
-     - 1.550
-     - 4.267
-     - 6.101
+     - 4.120
+     - 5.740
+     - 1.554
+     - 4.421
+     - 6.126
    * - bank 1
      - 802
-     - 4.138
-     - 5.950
-     - 1.443
-     - 4.535
-     - 6.101
+     - 4.162
+     - 5.998
+     - 1.434
+     - 4.461
+     - 6.126
    * - bank 2
      - 909
-     - 3.896
-     - 5.719
-     - 1.679
-     - 4.965
-     - 6.101
+     - 3.860
+     - 5.713
+     - 1.683
+     - 4.852
+     - 6.126
    * - bank 3
      - 528
-     - 3.424
-     - 5.125
-     - 1.379
-     - 5.044
-     - 6.101
+     - 3.548
+     - 5.175
+     - 1.363
+     - 5.005
+     - 6.126
    * - bank 4
      - 1,480
-     - 4.036
-     - 5.675
-     - 1.675
-     - 4.657
-     - 6.101
+     - 4.094
+     - 5.649
+     - 1.683
+     - 4.522
+     - 6.126
    * - bank 5
      - 1,098
-     - 3.503
-     - 5.425
-     - 1.602
-     - 4.510
-     - 6.101
+     - 3.631
+     - 5.430
+     - 1.592
+     - 4.694
+     - 6.126
    * - coefficient table
      -
-     - 4.528
-     - 5.736
-     - 1.585
-     - 4.333
-     - 5.367
+     - 4.461
+     - 5.680
+     - 1.631
+     - 4.248
+     - 5.267
    * - transmit buffer
      -
-     - 4.747
-     - 5.991
-     - 2.805
-     - 4.509
+     - 4.740
+     - 6.026
+     - 2.758
+     - 4.508
      -
 
-.. list-table:: Hold slack (ns), signoff-4, fast corner, nominal RC
+.. list-table:: Hold slack (ns), signoff-5, fast corner, nominal RC
    :header-rows: 1
 
    * - memory
@@ -450,73 +450,74 @@ the macro's DOUT pins to the centre of the crossbar's ``lane_word`` registers.
      - stage 5
    * - bank 0
      - 0.327
-     - 0.185
-     - 1.801
-     - 0.569
-     - 0.107
+     - 0.171
+     - 1.796
+     - 0.571
+     - 0.119
    * - bank 1
-     - 0.398
-     - 0.085
-     - 1.836
-     - 0.407
-     - 0.107
+     - 0.372
+     - 0.121
+     - 1.855
+     - 0.419
+     - 0.119
    * - bank 2
-     - 0.389
-     - 0.140
-     - 1.757
-     - 0.427
-     - 0.107
+     - 0.381
+     - 0.142
+     - 1.755
+     - 0.434
+     - 0.119
    * - bank 3
-     - 0.268
-     - 0.093
-     - 1.859
-     - 0.274
-     - 0.107
+     - 0.246
+     - 0.154
+     - 1.889
+     - 0.293
+     - 0.119
    * - bank 4
-     - 0.475
-     - 0.117
-     - 1.774
-     - 0.442
-     - 0.107
+     - 0.463
+     - 0.122
+     - 1.764
+     - 0.451
+     - 0.119
    * - bank 5
-     - 0.479
-     - 0.146
-     - 1.684
-     - 0.388
-     - 0.107
+     - 0.470
+     - 0.140
+     - 1.652
+     - 0.416
+     - 0.119
    * - coefficient table
-     - 0.173
-     - 0.172
-     - 1.715
-     - 0.315
-     - 0.339
+     - 0.175
+     - 0.200
+     - 1.683
+     - 0.319
+     - 0.342
    * - transmit buffer
-     - 0.275
-     - 0.129
-     - 1.426
-     - 0.577
+     - 0.278
+     - 0.094
+     - 1.452
+     - 0.598
      -
 
-- Stage 3 decides the read on every memory. The banks keep 1.379 to
-  1.679 ns there and more than 3.4 ns on every other stage.
+- Stage 3 decides the read on every memory. The banks keep 1.363 to
+  1.683 ns there and more than 3.5 ns on every other stage.
 - The farthest bank from the crossbar's ``lane_word`` registers is bank 4 in
   the south inner row (1,480 um) and the nearest is bank 3 (528 um), not banks
   0 and 1 as the specification first expected, because the crossbar settles
-  north-east of the core centre. Bank 4 loses 0.387 ns against bank 3 on
-  stage 4 (4.657 against 5.044 ns) and is 0.296 ns better on stage 3 (1.675
-  against 1.379 ns). Distance therefore costs a few tenths of a nanosecond on a
+  north-east of the core centre. Bank 4 loses 0.483 ns against bank 3 on
+  stage 4 (4.522 against 5.005 ns) and is 0.320 ns better on stage 3 (1.683
+  against 1.363 ns). Distance therefore costs a few tenths of a nanosecond on a
   stage with over 4 ns to spare, and stage 3 depends on the SRAM clock's lead
   instead.
-- The worst bank is bank 3 (1.379 ns on stage 3), whose SRAM clock leads its
-  capture registers by 0.811 ns, the least of the six banks (below).
-- The least hold slack is on stage 2, at the SRAM inputs (0.085 ns on bank 1),
-  which is the price of the early SRAM clocks.
+- The worst bank is bank 3 (1.363 ns on stage 3), whose SRAM clock leads its
+  capture registers by 0.797 ns, the least of the six banks (below).
+- The least hold slack is on stage 2, at the SRAM inputs (0.094 ns on the
+  transmit buffer, 0.121 ns on bank 1), which is the price of the early SRAM
+  clocks.
 
 The clock tree stage clocks every SRAM ahead of its capture registers by
 ``SRAM_CLOCK_LEAD`` (0.9 ns), measured on placement parasitics. The routed lead
 differs from macro to macro.
 
-.. list-table:: SRAM clock lead, signoff-4 (ns)
+.. list-table:: SRAM clock lead, signoff-5 (ns)
    :header-rows: 1
 
    * - memory
@@ -527,68 +528,68 @@ differs from macro to macro.
      - stage 3 setup without the lead
      - stage 2 hold without the lead
    * - bank 0
-     - 1.680
-     - 2.597
-     - 0.917
-     - 0.366
+     - 1.666
+     - 2.587
+     - 0.921
+     - 0.368
      - 0.633
-     - -0.181
+     - -0.198
    * - bank 1
-     - 1.631
-     - 2.465
-     - 0.833
-     - 0.321
-     - 0.609
-     - -0.236
+     - 1.651
+     - 2.458
+     - 0.807
+     - 0.305
+     - 0.627
+     - -0.183
    * - bank 2
-     - 1.378
-     - 2.499
-     - 1.121
-     - 0.431
-     - 0.558
-     - -0.291
+     - 1.364
+     - 2.490
+     - 1.126
+     - 0.434
+     - 0.557
+     - -0.292
    * - bank 3
-     - 1.576
-     - 2.387
-     - 0.811
-     - 0.292
-     - 0.568
-     - -0.199
+     - 1.592
+     - 2.389
+     - 0.797
+     - 0.284
+     - 0.566
+     - -0.130
    * - bank 4
-     - 1.303
-     - 2.320
-     - 1.017
-     - 0.413
-     - 0.658
+     - 1.299
+     - 2.327
+     - 1.027
+     - 0.418
+     - 0.656
      - -0.296
    * - bank 5
-     - 1.277
-     - 2.376
-     - 1.099
-     - 0.447
-     - 0.503
-     - -0.300
+     - 1.281
+     - 2.390
+     - 1.109
+     - 0.451
+     - 0.483
+     - -0.311
    * - coefficient table
-     - 1.383
-     - 2.446
-     - 1.062
-     - 0.435
-     - 0.523
+     - 1.378
+     - 2.493
+     - 1.114
+     - 0.465
+     - 0.517
      - -0.264
    * - transmit buffer
-     - 1.667
-     - 2.447
-     - 0.781
-     - 0.324
-     - 2.025
-     - -0.196
+     - 1.744
+     - 2.481
+     - 0.737
+     - 0.298
+     - 2.021
+     - -0.204
 
 The capture clock is the mean arrival at the registers on the DOUT nets. The
 last two columns are estimates, the routed slack less the lead, with no new
-repair. The early clocks buy 0.81 to 1.12 ns on stage 3 of the banks at the
+repair. The early clocks buy 0.80 to 1.13 ns on stage 3 of the banks at the
 slow corner. Clocked with their capture registers, the banks and the
-coefficient table would keep only 0.50 to 0.66 ns on their reads, and every
-SRAM input would miss hold at the fast corner by 0.18 to 0.30 ns. Stage 2 pays
+coefficient table would keep only 0.48 to 0.66 ns on their reads, and every
+SRAM input would miss hold at the fast corner by 0.13 to 0.31 ns. Stage 2 pays
 the lead in setup, where it has more than 5.1 ns.
 
 The same tables can be printed for any run with ``make bank-slack RUN=name``,

@@ -136,6 +136,15 @@ compared with.
      - 0
      - 0 at both levels
      - 961,852
+   * - signoff-5
+     - :doc:`signoff-5`
+     - make signoff from a clean checkout of 973bfd4; PASS at both levels, also with --release
+     - +0.437 (sign-off, max RC)
+     - 0
+     - +0.078
+     - 0
+     - 0 at both levels
+     - 961,122
    * - lanes
      - :doc:`lanes`
      - synthesis only, two and three lanes
