@@ -12,11 +12,11 @@ Hand-off views
 --------------
 
 ``make handoff`` collects the views in ``build/handoff`` (variable
-``HANDOFF``). The current views come from run signoff-4, a ``make signoff``
-from a clean checkout of commit 700ac89 (``build/flow/main`` and
-``build/chip``), whose partition passed sign-off and whose chip did not (the
-run record lists why). ``make handoff`` was run on it from an empty HOME and
-passed its view checks.
+``HANDOFF``). The current views come from run signoff-6, a ``make signoff``
+from a clean checkout of commit 87ae3d7 (``build/flow/main`` and
+``build/chip``), which passed sign-off at both levels, also with
+``--release``. ``make handoff`` was run on it from an empty HOME and passed
+its view checks.
 
 .. list-table::
    :header-rows: 1
@@ -120,7 +120,7 @@ The partition's SDC files take their port budgets from ``at_mean_arrival`` in
 files stand alone.
 
 ``make handoff`` works on the databases as they stand, and ``HANDOFF_RUN``
-must name the run that built them (``HANDOFF_RUN=signoff-5 make handoff``).
+must name the run that built them (``HANDOFF_RUN=signoff-6 make handoff``).
 ``MANIFEST`` gives that name for every view taken from a database, and
 ``checkout`` for the files copied from the repository.
 
@@ -285,10 +285,9 @@ pad cells and are derived in the constraints note, section Port budgets.
      - 10 pF
 
 ``scan_out`` has no budget in functional operation, because ``test_mode`` = 0
-holds it low through its gate in the partition. The signoff-4 views were
-written with ``test_mode`` = 0 and therefore carry no arcs to ``scan_out``, so
-the chip cannot time those pins in shift from them. The views of later runs
-keep the arcs (the constraints note, section Flow and views).
+holds it low through its gate in the partition. The views keep the arcs to
+``scan_out`` for shift (the constraints note, section Flow and views); those
+of signoff-4 and earlier runs had none.
 
 Power
 -----
@@ -302,11 +301,11 @@ their drops add.
    * - level
      - path
      - share
-     - signoff-4
+     - signoff-6
    * - ``asrc_core``
      - supply pins to the cell rails and macro pins
      - 1%
-     - 0.13% (1.51 mV) at 73.17 mW, dense workload
+     - 0.13% (1.57 mV) at 73.18 mW, dense workload
    * - ``asrc_chip``
      - supply pads to the partition's supply pins
      - 2%

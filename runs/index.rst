@@ -4,7 +4,7 @@ Runs
 Every run of the core flow that decided something is listed here, failed ones too. Figures are at the slow corner
 (1.08 V, 125 C) with 5% derates and 0.25 ns setup uncertainty, from the run's own reports. Hold is not timed before
 the clock tree. DRC counts come from the kit's KLayout deck and are blank where no GDS was made. ``runs/signoff.csv`` is written by
-``signoff run signoff/asrc_core.toml --record`` and the chip's (last from signoff-4) and holds the figures that later runs are
+``signoff run signoff/asrc_core.toml --record`` and the chip's (last from signoff-6) and holds the figures that later runs are
 compared with.
 
 .. list-table::
@@ -139,6 +139,15 @@ compared with.
    * - signoff-5
      - :doc:`signoff-5`
      - make signoff from a clean checkout of 973bfd4; PASS at both levels, also with --release
+     - +0.437 (sign-off, max RC)
+     - 0
+     - +0.078
+     - 0
+     - 0 at both levels
+     - 961,122
+   * - signoff-6
+     - :doc:`signoff-6`
+     - make signoff from a clean checkout of 87ae3d7, the release run; PASS at both levels, also with --release
      - +0.437 (sign-off, max RC)
      - 0
      - +0.078

@@ -1,0 +1,173 @@
+signoff-6: make signoff from a clean checkout of 87ae3d7, the release run
+=========================================================================
+
+``make signoff`` in a fresh clone of commit 87ae3d7, placed beside the working checkout so that the lock check
+applies, with an empty build folder, run once end to end at 8 threads (2026-12-22 14:26:51 to 16:40:19 UTC, 2 h 13
+min). Commit 87ae3d7 holds the same design files as signoff-5's 973bfd4: RTL, bench, cases, model, constraints,
+flow stages, Makefile and sign-off configurations are equal, and the commits between them changed only the
+hand-off scripts (SPEF names, the run named in the manifest), the documents and the project's own rows of the
+pending list. The run was made because signoff-5's build folder was lost with the machine before its hand-off.
+The machine of this run was faster: signoff-5 took 4 h 43 min.
+
+``signoff run --release`` then ran on the same databases at both levels, each with its own ``--out``
+(``build/release/asrc_core`` from 16:17 to 16:32, while the chip's sign-off ran, and ``build/release/asrc_chip`` from
+16:44 to 17:07, after the run had ended).
+
+.. image:: signoff-5.png
+   :width: 400
+
+.. image:: chip-signoff-5.png
+   :width: 300
+
+The pictures are signoff-5's files: this run's core picture (``reports/6_final.png`` of the flow) and its chip
+picture (``flow/chip/image.tcl`` on the chip database) are byte for byte equal to them (``cmp``), so they are not
+committed twice. The thin diagonal line in the chip picture's south-west quarter is the viewer's orientation mark of
+``u_core``'s instance outline, as the signoff-5 record explains.
+
+Every figure of the flow and of both sign-off reports equals signoff-5's, to the last digit that the reports print.
+
+Flow
+----
+
+.. code-block:: text
+
+   chain 0: 1822 flops ... chain 3: 1823 flops
+   5_cts, after repair:           setup slow WNS 0.117 ns, hold fast WNS 0.033 ns
+   5_shift, after repair:         hold fast WNS 0.012 ns
+   global route, after repair:    setup slow WNS 0.073 ns, hold fast WNS -0.045 ns (1 endpoint); 0 overflow
+   detailed route: 0 DRC violations; antenna round 1: 4 nets over the limit, round 2: 0
+   6_1_route, extracted:          setup slow WNS -0.360 ns (11 endpoints), hold fast WNS 0.049 ns
+   6_2_eco, extracted (shift):    hold fast WNS 0.019 ns
+   6_3_shift, extracted:          setup slow WNS -0.257 ns (2 endpoints), hold fast WNS 0.081 ns
+   final, sign-off:               setup +0.437 ns (slow, maximum RC), hold +0.078 ns (shift, fast)
+   55859 standard cells, 961122 um2, utilization 56.8% with the macros
+
+asrc_core
+---------
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  bench        21 of 21 items passed, 19 s
+   PASS  slack        42 of 42 items passed, 98 s
+   PASS  coverage     3 of 3 items passed, 170 s
+   PASS  power        9 of 9 items passed, 284 s
+   PASS  ir           2 of 2 items passed, 423 s
+   PASS  mutants      2 of 2 items passed, 497 s
+   PASS  lvs          11 of 11 items passed, 746 s
+   PASS  drc          3 of 3 items passed, 1834 s
+   SIGNOFF PASS asrc_core: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+   --release:
+   SIGNOFF PASS asrc_core: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Setup slack +0.437 ns (``u_init/count[9]`` to ``u_bank5/sram_address[7]``) and hold slack +0.078 ns (shift, fast
+corner) over both modes and all corners, 73.18 mW on the dense workload, 1.57 mV (0.13%) of IR drop on VSS and
+1.34 mV (0.11%) on VDD, 99.75% of lines (1,199 of 1,202) and 99.41% of branches (505 of 508) covered, mutants 27 of
+30 and 15 of 20 in control logic (survivors 16, 18, 23, 92, 94, 102, 108 and 110, each in the verification plan
+with the test that would catch it).
+
+asrc_chip
+---------
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  crossings    5 of 5 items passed, 1 s
+   PASS  slack        24 of 24 items passed, 6 s
+   PASS  constrained  19 of 19 items passed, 6 s
+   PASS  ir           2 of 2 items passed, 76 s
+   PASS  lvs          24 of 24 items passed, 509 s
+   PASS  mutants      2 of 2 items passed, 743 s
+   PASS  drc          3 of 3 items passed, 1554 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   SIGNOFF PASS asrc_chip: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+   --release:
+   SIGNOFF PASS asrc_chip: 31 passed; not applicable: frozen, rebuilt, faults
+
+The four ``scan_out`` pins are timed in shift, the transmit outputs keep +0.216 ns of setup at the pins
+(``tx0_sdout``, shift, slow corner) and +0.299 ns in functional mode, the chip's IR drop is 7.04 mV (0.59%) on VSS
+and 5.46 mV (0.45%) on VDD against its 2% share, and sign-off gives 99.23 mW for the chip. Sign-off times the chip
+with the partition's Liberty views, each written in an OpenROAD session with only its own corner loaded. Mutants
+are caught at exactly the bar, 26 of 30 (86.7% against 85%) and 16 of 20 in control logic; the survivors are 11
+and 22 (``scan_out`` is a constant 0 in the RTL), 15 (port 5's depth gate clocked on the falling edge) and 16
+(port 5's test-mode clock path).
+
+Project checks
+--------------
+
+.. code-block:: text
+
+   0 failures                                    (flow/check_floorplan.tcl, placed database;
+                                                  utilization at floorplan 52.3%, 7289 of 7289 scan flops)
+   pass  chain 2 ends on a flop clocked from clk (u_rxc5/frame_seen$_DFF_PN0_)
+   chain 0: lag 1821, 1887 bits compared, 0 errors ... chain 3: lag 1822, 1886 bits compared, 0 errors
+   SCAN PASS                                     (tests/scan, routed netlist)
+   XCHECK PASS after 6012 cycles                 (tests/xprop)
+   FLAT func slow setup 0.437 hold 0.142         (tests/flat, both routed netlists and SPEF files)
+   FLAT func fast setup 2.301 hold 0.033
+   FLAT shift slow setup 0.815 hold 0.228
+   FLAT shift fast setup 7.300 hold 0.076        (FLAT PASS in all four)
+   asrc_core: 631617 segments checked ... 0 layers over their limit   (tests/em; Metal1 at 19.3% of its limit)
+   asrc_chip:  77821 segments checked ... 0 layers over their limit
+   ANTENNA PASS                                  (tests/antenna, strict deck on the chip GDS)
+
+Before and after
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - signoff-4 (700ac89)
+     - signoff-5 (973bfd4)
+     - signoff-6 (87ae3d7)
+   * - asrc_core verdict
+     - PASS, and PASS with ``--release``
+     - PASS, and PASS with ``--release``
+     - PASS, and PASS with ``--release``
+   * - asrc_chip verdict
+     - FAIL on shift ``scan_out`` constraints and crossings, and mutants
+     - PASS, and PASS with ``--release``
+     - PASS, and PASS with ``--release``
+   * - setup / hold slack, asrc_core (ns)
+     - +0.351 / +0.076
+     - +0.437 / +0.078
+     - +0.437 / +0.078
+   * - power, IR drop, asrc_core
+     - 73.17 mW, 1.51 mV (0.13%)
+     - 73.18 mW, 1.57 mV (0.13%)
+     - 73.18 mW, 1.57 mV (0.13%)
+   * - standard cells placed
+     - 55,948
+     - 55,859
+     - 55,859
+   * - chip, ``scan_out`` in shift
+     - 4 pins unconstrained, read as asynchronous
+     - constrained (19 of 19), crossings 5 of 5
+     - constrained (19 of 19), crossings 5 of 5
+   * - chip output setup, ``tx0_sdout`` (ns)
+     - +0.273
+     - +0.216 (shift)
+     - +0.216 (shift)
+   * - chip mutants
+     - 24 of 30
+     - 26 of 30
+     - 26 of 30
+   * - hand-off
+     - made from an empty HOME
+     - not made (build folder lost)
+     - made from an empty HOME
+   * - wall time
+     - 4 h 13 min
+     - 4 h 43 min
+     - 2 h 13 min, on a faster machine
+
+Not done with this run
+----------------------
+
+The chip picture is not part of ``make signoff``; it was rendered afterwards with ``flow/chip/image.tcl`` on the
+run's database. The power window of the pending row ``power_workload`` was not changed for this run: the release
+keeps the configuration that signoff-5 ran.
