@@ -114,6 +114,76 @@ Project checks
    asrc_chip:  77821 segments checked ... 0 layers over their limit
    ANTENNA PASS                                  (tests/antenna, strict deck on the chip GDS)
 
+Hand-off
+--------
+
+``HANDOFF_RUN=signoff-6 make handoff`` ran with an empty HOME in a clone of commit 19da132 (the commit that
+added these records), whose ``build/flow/main`` and ``build/chip`` were links to this run's folders.
+It passed its view checks in about a minute. Its manifest, with the checkout paths as they were:
+
+.. code-block:: text
+
+   Samarinda-ASRC hand-off
+
+   checkout   19da132, 0 tracked files modified
+   run        signoff-6
+   asrc_core  /work/release1/build/flow/main, 6_final.odb of 2026-12-22 15:36
+   asrc_chip  /work/release1/build/chip, 4_route.odb of 2026-12-22 15:39
+
+   view                     run          source
+   asrc_core.gds            signoff-6    /work/release1/build/flow/main/6_final.gds
+   asrc_core.lef            signoff-6    /work/release1/build/flow/main/asrc_core.lef
+   asrc_core_slow.lib       signoff-6    /work/release1/build/flow/main/asrc_core_slow.lib
+   asrc_core_typ.lib        signoff-6    /work/release1/build/flow/main/asrc_core_typ.lib
+   asrc_core_fast.lib       signoff-6    /work/release1/build/flow/main/asrc_core_fast.lib
+   asrc_core.v              signoff-6    /work/release1/build/flow/main/6_final.v
+   asrc_core.nom_rc.spef    signoff-6    /work/release1/build/flow/main/6_final.spef
+   asrc_core.max_rc.spef    signoff-6    /work/release1/build/flow/main/6_final_slow.spef
+   asrc_core.func.sdc       checkout     constraints/asrc_core.func.sdc
+   asrc_core.shift.sdc      checkout     constraints/asrc_core.shift.sdc
+   asrc_chip.gds            signoff-6    /work/release1/build/chip/6_final.gds
+   asrc_chip.v              signoff-6    /work/release1/build/chip/4_route.v
+   asrc_chip.nom_rc.spef    signoff-6    /work/release1/build/chip/4_route.odb, flow/handoff/chip_extract.tcl
+   asrc_chip.max_rc.spef    signoff-6    /work/release1/build/chip/4_route.odb, flow/handoff/chip_extract.tcl
+   asrc_chip.func.sdc       checkout     constraints/asrc_chip.func.sdc
+   asrc_chip.shift.sdc      checkout     constraints/asrc_chip.shift.sdc
+   asrc_chip_pads.csv       signoff-6    doc/pads.rst and /work/release1/build/chip/4_route.odb, flow/handoff/pad_list.tcl
+   bank_read_slack.txt      signoff-6    /work/release1/build/flow/main/6_final.odb, flow/handoff/bank_slack.tcl
+   integration.rst          checkout     doc/integration.rst
+   floorplan.rst            checkout     doc/floorplan.rst
+
+   Sources changed since asrc_core was built (stamp hashes):
+     none
+   Chip sources newer than its GDS:
+     doc/pads.rst
+     flow/chip/1_floorplan.tcl
+     flow/chip/2_pdn.tcl
+     flow/chip/3_place.tcl
+     flow/chip/4_route.tcl
+     flow/chip/chip.mk
+     flow/chip/fill.py
+     flow/chip/image.tcl
+     flow/chip/netlist.tcl
+     flow/chip/pads.tcl
+     flow/chip/setup.tcl
+     flow/chip/stream.sh
+     rtl/asrc_chip.v
+     rtl/asrc_core.v
+   Tracked files modified in the checkout:
+     none
+
+   sha256 (GDS only; the manifest lists every file)
+   a9da54f6f15d75229b537b70f8f54b59aa22cbdaf0776c296d4ec2d5ff204103  asrc_chip.gds
+   39451b3cb5b03f065e8ba44889a114c4232baf55cbd780258cdc578a031ae2fb  asrc_core.gds
+
+The list "Chip sources newer than its GDS" compares file dates, and every file of a fresh clone is newer than the
+run's GDS. Their content is that of 87ae3d7, from which the chip was built: ``git diff 87ae3d7 19da132`` is empty
+for ``flow/``, ``rtl/``, ``constraints/``, ``doc/pads.rst`` and the Makefile. A first ``make handoff`` in the run's
+own clone (87ae3d7) listed no changed source. Its files are equal to these except the two notes, which at 87ae3d7
+still gave signoff-4's views and tables, the ``*DATE`` line of
+the chip's two SPEF files and the database path in the first line of ``bank_read_slack.txt``.
+
+
 Before and after
 ----------------
 

@@ -43,8 +43,8 @@ All figures from run signoff-6, `make signoff` of commit 87ae3d7 (runs/signoff-6
 ## Release 1.0
 
 Tag `v1.0`. The run is signoff-6, `make signoff` from a clean checkout of commit 87ae3d7; its records (run record,
-`runs/signoff.csv` from the run's `--record`, README, integration notes) were added in the commit before the tagged one,
-and the tagged commit adds the hand-off's figures to the record. The design files of the tagged
+`runs/signoff.csv` from the run's `--record`, README, integration notes) were added in commit 19da132, the commit before the
+tagged one, and the tagged commit adds the hand-off's figures to the record. The design files of the tagged
 commit are equal to those of 87ae3d7: RTL, bench, cases, model, constraints, flow, Makefile and sign-off
 configurations (`git diff --stat 87ae3d7 v1.0` lists only records, documents and the project's own rows of the
 pending list, which sign-off does not read as checks).
@@ -54,7 +54,7 @@ pending list, which sign-off does not read as checks).
 - Project checks: floorplan check 0 failures, scan shift on the routed netlist, four-state reset check, flat timing
   in both modes at both corners, strap currents at both levels, strict antenna deck on the chip GDS: all pass.
 - Hand-off: `HANDOFF_RUN=signoff-6 make handoff` from an empty HOME on the run's databases; its manifest names
-  signoff-6 for every view taken from a database.
+  signoff-6 for every view taken from a database (runs/signoff-6.rst, section Hand-off).
 
 Closed with this release: the chip's shift-mode `scan_out` timing and crossings (views with the `scan_out` arcs,
 chains ending on `clk` flops), the chip's mutant score (26 of 30 against 26 needed), the SPEF naming of the
