@@ -131,9 +131,11 @@ The target behaves as follows:
   starts a rebuild of the partition.
 - An existing database is never rebuilt, even where a source has changed
   since, because its views would then no longer be the ones that sign-off
-  judged. ``MANIFEST`` lists every source whose hash differs from the core
-  flow's stamps, every chip source newer than the chip GDS and every modified
-  file of the checkout, with the hash of each view.
+  judged. ``MANIFEST`` lists every source whose hash differs from those in
+  the stamps of either level's flow and every modified file of the checkout,
+  with the hash of each view. A chip folder without stamps (built before the
+  chip flow had them, as in signoff-6) is compared by date instead, and the
+  manifest says so.
 - It stops if a view is older than the database beside it, if the chip was
   built from another or an older partition, or if the committed pad list
   differs from the chip's database.

@@ -32,19 +32,50 @@ chip-gds: $(CHIP_BUILD)/6_final.gds
 chip-drc: $(DRC_DIR)/drc.stamp
 chip-image: $(CHIP_BUILD)/reports/chip.png
 
-$(CHIP_BUILD)/asrc_chip.v: $(CHIP_ROOT)/rtl/asrc_chip.v $(CHIP_ROOT)/rtl/asrc_core.v $(CHIP_DIR)/netlist.tcl
-	mkdir -p $(CHIP_BUILD)/logs $(CHIP_BUILD)/reports
+# STAMPS
+# A stage is redone when the content of one of its inputs changes, not its date. Each stage's stamp holds the
+# hashes of its inputs, with paths from the project's root so that another checkout of the same files matches, and
+# is rewritten only when one of them differs; the stage's output depends on the stamp alone. The partition's views
+# are order-only prerequisites: made when missing, as the top Makefile's rules say, and otherwise judged by their
+# hashes. The first line is empty, as in the partition's stamps, and the hand-off checks the other lines against
+# the sources.
+chip_rel = $(patsubst $(CHIP_ROOT)/%,%,$(1))
+define chip_stamp
+	@mkdir -p $(CHIP_BUILD)/logs $(CHIP_BUILD)/reports
+	@{ echo; cd $(CHIP_ROOT) && sha256sum $(call chip_rel,$(1)); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@) changed"; fi
+endef
+
+.PHONY: chip-force
+chip-force:
+
+$(CHIP_BUILD)/0_netlist.stamp: chip-force
+	$(call chip_stamp,$(CHIP_ROOT)/rtl/asrc_chip.v $(CHIP_ROOT)/rtl/asrc_core.v $(CHIP_DIR)/netlist.tcl)
+
+$(CHIP_BUILD)/1_floorplan.stamp: chip-force | $(CHIP_BUILD)/asrc_chip.v $(CORE_LEF)
+	$(call chip_stamp,$(CHIP_BUILD)/asrc_chip.v $(CORE_LEF) $(CHIP_ROOT)/doc/pads.rst $(CHIP_DIR)/pads.tcl \
+	  $(CHIP_DIR)/setup.tcl $(CHIP_DIR)/1_floorplan.tcl)
+
+$(CHIP_BUILD)/2_pdn.stamp: chip-force | $(CHIP_BUILD)/1_floorplan.odb
+	$(call chip_stamp,$(CHIP_BUILD)/1_floorplan.odb $(CHIP_DIR)/setup.tcl $(CHIP_DIR)/2_pdn.tcl)
+
+$(CHIP_BUILD)/3_place.stamp: chip-force | $(CHIP_BUILD)/2_pdn.odb
+	$(call chip_stamp,$(CHIP_BUILD)/2_pdn.odb $(CHIP_DIR)/setup.tcl $(CHIP_DIR)/3_place.tcl)
+
+$(CHIP_BUILD)/4_route.stamp: chip-force | $(CHIP_BUILD)/3_place.odb
+	$(call chip_stamp,$(CHIP_BUILD)/3_place.odb $(CHIP_DIR)/setup.tcl $(CHIP_DIR)/4_route.tcl)
+
+# The stream reads the routed DEF, the partition's LEF for the layer table and its GDS.
+$(CHIP_BUILD)/6_final.stamp: chip-force | $(CHIP_BUILD)/4_route.odb $(CORE_LEF) $(CORE_GDS)
+	$(call chip_stamp,$(CHIP_BUILD)/4_route.def $(CORE_LEF) $(CORE_GDS) $(CHIP_DIR)/stream.sh $(CHIP_DIR)/fill.py)
+
+$(CHIP_BUILD)/asrc_chip.v: $(CHIP_BUILD)/0_netlist.stamp
 	yosys -q -l $(CHIP_BUILD)/logs/0_netlist.log -c $(CHIP_DIR)/netlist.tcl
 
-$(CHIP_BUILD)/1_floorplan.odb: $(CHIP_BUILD)/asrc_chip.v $(CORE_LEF) $(CHIP_ROOT)/doc/pads.rst $(CHIP_DIR)/pads.tcl
-$(CHIP_BUILD)/2_pdn.odb: $(CHIP_BUILD)/1_floorplan.odb
-$(CHIP_BUILD)/3_place.odb: $(CHIP_BUILD)/2_pdn.odb
-$(CHIP_BUILD)/4_route.odb: $(CHIP_BUILD)/3_place.odb
+$(CHIP_BUILD)/%.odb: $(CHIP_BUILD)/%.stamp
+	openroad -no_init -no_splash -exit $(CHIP_DIR)/$*.tcl 2>&1 | tee $(CHIP_BUILD)/logs/$*.log
 
-$(CHIP_BUILD)/%.odb: $(CHIP_DIR)/%.tcl $(CHIP_DIR)/setup.tcl
-	openroad -no_init -no_splash -exit $< 2>&1 | tee $(CHIP_BUILD)/logs/$*.log
-
-$(CHIP_BUILD)/6_final.gds: $(CHIP_BUILD)/4_route.odb $(CORE_GDS) $(CHIP_DIR)/stream.sh $(CHIP_DIR)/fill.py
+$(CHIP_BUILD)/6_final.gds: $(CHIP_BUILD)/6_final.stamp
 	bash $(CHIP_DIR)/stream.sh 2>&1 | tee $(CHIP_BUILD)/logs/5_stream.log
 
 $(CHIP_BUILD)/reports/chip.png: $(CHIP_BUILD)/4_route.odb $(CHIP_DIR)/image.tcl
@@ -60,4 +91,5 @@ $(DRC_DIR)/drc.stamp: $(CHIP_BUILD)/6_final.gds
 	touch $@
 
 chip-clean:
-	rm -rf $(CHIP_BUILD)/*.odb $(CHIP_BUILD)/*.def $(CHIP_BUILD)/*.gds $(CHIP_BUILD)/asrc_chip.v $(DRC_DIR)
+	rm -rf $(CHIP_BUILD)/*.odb $(CHIP_BUILD)/*.def $(CHIP_BUILD)/*.gds $(CHIP_BUILD)/*.stamp $(CHIP_BUILD)/asrc_chip.v \
+	  $(DRC_DIR)

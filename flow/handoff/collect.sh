@@ -82,12 +82,23 @@ cp doc/integration.rst doc/floorplan.rst "$partial/"
 bash "$here/check_views.sh" "$partial"
 
 # MANIFEST
-# Sources are compared with the hashes that the core flow's stamps hold, and with the chip GDS by date, so that a
-# change since the databases were built is listed. The databases are not rebuilt for it.
-changed_core=$(for stamp in "$core"/*.stamp; do
-  tail -n +2 "$stamp" | sha256sum --check --quiet 2>/dev/null | sed -n 's/: FAILED.*//p' || true
-done | sort -u)
-changed_chip=$(find rtl/asrc_chip.v rtl/asrc_core.v doc/pads.rst flow/chip -type f -newer "$chip/6_final.gds" | sort)
+# Sources are compared with the hashes that each level's stamps hold, so that a change since the databases were
+# built is listed. The databases are not rebuilt for it. A chip built before the chip flow had stamps is compared
+# with its GDS by date, and the manifest says so.
+stamp_changes() {
+  for stamp in "$@"; do
+    tail -n +2 "$stamp" | sha256sum --check --quiet 2>/dev/null | sed -n 's/: FAILED.*//p' || true
+  done | sort -u
+}
+changed_core=$(stamp_changes "$core"/*.stamp)
+chip_stamps=$(ls "$chip"/*.stamp 2>/dev/null || true)
+if [ -n "$chip_stamps" ]; then
+  chip_basis="stamp hashes"
+  changed_chip=$(stamp_changes $chip_stamps)
+else
+  chip_basis="no stamps in its folder, so by date: newer than its GDS"
+  changed_chip=$(find rtl/asrc_chip.v rtl/asrc_core.v doc/pads.rst flow/chip -type f -newer "$chip/6_final.gds" | sort)
+fi
 modified=$(git status --porcelain --untracked-files=no | sed 's/^...//')
 {
   echo "Samarinda-ASRC hand-off"
@@ -120,7 +131,7 @@ modified=$(git status --porcelain --untracked-files=no | sed 's/^...//')
   echo
   echo "Sources changed since asrc_core was built (stamp hashes):"
   echo "${changed_core:-none}" | sed 's/^/  /'
-  echo "Chip sources newer than its GDS:"
+  echo "Sources changed since asrc_chip was built ($chip_basis):"
   echo "${changed_chip:-none}" | sed 's/^/  /'
   echo "Tracked files modified in the checkout:"
   echo "${modified:-none}" | sed 's/^/  /'

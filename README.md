@@ -55,6 +55,7 @@ pending list, which sign-off does not read as checks).
   in both modes at both corners, strap currents at both levels, strict antenna deck on the chip GDS: all pass.
 - Hand-off: `HANDOFF_RUN=signoff-6 make handoff` from an empty HOME on the run's databases; its manifest names
   signoff-6 for every view taken from a database (runs/signoff-6.rst, section Hand-off).
+- CI: `.ci/run` passed 12 of 12 on the tag, from a fresh clone with an empty HOME (13.0 minutes).
 
 Closed with this release: the chip's shift-mode `scan_out` timing and crossings (views with the `scan_out` arcs,
 chains ending on `clk` flops), the chip's mutant score (26 of 30 against 26 needed), the SPEF naming of the
@@ -100,11 +101,14 @@ Open (each with its figure in `signoff/pending`):
 - The kit's newer standard-cell Liberty (revision 0.1.4) gives -0.025 ns on one path that the flow's revision 0.1.3,
   which the flow and sign-off read, passes.
 - Cell count above the requirements' 30,000 (47,968 after synthesis).
-- The power workload: the dense-kernel run reaches at most 18 of the 32 taps in its first 19 frames, so the power
-  figure is below that of steady dense traffic (73.89 mW in a trial window from frame 34, against 73.17 mW).
+- The power workload: the release's dense-kernel run reaches at most 18 of the 32 taps in its first 19 frames, so
+  its power figure (73.18 mW) is below that of steady dense traffic. Since v1.0 both levels take the long dense case
+  from frame 34, where every tap multiplies real samples; `asrc_core` alone then gives 73.90 mW on signoff-6's
+  database. The row stays until a whole run shows both levels with it.
 
 CI (`make ci`) passed 12 of 12 from a fresh clone with an empty HOME at commits 700ac89 (19.5 minutes), cbd6e85
-(23.2 minutes) and 87ae3d7 (25.4 minutes, beside a running `make signoff`). `make handoff` passed from an empty
+(23.2 minutes), 87ae3d7 (25.4 minutes, beside a running `make signoff`) and the tag v1.0 (2d60c60, 13.0 minutes on
+the faster machine of signoff-6). `make handoff` passed from an empty
 HOME on signoff-6's databases.
 
 ## Building and testing
