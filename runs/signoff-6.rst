@@ -235,6 +235,31 @@ Before and after
      - 4 h 43 min
      - 2 h 13 min, on a faster machine
 
+After the run
+-------------
+
+These ran on the run's databases after the tag, and changed nothing in them.
+
+The kit's standard-cell Liberty. The flow and sign-off read the flow platform's standard-cell Liberty (revision
+0.1.3); the kit holds revision 0.1.4, with which flat timing of signoff-4 missed setup by 0.025 ns. The project's
+flat timing check, with the kit's files read in place of the platform's (a scratch copy of ``tests/flat``), gives on
+signoff-6's databases:
+
+.. code-block:: text
+
+   FLAT func slow setup 0.015 hold 0.100     (u_config/answer_index[1] to answer_crc[5])
+   FLAT func fast setup 2.290 hold 0.011     (u_rx3/fsync_last to u_rx0/shift[23], scan data input)
+   FLAT shift slow setup 0.783 hold 0.205
+   FLAT shift fast setup 7.279 hold 0.042    (FLAT PASS in all four)
+
+So the design also meets timing with revision 0.1.4, with 15 ps of setup and 11 ps of hold left, against 437 ps and
+33 ps with the platform's files.
+
+The power workload. With the long dense case from frame 34 (commit 60e1ae3), ``signoff run --only power,ir`` of
+``asrc_core`` on these databases gives 73.90 mW (73.18 mW in the run) and 1.57 mV (0.13%) of IR drop on VSS. The
+same run at the chip does not count the partition's power, which comes from the partition's whole run, so the
+chip's figure waits for the next whole run.
+
 Not done with this run
 ----------------------
 

@@ -67,8 +67,9 @@ Open, in `signoff/pending` with their figures (none is a sign-off check):
   (survivors 16, 18, 23); each survivor stands in the verification plan with the test that would catch it.
 - `power_workload`: the power figure comes from a run in which at most 18 of the 32 taps multiply real samples in
   its first 19 frames; a window from frame 34 gave 73.89 mW against 73.17 mW in a trial on signoff-4's database.
-- `kit_liberty`: the kit's newer standard-cell Liberty (revision 0.1.4) gives -0.025 ns on one path that the flow's
-  revision 0.1.3, which the flow and sign-off read, passes.
+- `kit_liberty`: the kit's newer standard-cell Liberty (revision 0.1.4) gave -0.025 ns on one path of signoff-4 that
+  the flow's revision 0.1.3, which the flow and sign-off read, passes. Closed after the tag: on signoff-6's databases
+  flat timing with revision 0.1.4 passes in both modes at both corners (runs/signoff-6.rst, section After the run).
 - `cells_planned`: 47,968 cells after synthesis against the requirements' about 30,000.
 
 ## RTL freeze
@@ -98,13 +99,15 @@ Open (each with its figure in `signoff/pending`):
 - Mutants: the chip's draw is caught at exactly the bar, 26 of 30 (survivors 11, 15, 16 and 22), the core's 27 of
   30 (survivors 16, 18 and 23). Two chip survivors cannot show in the RTL (`scan_out` is a constant there), and the
   test-mode path of ports 1 to 5 is not judged (verification plan, Not covered).
-- The kit's newer standard-cell Liberty (revision 0.1.4) gives -0.025 ns on one path that the flow's revision 0.1.3,
-  which the flow and sign-off read, passes.
 - Cell count above the requirements' 30,000 (47,968 after synthesis).
 - The power workload: the release's dense-kernel run reaches at most 18 of the 32 taps in its first 19 frames, so
   its power figure (73.18 mW) is below that of steady dense traffic. Since v1.0 both levels take the long dense case
   from frame 34, where every tap multiplies real samples; `asrc_core` alone then gives 73.90 mW on signoff-6's
   database. The row stays until a whole run shows both levels with it.
+
+Noticed, not open: with the kit's standard-cell Liberty revision 0.1.4 in place of the flow's 0.1.3, flat timing
+of signoff-6 passes with only 15 ps of setup (func, slow corner, in `u_config`) and 11 ps of hold (func, fast
+corner) left (runs/signoff-6.rst, section After the run).
 
 CI (`make ci`) passed 12 of 12 from a fresh clone with an empty HOME at commits 700ac89 (19.5 minutes), cbd6e85
 (23.2 minutes), 87ae3d7 (25.4 minutes, beside a running `make signoff`) and the tag v1.0 (2d60c60, 13.0 minutes on
