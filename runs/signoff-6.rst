@@ -257,8 +257,9 @@ So the design also meets timing with revision 0.1.4, with 15 ps of setup and 11 
 
 The power workload. With the long dense case from frame 34 (commit 60e1ae3), ``signoff run --only power,ir`` of
 ``asrc_core`` on these databases gives 73.90 mW (73.18 mW in the run) and 1.57 mV (0.13%) of IR drop on VSS. The
-same run at the chip does not count the partition's power, which comes from the partition's whole run, so the
-chip's figure waits for the next whole run.
+same run at the chip does not count the partition's power, which comes from the partition's whole run. The setting
+was taken back after run signoff-7 showed that sign-off also takes ``bench_cycles`` from the power workload's run,
+which the chip's goal holds to 50,000 cycles (the long dense case has 186,920).
 
 Not done with this run
 ----------------------

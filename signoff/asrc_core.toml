@@ -126,9 +126,6 @@ from = ["u_rx*.word_data", "u_rx*.word_slot"]
 reason = "a receive port holds its slot word and slot number until the acknowledge returns; clk takes them only in the cycle that the synchronized word toggle marks"
 
 # POWER
-# Activity from the long dense-kernel case, counted from frame 34 (34 x 2,560 cycles of 8.138 ns = 708.3 us) to its
-# end at frame 72. Each port's history then holds 32 samples, so all 32 taps multiply real samples in every frame of
-# the window. The dense_workload case ends at frame 18, while the depth rule still holds most taps back.
+# Activity from the dense-kernel workload, so that every tap's multiply is active.
 [power]
-workload = "case=dense"
-from_ns = 709000
+workload = "case=dense_workload"

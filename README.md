@@ -100,10 +100,11 @@ Open (each with its figure in `signoff/pending`):
   30 (survivors 16, 18 and 23). Two chip survivors cannot show in the RTL (`scan_out` is a constant there), and the
   test-mode path of ports 1 to 5 is not judged (verification plan, Not covered).
 - Cell count above the requirements' 30,000 (47,968 after synthesis).
-- The power workload: the release's dense-kernel run reaches at most 18 of the 32 taps in its first 19 frames, so
-  its power figure (73.18 mW) is below that of steady dense traffic. Since v1.0 both levels take the long dense case
-  from frame 34, where every tap multiplies real samples; `asrc_core` alone then gives 73.90 mW on signoff-6's
-  database. The row stays until a whole run shows both levels with it.
+- The power workload: the dense-kernel run reaches at most 18 of the 32 taps in its first 19 frames, so its power
+  figure (73.18 mW) is below that of steady dense traffic. The long dense case from frame 34, where every tap
+  multiplies real samples, gives 73.90 mW for `asrc_core` on signoff-6's database, but it cannot be sign-off's power
+  workload: sign-off takes `bench_cycles` from that run, and the chip's goal holds it to the requirements' 50,000
+  cycles (run signoff-7 tried it and read 186,920).
 
 Noticed, not open: with the kit's standard-cell Liberty revision 0.1.4 in place of the flow's 0.1.3, flat timing
 of signoff-6 passes with only 15 ps of setup (func, slow corner, in `u_config`) and 11 ps of hold (func, fast
