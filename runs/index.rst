@@ -154,6 +154,15 @@ compared with.
      - 0
      - 0 at both levels
      - 961,122
+   * - signoff-7
+     - :doc:`signoff-7`
+     - make signoff of af5d861 (power workload trial, chip stamps); asrc_core PASS, chip FAIL on the goal bench_cycles
+     - +0.437 (sign-off, max RC)
+     - 0
+     - +0.078
+     - 0
+     - 0 at both levels
+     - 961,122
    * - lanes
      - :doc:`lanes`
      - synthesis only, two and three lanes
