@@ -111,7 +111,7 @@ of signoff-6 passes with only 15 ps of setup (func, slow corner, in `u_config`) 
 corner) left (runs/signoff-6.rst, section After the run).
 
 CI (`make ci`) passed 12 of 12 from a fresh clone with an empty HOME at commits 700ac89 (19.5 minutes), cbd6e85
-(23.2 minutes), 87ae3d7 (25.4 minutes, beside a running `make signoff`) the tag v1.0 (2d60c60, 13.0 minutes on
+(23.2 minutes), 87ae3d7 (25.4 minutes, beside a running `make signoff`), the tag v1.0 (2d60c60, 13.0 minutes on
 the faster machine of signoff-6) and d4e37f9 (11.8 minutes). `make handoff` passed from an empty
 HOME on signoff-6's databases.
 
