@@ -433,6 +433,12 @@ Resets
   locks again, and the other ports, tables and registers are not touched. For
   port 0 the packet in flight is dropped and the parser looks for the next
   header.
+- While the soft reset of port P is asserted, ``rx_crossing`` passes no word
+  of port P to ``bank_writer``, so no word that the port presents in the pulse
+  is written to a bank. Such a word would be written at the frame index of the
+  history from before the reset. A word taken before the pulse began may still
+  be written during it. An assertion in ``asrc_core`` holds this rule in every
+  RTL run.
 - In ``test_mode`` the ``reset_sync`` wrapper passes ``rst_n`` straight through
   and soft resets are held off, so a 0 shifted through a synchronizer cannot
   clear a chain.
@@ -462,7 +468,10 @@ Scan and clock gating
   off outside the window. The tracker's per-port register groups and its tick
   snapshot sit behind 31 further gates, which open only when the group loads.
   Every gate is open while reset is asserted, so gated registers see clock
-  edges during reset.
+  edges during reset. The gated clock may rise only with ``clk``, and an
+  assertion in the wrapper holds this in every RTL run. A gate clocked on the
+  wrong edge can otherwise go unseen, because its registers load the same value
+  half a cycle early and are read long after.
 
 Memories
 --------

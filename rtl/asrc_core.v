@@ -364,6 +364,19 @@ module asrc_core (
         .bw_mask(bw_mask)
     );
 
+`ifndef SYNTHESIS
+    // SOFT RESET CHECK
+    // A word that a port presents while its soft reset is asserted must be dropped before the bank writer,
+    // because it would be written at the frame index of the port's old history.
+    genvar checked_port;
+    generate
+        for (checked_port = 0; checked_port < 6; checked_port = checked_port + 1) begin : g_soft_reset_check
+            assert property (@(posedge clk) disable iff (!core_rst_n)
+                             !(word_valid[checked_port] && soft_reset[checked_port]));
+        end
+    endgenerate
+`endif
+
     // RATE TRACKING
     // The trackers count their own elapsed cycles, so the cycle number stays inside the engine.
     // verilator lint_off UNUSEDSIGNAL

@@ -13,4 +13,12 @@ module clock_gate (
         .GCLK(gated_clk)
     );
 
+`ifndef SYNTHESIS
+    // GATED CLOCK CHECK
+    // The gated clock may only rise as a result of a clk rise, which has already happened when this
+    // process wakes in the same time step, so the check sees clk high unless the gate is clocked wrongly.
+    always @(posedge gated_clk)
+        assert (clk) else $error("gated clock rose while clk was low");
+`endif
+
 endmodule

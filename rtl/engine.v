@@ -436,6 +436,14 @@ module engine #(
     // READ PIPELINE CHECK
     // Every bank read reaches its DOUT capture three cycles and a lane's sample register five cycles
     // after its request register, and nothing arrives that was not requested.
+    // A random start can begin with the synchronized reset already released, so the check waits for a
+    // clock edge with reset low, after which every pipeline register holds a known value.
+    bit reset_acted = 1'b0;
+
+    always @(posedge clk)
+        if (!rst_n)
+            reset_acted <= 1'b1;
+
     genvar bank;
     generate
         for (bank = 0; bank < 6; bank = bank + 1) begin : g_latency
@@ -449,8 +457,8 @@ module engine #(
                         arrival = 1'b1;
             end
 
-            assert property (@(posedge clk) disable iff (!rst_n) read_done[bank] == $past(request_valid[bank], 3));
-            assert property (@(posedge clk) disable iff (!rst_n) arrival == $past(request_valid[bank], 5));
+            assert property (@(posedge clk) disable iff (!rst_n || !reset_acted) read_done[bank] == $past(request_valid[bank], 3));
+            assert property (@(posedge clk) disable iff (!rst_n || !reset_acted) arrival == $past(request_valid[bank], 5));
         end
     endgenerate
 `endif
