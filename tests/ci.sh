@@ -23,6 +23,7 @@ step() {
 # SPECIFICATION AND MODEL
 step lock signoff lock
 step model python3 model/test_model.py
+step formal bash tests/formal/run.sh
 step cases bash -c 'rm -rf build/ci/cases && mkdir -p build/ci/cases &&
     python3 tests/cases/gen_cases.py --out build/ci/cases &&
     for f in build/ci/cases/*.*; do cmp "$f" "tests/cases/${f##*/}" || exit 1; done' 
