@@ -90,6 +90,12 @@ contents, so nothing is judged before reset has acted.
        has ``A_WEN`` and ``A_REN`` high together, from the macro's second
        clock edge on (see Kernel preload)
      - ``$error`` in the SRAM model, the run stops at once
+   * - bank writes
+     - in the ``test_mode`` run, every write to a history bank after
+       initialization is one sample of the stimulus, in the bank, word and
+       half that its channel and frame give, and every sample received 256
+       cycles before the end has been written (see Test mode)
+     - ``$error`` in the SRAM model, the run stops at once
    * - latency
      - in a run with marked channels, each port's delay from input to output
        FSYNC, less the kernel's delay, is at most two frames (see Latency).
@@ -112,9 +118,14 @@ contents, so nothing is judged before reset has acted.
 
 A run passes when every count is zero. Its last line is then ``BENCH PASS``,
 and otherwise ``BENCH FAIL`` with the number of slot mismatches and of other
-errors. Every run prints ``FIGURE cycles N``, where N is the run length in core
-cycles after the last release. A watchdog ends the run with ``BENCH FAIL``
-64 cycles past that length.
+errors. The two exit runs, ``workload`` and ``dense_workload``, print
+``FIGURE cycles N``, where N is the run length in core cycles after the last
+release, and every other run prints it as ``FIGURE run_cycles N``. Sign-off
+takes its cycle figure from the power workload's run, else from the first run
+that prints ``FIGURE cycles``, and holds it to the exit criterion's 50,000
+cycles, so the longer runs must not print it. The bench tells the exit runs by
+parameter word 55.
+A watchdog ends the run with ``BENCH FAIL`` 64 cycles past the run length.
 
 Runs
 ----
@@ -142,7 +153,8 @@ counts below are core cycles after the last release.
        read of ``COMPUTE_CYCLES``. Slot 2 of port P steps from zero in input
        frame 8 + P.
      - sustained conversion of every channel, bit-exact after lock, the
-       compute-cycle figure and the latency of each port
+       compute-cycle figure, the latency of each port and the exit
+       criterion's cycle count
    * - ``config``
      - 929,320
      - 1 to 362
@@ -177,15 +189,22 @@ counts below are core cycles after the last release.
      - each soft reset alone, the other ports staying locked, relock, and a
        packet executed after port 0's reset
    * - ``stop_restart``
-     - 48,680
-     - 6 to 18
+     - 92,200
+     - 6 to 35
      - port 3's BCLK stops in slot 4 of frame 6 and restarts with a new frame
-       2.4 frames later. Port 4 pauses for 0.9 frame in frame 7 and resumes
+       20.9 frames later. Port 4 pauses for 0.9 frame in frame 7 and resumes
        its bit stream. Port 0 pauses for 300 cycles right after the header of
        a route write, so two ticks pass without a word and the packet must be
-       dropped without a source loss.
+       dropped without a source loss. While port 3 has no source,
+       ``PORT_ENABLE`` is written with 0x37, read back, written with 0x3F and
+       with 0x37 again (ticks 16, 18, 21 and 24), and ``IRQ_STATUS`` is
+       cleared at tick 27. Port 3 locks again at frame 32 while disabled and
+       is enabled once more at tick 33.
      - source loss at the first tick past 2,600 cycles, mute, reseed and
-       relock, with the other ports undisturbed
+       relock, with the other ports undisturbed. ``lock`` follows the enabled
+       ports from each write's tick: high from frame 16, low from 21 and high
+       from 24 on. ``irq`` falls at the clear and rises at frame 32, when the
+       disabled port's lock sets the lock-change flag.
    * - ``skew``
      - 33,320
      - 1 to 12
@@ -211,7 +230,8 @@ counts below are core cycles after the last release.
        phase 63 and passes into phase 0 at window 41. Twelve phases are used.
      - taps 2 to 31 with every multiplier active, interpolation between
        phases and across the phase-63 wrap, and 66 frames compared, so every
-       history index and bank word is used again
+       history index and bank word is used again. From frame 34 every tap
+       multiplies a real sample, which gives the activity for power.
    * - ``dense_soft_reset``
      - 66,600
      - 6 to 25
@@ -219,8 +239,8 @@ counts below are core cycles after the last release.
      - the depth rule. Each port unmutes with a depth of about five after
        its reseed, and taps from the depth up must read zero.
    * - ``dense_stop_restart``
-     - 48,680
-     - 6 to 18
+     - 92,200
+     - 6 to 35
      - the ``stop_restart`` stimulus with the dense kernel
      - the depth rule after a source loss and after a pause
    * - ``dense_workload``
@@ -231,17 +251,22 @@ counts below are core cycles after the last release.
        ``workload``, and port 0 passes from phase 63 to phase 0 at window 13.
        One read of ``COMPUTE_CYCLES``.
      - sustained conversion at the rate limits with every tap active, the
-       compute-cycle figure, and the activity for power
+       compute-cycle figure and the exit criterion's cycle count
    * - ``test_mode``
      - 38,440
      - 5 to 14
      - ``test_mode`` high and the receive ports on ``clk``, with a ``GAIN``
        read, a soft reset of all ports and a read in progress across the
        reset's tick (see Test mode)
-     - port 0's receive path on ``clk``, configuration answers in test mode,
-       and soft resets held off
+     - the receive paths of all six ports on ``clk`` up to the history banks,
+       configuration answers in test mode, and soft resets held off
 
-The twelve runs add up to 1,603,040 cycles. The four dense runs share one
+``PORT_ENABLE`` has one bit per receive port and nothing for the transmit
+ports, so no transmit port can be disabled and every run sends on all six. An
+RTL copy whose ``lock`` ignores ``PORT_ENABLE`` fails ``stop_restart`` with 13
+``irq`` and ``lock`` mismatches, in frames 16 to 20 and 24 to 31.
+
+The twelve runs add up to 1,690,080 cycles. The four dense runs share one
 kernel, a windowed sinc with a random offset on every tap, so that every tap
 of every phase is nonzero and no phase is symmetric. Its gain at DC lies
 between 0.65 and 0.86. The cases are generated for the RTL's two lanes. The
@@ -261,7 +286,8 @@ write path.
 
 - ``tb/sram_512x64.sv`` has the pins of the kit's 512x64 SRAM and uses the
   kit's behavioural core for the access rules, so it differs from the kit's
-  model only in the word written and in the access check below. It serves the
+  model only in the word written, the access check below and the bank write
+  check of the ``test_mode`` run (see Test mode). It serves the
   six banks and the coefficient table. The kit's core comes from the file that
   the 256x32 model needs too.
 - The model stops the run with ``$error`` at an access with ``A_MEN``,
@@ -373,8 +399,42 @@ gives and the configuration channel shows.
   bypass moves the core's cycle count. ``lock``, the audio slots and
   ``scan_out`` are not judged in this run.
 
-Ports 1 to 5 are driven as well, but nothing they receive reaches the pins in
-test mode, so a fault in their test-mode clock path is not seen.
+Nothing that ports 1 to 5 receive reaches the pins in test mode, so the SRAM
+model checks the bank writes of all six ports in this run. Each history bank is
+found by ``u_bank0`` to ``u_bank5`` in its path, as the coefficient table is
+found by ``u_coef``, and any other 512x64 instance fails the run. Each bank
+reads the case's parameter and stimulus files and judges every write after the
+``rst_n`` release and its own first clock edge.
+
+- Receive events before g = 512 are dropped, and a slot word counts only after
+  a counted frame start. A write that comes before the first slot word of any
+  port can be presented (bit 0 of slot 0 of the earliest frame 0) therefore
+  belongs to initialization. It must write zero under a mask that covers bits
+  23:0 and 55:32, and all 512 words must be written so.
+- Every later write is one sample. Its address and mask give the index i, the
+  sample index j and the half, and a mask that selects neither half alone
+  fails. Bank and index give port P and slot S through the table of the
+  Interface note, section History banks. The frame f is the last one whose
+  slot S was sampled before the write. The sample must equal bits 31:8 of
+  stimulus word (P * NFI + f) * 16 + S at j = (f + 1) mod 64, bits 31:24 and
+  63:56 must be zero, and no sample may be written twice.
+- j = (f + 1) mod 64 holds because every port's frame 0 starts more than 1,024
+  cycles after the release, so every frame start is counted. The SRAM model
+  refuses a test-mode case in which one does not.
+- Sixteen cycles before the run ends, every sample whose slot was sampled more
+  than 256 cycles earlier must have been written, and each bank must require
+  at least eight frames of its 16 channels. In the ``test_mode`` case that is
+  1,360 samples, 14 frames of every channel, and 1,404 are written.
+
+Each failure is an ``$error``, which stops the run, and each bank prints its
+counts at the end. Sign-off's mutants 16 (port 1's ``clock_mux`` input A1 stuck
+at 1 at the core, port 5's stuck at 0 at the chip) fail the run with 28 and 42
+samples of bank 0 missing, and an RTL copy that flips bit 0 of bank 2's upper
+sample fails at its first such write. A copy whose initialization writes a 1 at
+address 300 fails there, while the eleven functional runs all pass it, because
+the depth rule keeps the word from every output. The run passes from 30 random
+starts of the RTL, now that the five-cycle read assertion in ``engine`` waits
+for a reset that has acted.
 
 Case files
 ----------
@@ -429,7 +489,10 @@ bit.
      - delay of the case's kernel in samples, for the latency check
    * - 49 + P
      - input frame in which port P's marked channel steps from zero
-   * - 55 to 63
+   * - 55
+     - 1 in the exit runs (``workload`` and ``dense_workload``), which print
+       ``FIGURE cycles``, else 0
+   * - 56 to 63
      - zero
 
 BCLK of port P rises at word 9 + P plus any whole number of periods. Bit b of
@@ -541,36 +604,29 @@ Not covered
 -----------
 
 - Scan shift and capture, which have their own simulation and timing checks.
-  In test mode only port 0's receive path and the configuration channel are
-  judged (see Test mode).
+  In test mode only the receive paths up to the history banks and the
+  configuration channel are judged (see Test mode).
 - The coefficient write path with a dense kernel. The dense runs preload the
   table, and the ``config`` run writes two words.
 - Receive pin timing. Every case drives SDIN and FSYNC 5 ns after the BCLK
   fall with exact periods and no jitter. The 12 ns valid and 2 ns hold
   budget is held by sign-off timing.
-- ``PORT_ENABLE`` writes. No case sends them, although the bench would check
-  their effect on the pins.
 - Internal events such as phase 63, tick crossings and bank collisions. The
   generator confirms them in the model, and the bench sees only their result.
 - ``irq`` between frame starts.
 - Latency with a long kernel. It is measured with the default kernel only,
   whose delay is one sample, and the 16-sample delay of a full kernel is
   added by arithmetic.
-- The bank writes of ports 1 to 5 in test mode. A check in the SRAM model
-  that compared every bank write of the ``test_mode`` run with the stimulus
-  caught chip mutant 16, but it is not in the bench. With it, about 11 of 30
-  random starts of the RTL stop at the first ``clk`` edge on the five-cycle
-  read assertion in ``engine``, whose ``disable iff`` follows the synchronized
-  reset, and a random start can begin with that reset already released. The
-  assertion needs to wait for a reset that has acted before the check can go
-  in.
 
 Surviving mutants
 -----------------
 
 Sign-off's mutation check passes with the twelve runs at both levels, on the
 RTL with the serial tracker and the ``scan_out`` gates. Each level draws its
-own mutants, so the numbers differ between them.
+own mutants, so the numbers differ between them. The table gives the check's
+result before and after the bank write check of the ``test_mode`` run went
+in, each from ``signoff run CONFIG --only lock,design,bench,mutants`` with its
+own output folder on the same day.
 
 .. list-table::
    :header-rows: 1
@@ -578,17 +634,34 @@ own mutants, so the numbers differ between them.
    * - level
      - over all modules (26 needed)
      - control logic (14 needed)
-   * - ``asrc_core``
-     - 27 of 30
+   * - ``asrc_core``, before
+     - 27 of 30 (survivors 16, 18, 23)
      - 15 of 20
-   * - ``asrc_chip``
-     - 26 of 30
+   * - ``asrc_core``, after
+     - 28 of 30 (survivors 18, 23)
+     - 15 of 20
+   * - ``asrc_chip``, before
+     - 26 of 30 (survivors 11, 15, 16, 22)
+     - 16 of 20
+   * - ``asrc_chip``, after
+     - 27 of 30 (survivors 11, 15, 22)
      - 16 of 20
 
 The route sweep catches the chip's mutant 19 (entry 59's write comparator
-matching slot 43), and the SRAM access check catches mutant 21 at both levels
-(a bank's read enable held during writes). The survivors, why no short test
-reaches them, and the test that would catch each:
+matching slot 43), the SRAM access check catches mutant 21 at both levels (a
+bank's read enable held during writes), and the bank write check catches
+mutant 16 at both levels (``clock_mux`` input A1 of port 1 stuck at 1 at the
+core, of port 5 stuck at 0 at the chip), which leaves 28 and 42 samples of
+bank 0 unwritten in the ``test_mode`` run.
+
+Sign-off builds its mutants from a flattened copy of the RTL without
+assertions, so an assertion in the RTL never runs in its mutant simulations.
+Two survivors are answered by such assertions, and we show that each fails on
+a copy of the RTL that carries the mutant's change, run with
+``tb/run_bench.sh``. Sign-off still counts both as survivors.
+
+The survivors, why no short test reaches them, and the check that answers
+each:
 
 .. list-table::
    :header-rows: 1
@@ -596,34 +669,32 @@ reaches them, and the test that would catch each:
 
    * - mutant
      - why it survives
-     - test that would catch it
-   * - core 16, ``clock_mux`` input A1 stuck at 1 (port 1); chip 16, the same
-       input stuck at 0 (port 5)
-     - the test-mode clock path of ports 1 to 5. In test mode nothing that
-       ports 1 to 5 receive reaches the pins (see Test mode), so the
-       ``test_mode`` run only sees port 0's path.
-     - the SRAM model's comparison of every bank write in the ``test_mode``
-       run with the stimulus (see Not covered). It caught chip 16 once and
-       goes in when the five-cycle read assertion waits for a reset that has
-       acted.
-   * - core 18, ``rx_crossing`` accept stuck at 1 (port 3)
+     - check that answers it
+   * - core 18, ``rx_crossing`` accept stuck at 1 in ``word_valid`` (port 3)
      - a word presented during the port's soft-reset pulse is written at the
        current frame index n. The first frame after the reset gets index
        n + 1, and the depth set at the reseed excludes every index below that,
-       so the word never reaches an output with any kernel. ``dense_soft_reset``
-       does not catch it either.
-     - an assertion in the bank SRAM model that no word of a port's channels
-       is written while that port's soft reset is asserted, run in
-       ``soft_reset``. It reads the reset inside the design, so it does not
-       fit a bench that sees only the pins.
+       so the word never reaches an output with any kernel.
+     - the soft reset assertion in ``asrc_core`` (the specification, section
+       Resets: no word of a port reaches the bank writer while its soft reset
+       is asserted). A copy with ``u_rxc3`` built from a module whose
+       ``word_valid`` ignores ``accept`` fails ``soft_reset`` and
+       ``dense_soft_reset`` on it (``Assertion failed in
+       asrc_chip_tb.dut.u_core.g_soft_reset_check[3]`` at 361.6 us), and
+       passes the other ten runs.
    * - chip 15, ``clock_gate`` clock inverted at port 5's depth gate
      - port 5's depth register then loads at the falling edge of ``clk``, half
        a cycle early, with the same value. The register is only read at the
        window start, long after the tick update and the clear of a soft reset
        have written it.
-     - none at the pins. An assertion in ``ratio_tracker`` that the depth
-       register changes only at a rising edge of ``clk`` would catch it in
-       every run.
+     - the gated clock assertion in ``clock_gate``: the gated clock rises only
+       while ``clk`` is high. It is an immediate assertion at the gated clock's
+       rising edge, which a correct gate only produces after ``clk`` has
+       risen in the same time step, so event order cannot fire it. The
+       twelve runs pass with it from random starts of the RTL (seeds 2, 3
+       and 5, and ten seeds of ``test_mode``). A copy whose port 5 depth
+       gate takes ``~clk`` fails every run at the first rising edge of the
+       gated clock (5 ns).
    * - core 23 and chip 22, ``scan_out_gate`` input B stuck at 1; chip 11,
        ``scan_out[3]`` stuck at 0 at its pad
      - in the RTL the gate's chain input is a constant 0, so ``scan_out``
@@ -634,8 +705,9 @@ reaches them, and the test that would catch each:
    * - core and chip 92, ``read_scheduler`` window start stuck at 1
      - the read phases only change at the tick update or in a soft-reset
        pulse, both before the window starts, and a port in reset is muted
-     - none in simulation. A proof that ``port_fraction`` holds its value
-       through the window would set it aside as equivalent.
+     - the window snapshot proof (``tests/formal``, see Window snapshot
+       proof), which shows the mutant equivalent in functional operation. In
+       test mode it differs, but the ``test_mode`` run judges no audio slot.
    * - core 94, ``init_sequencer`` count bit 4 inverted
      - the counter still visits all 512 addresses once with the same contents
        and finishes at cycle 512
@@ -665,6 +737,61 @@ reaches them, and the test that would catch each:
        port 3.
      - ``stop_restart`` run a second time with port 1 stopped
 
+Window snapshot proof
+---------------------
+
+The read scheduler loads each port's newest sample, fraction, depth and mute
+from the tracker at ``window_start`` (frame cycle 960). The tracker changes
+these outputs only in its pass after the tick (cycles 897 to 906) and at the
+clear of a soft reset, which waits for the pass and so falls in cycle 907. We
+prove that a second scheduler whose ``window_start`` is tied high drives the
+same values wherever the design reads them, so mutant 92 is equivalent in
+functional operation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - output
+     - compared
+   * - ``request_valid``, ``request_address``
+     - every cycle
+   * - ``request_control``, read and valid bits of each lane
+     - every cycle
+   * - ``request_control``, whole lane field
+     - cycles with the valid bit set
+   * - ``port_fraction``
+     - cycles in which the coefficient reader loads a phase word, a
+       last-phase flag or a lane weight
+
+The harness ``tests/formal/window_hold.sv`` holds the frame timer,
+configuration unit, tracker, coefficient reader and both schedulers, read from
+``rtl/`` and wired as in ``asrc_core`` and ``engine``. SymbiYosys proves it by
+k-induction at depth 4, with invariants that tie each counter and strobe to
+the frame cycle, and those invariants are proved too. ``abc pdr`` on the bare
+comparison did not finish in 15 minutes.
+
+- The receive side is cut at the core side of ``rx_crossing``, so frame
+  starts, words, slots and frame counts are free inputs. So are the core
+  reset after the first cycle, the initialization writes, route reads, the
+  answer handshake and the lane taps. The coefficient SRAM is a cut point.
+- The kit clock gate is modelled as a latch and an AND. Each register behind a
+  gate is moved onto ``clk`` with ``GATE | SCE`` as its enable, which is what
+  the gate does at a rising edge, and the script fails if a latch or another
+  clock is left.
+- Out-of-range part selects are free values. The last group's setup reads the
+  port past the end (port 6), so the lane field is compared only while valid.
+- ``test_mode`` is held low. In test mode every gate is open and the tracker
+  phases clear inside the window, so the two schedulers differ there. The
+  ``test_mode`` run judges no audio slot.
+
+``tests/formal/run.sh`` runs the proof in ``build/formal`` in about 5 s and
+ends with ``FORMAL PASS window_hold`` or ``FORMAL FAIL``. A missing tool, an
+undecided or bounded result and a tool error all fail. CI runs it. With
+``FORMAL_PATCH=tests/formal/early_window.patch`` the window opens at cycle
+900, before the pass has ended, and the run fails on the window-start
+invariant (``FORMAL FAIL window_hold: sby exit 4``). The comparison alone, run
+on that RTL in Icarus, differs from cycle 961.
+
 Running the bench
 -----------------
 
@@ -680,10 +807,10 @@ like the gate-level runs. Logs are kept in the build folder as
 Results
 -------
 
-The RTL at two lanes with the serial tracker, run by sign-off's bench check
-(``signoff run signoff/asrc_chip.toml --only design,bench``) on a shared
-machine with one thread per run: every run prints ``BENCH PASS``. The times
-are Verilator's wall times from the run logs.
+The RTL at two lanes with the serial tracker passes every run (``BENCH
+PASS``). The times are Verilator's wall times from the run logs of
+``tb/run_bench.sh``, one run at a time, on the shared 15-core machine at a load
+average of about 5.
 
 .. list-table:: RTL run times
    :header-rows: 1
@@ -693,33 +820,36 @@ are Verilator's wall times from the run logs.
      - run
      - s
    * - ``workload``
-     - 0.77
+     - 0.38
      - ``dense``
-     - 2.72
+     - 1.42
    * - ``config``
-     - 11.74
+     - 7.05
      - ``dense_soft_reset``
-     - 1.29
+     - 0.51
    * - ``reset_core``
-     - 0.64
+     - 0.34
      - ``dense_stop_restart``
-     - 0.63
+     - 0.70
    * - ``soft_reset``
-     - 1.03
+     - 0.51
      - ``dense_workload``
-     - 1.29
+     - 0.39
    * - ``stop_restart``
-     - 0.84
+     - 0.70
      - ``test_mode``
-     - 0.30
+     - 0.22
    * - ``skew``
-     - 0.30
+     - 0.16
      - ``gains``
-     - 1.02
+     - 0.42
 
-The twelve runs take 22.6 s together, against sign-off's 40 s, and the route
-sweep makes ``config`` half of that. Before the sweep the same runs took 9.1 s
-on a quiet machine, ``config`` 1.98 s. All twelve pass from a random register
+The twelve runs take 12.8 s together, against sign-off's 40 s, and the route
+sweep makes ``config`` more than half of that. The ``PORT_ENABLE`` writes
+nearly double ``stop_restart`` and ``dense_stop_restart``, which costs about
+0.7 s. Sign-off's bench check took 22.6 s for the runs before that change, on
+a shared machine with one thread per run. Before the sweep the same runs took
+9.1 s on a quiet machine, ``config`` 1.98 s. All twelve pass from a random register
 start (seed 11) as well. ``config``, ``dense``, ``dense_soft_reset``,
 ``dense_workload`` and ``test_mode`` also pass from the all-ones start. The
 bench's time stamps were 32 bits wide and wrapped at 2.147 ms, which only the
@@ -810,11 +940,11 @@ Project checks
 --------------
 
 Sign-off does not trace scan chains, simulate in four states, time the two
-levels flat or hold supply currents to their limits, so four scripts of our
-own do that, the flow has a floorplan check, and a strict antenna run stands in
-where sign-off's antenna check cannot run. Each exits nonzero on a
-failure, on a missing input and on a line it cannot read. Each was run once on
-a bad input and seen to fail.
+levels flat, hold supply currents to their limits or prove a mutant equivalent
+through other units, so five scripts of our own do that, the flow has a
+floorplan check, and a strict antenna run stands in where sign-off's antenna
+check cannot run. Each exits nonzero on a failure, on a missing input and on a
+line it cannot read. Each was run once on a bad input and seen to fail.
 
 .. list-table::
    :header-rows: 1
@@ -857,6 +987,12 @@ a bad input and seen to fail.
      - ``make signoff``
      - a missing chip netlist: ``FLAT FAIL: missing ...``. It also failed on
        route-1 itself (setup -1.544 ns)
+   * - ``tests/formal/run.sh``
+     - SymbiYosys proof that the read scheduler's window snapshot is redundant
+       inside the window (see Window snapshot proof)
+     - CI
+     - ``early_window.patch`` (window at cycle 900): ``FORMAL FAIL
+       window_hold: sby exit 4``
    * - ``tests/em/check_current.py``
      - every supply wire and via segment of sign-off's ``ir`` current files
        against the technology LEF's ``DCCURRENTDENSITY``, in mA per um of

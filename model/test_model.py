@@ -120,9 +120,13 @@ def check_limits(check):
 
 
 def loop_case(address, value):
+    return register_case([(address, value)], 9)
+
+
+def register_case(writes, frames):
     # Port 1 runs 20 ps slow, so its phase error is not zero. A register write sent in input frames 3 to 5
     # is accepted at the port 0 frame start of frame 6 and commits at the tick of frame 6, after the lock.
-    frames = 9
+    # Further writes follow in the next frames and commit three ticks apart.
     param = [0] * asrc.PARAM_WORDS
     param[asrc.PARAM_RELEASE] = 100000
     param[asrc.PARAM_CLK_FIRST] = 1017
@@ -133,7 +137,8 @@ def loop_case(address, value):
         param[asrc.PARAM_PERIOD + port] = 40710 if port == 1 else 40690
         param[asrc.PARAM_PHASE + port] = clock.cycle_start(716 - 2) + 4069
     stim = [0] * (asrc.PORTS * frames * asrc.SLOTS)
-    for frame, word in enumerate(asrc.host_packet(asrc.OP_WRITE_REG, address, [value])):
+    words = [word for address, value in writes for word in asrc.host_packet(asrc.OP_WRITE_REG, address, [value])]
+    for frame, word in enumerate(words):
         stim[(frame + 3) * asrc.SLOTS + 15] = word
     return asrc.simulate(param, stim)
 
@@ -156,6 +161,21 @@ def check_loop_settings(check):
                 same.ticks[6]['ports'][1]['R'])
     check.equal('read phase at frame 7 with the new kp and ki',
                 gain.ticks[7]['ports'][1]['R'] != same.ticks[7]['ports'][1]['R'], True)
+
+
+def check_port_enable(check):
+    # The strict LOCK_LEVEL unlocks port 1 for good at frame 7, and port 1 is disabled at the tick of frame 9.
+    enable = register_case([(asrc.REG_LOCK_LEVEL, 0x1F06), (asrc.REG_PORT_ENABLE, 0x3D)], 12)
+    committed = [T // asrc.FRAME_CYCLES for T, packet in enable.applied]
+    check.equal('PORT_ENABLE write commits at frame 9', committed, [6, 9])
+    check.equal('port 1 locked at frames 6 to 11', [enable.ticks[k]['ports'][1]['locked'] for k in range(6, 12)],
+                [1, 0, 0, 0, 0, 0])
+    check.equal('lock pin at frames 6 to 11', [enable.ticks[k]['lock'] for k in range(6, 12)], [1, 0, 0, 1, 1, 1])
+    check.equal('ticks that set the lock-change flag',
+                sorted({first // asrc.FRAME_CYCLES for first, _, bit in enable.flag_windows if bit == asrc.FLAG_LOCK}),
+                [4, 7])
+    check.equal('PORT_ENABLE after the write', enable.read_register(asrc.REG_PORT_ENABLE, 0), 0x3D)
+    check.equal('LOCK_STATUS keeps the disabled port', enable.read_register(asrc.REG_LOCK_STATUS, 0), 0x3D)
 
 
 def check_clock(check):
@@ -200,6 +220,7 @@ def main():
     check_tracker(check)
     check_limits(check)
     check_loop_settings(check)
+    check_port_enable(check)
     check_clock(check)
     check_ambiguity(check)
 

@@ -89,6 +89,9 @@ to = ["u_core.rst_n"]
 reason = "the reset pin enters asrc_core, whose own sign-off shows that it reaches only the reset synchronizers"
 
 # POWER
-# Activity from the dense-kernel workload, so that every tap's multiply is active.
+# Activity from the long dense-kernel case, counted from frame 34 (34 x 2,560 cycles of 8.138 ns = 708.3 us after the
+# release) to its end at frame 72. Each port's history then holds 32 samples, so all 32 taps multiply real samples in
+# every window. The exit runs stop at frame 18, while the depth rule still holds most taps back.
 [power]
-workload = "case=dense_workload"
+workload = "case=dense"
+from_ns = 709000

@@ -25,6 +25,7 @@ module asrc_chip_tb;
   bit test_run = 1'b0;
   int mark_slot = -1;                     // marked slot of every port, -1 for none
   int kernel_delay;
+  bit exit_run;                           // measures the exit criterion's cycle count
 
   // PINS
   logic clk = 1'b0;
@@ -260,20 +261,21 @@ module asrc_chip_tb;
       report_error("the second reset must be even times after the first release");
       setup_errors++;
     end
-    for (int word = 55; word < PARAM_WORDS; word++) begin
+    for (int word = 56; word < PARAM_WORDS; word++) begin
       if (param[word] != 0) begin
         report_error($sformatf("parameter word %0d is %0h, expected zero", word, param[word]));
         setup_errors++;
       end
     end
-    if (param[46] > 1 || param[47] > 16) begin
-      report_error("parameter words 46 and 47 are out of range");
+    if (param[46] > 1 || param[47] > 16 || param[55] > 1) begin
+      report_error("parameter words 46, 47 and 55 are out of range");
       setup_errors++;
     end
     test_run = param[46][0];
     test_mode = test_run;
     mark_slot = int'(param[47]) - 1;
     kernel_delay = param[48];
+    exit_run = param[55][0];
 
     // In test mode every port samples on clk. Word 9 + P is then the clk edge of frame 0's FSYNC, and
     // word 3 + P the spacing of the port's frames in cycles.
@@ -830,7 +832,11 @@ module asrc_chip_tb;
     $display("irq and lock checks %0d, mismatches %0d", status_checks, status_mismatches);
     $display("pin errors %0d, scan_out errors %0d, frame errors %0d, answer errors %0d, latency errors %0d, setup errors %0d",
              pin_errors, scan_errors, frame_errors, answer_errors, latency_errors, setup_errors);
-    $display("FIGURE cycles %0d", param[0]);
+    // Sign-off takes the first cycles figure as the exit criterion's, so only the exit runs print it.
+    if (exit_run)
+      $display("FIGURE cycles %0d", param[0]);
+    else
+      $display("FIGURE run_cycles %0d", param[0]);
     if (param[33] != 0 && compute_cycles_seen)
       $display("FIGURE compute_cycles %0d", compute_cycles);
     if (mark_slot >= 0) begin

@@ -21,6 +21,7 @@ FASTEST = 40670
 SLOWEST = 40710
 MARK_SLOT = 2
 MARK_LEVEL = 0x3A5A5A
+PARAM_EXIT_RUN = 55                     # 1 in the runs that measure the exit criterion's cycle count
 
 
 class CaseError(Exception):
@@ -295,6 +296,7 @@ def sustained_case(out_dir, lanes, name, periods, seed, kernel, marked, lead):
         param[asrc.PARAM_PHASE + port] = phase_for_frame(periods[port], edge, k)
 
     param[asrc.PARAM_CYCLES] = asrc.FRAME_CYCLES * (last_frame + 1) + 40
+    param[PARAM_EXIT_RUN] = 1
     stim, nfi = new_stimulus(param, seed)
     probe = run_model(param, stim, lanes, kernel)
     lock = all_locked_frame(probe)
@@ -731,11 +733,12 @@ def case_stop_restart(out_dir, lanes, name='stop_restart', kernel=None):
     lost_packet = asrc.host_packet(asrc.OP_WRITE_ROUTE, 34, [20])
     require(lost_packet[-1] >> 24 != asrc.HOST_MARKER, 'stop_restart: check word holds the marker')
 
-    # port 3: BCLK stops inside slot 4 of frame 6 and restarts a new frame about 2.4 frames later
+    # port 3: BCLK stops inside slot 4 of frame 6 and restarts a new frame about 20.9 frames later, after
+    # the PORT_ENABLE writes below
     period = periods[stopped]
     edge = param[asrc.PARAM_PHASE + stopped] + (6 * asrc.FRAME_BITS + 4 * 32 + 10) * period
     param[asrc.PARAM_STOP + stopped] = edge + period // 2 + 2
-    param[asrc.PARAM_RESTART + stopped] = (param[asrc.PARAM_STOP + stopped] + int(2.4 * FRAME_PS)) // 2 * 2
+    param[asrc.PARAM_RESTART + stopped] = (param[asrc.PARAM_STOP + stopped] + int(20.9 * FRAME_PS)) // 2 * 2
     param[asrc.PARAM_RESTART_MODE + stopped] = 0
 
     # port 4: BCLK pauses for 0.9 frame inside frame 7 and resumes the same bit stream
@@ -746,10 +749,30 @@ def case_stop_restart(out_dir, lanes, name='stop_restart', kernel=None):
     param[asrc.PARAM_RESTART + paused] = (param[asrc.PARAM_STOP + paused] + pause) // 2 * 2
     param[asrc.PARAM_RESTART_MODE + paused] = 1
 
-    last_frame = 18
+    last_frame = 36
     param[asrc.PARAM_CYCLES] = asrc.FRAME_CYCLES * (last_frame + 1) + 40
     stim, nfi = new_stimulus(param, 5)
     place_config_words(stim, nfi, lost_packet, header_frame)
+
+    # PORT_ENABLE: port 3 is disabled, enabled and disabled again while it has no source, locks again while
+    # disabled after an IRQ_STATUS clear, and is enabled once more. After its pause, port 0's frame starts
+    # lie 275 cycles past the tick, so these packets are accepted clear of it.
+    enable_first = header_frame + 3
+    all_ports = (1 << asrc.PORTS) - 1
+    without = all_ports & ~(1 << stopped)
+    disable = asrc.host_packet(asrc.OP_WRITE_REG, asrc.REG_PORT_ENABLE, [without])
+    enable = asrc.host_packet(asrc.OP_WRITE_REG, asrc.REG_PORT_ENABLE, [all_ports])
+    enable_read = asrc.host_packet(asrc.OP_READ_REG, asrc.REG_PORT_ENABLE)
+    clear = asrc.host_packet(asrc.OP_WRITE_REG, asrc.REG_IRQ_STATUS, [0xF])
+    enable_words = schedule_packets([disable, enable_read, enable, disable, clear], enable_first)
+    place_config_words(stim, nfi, enable_words, enable_first)
+    probe = run_model(param, stim, lanes, kernel)
+    relock = [t['frame'] for t in probe.ticks if t['frame'] > enable_first and t['ports'][stopped]['locked']]
+    require(relock, 'stop_restart: port %d does not lock again' % stopped)
+    final_first = max(enable_first + len(enable_words), relock[0] - 3)
+    place_config_words(stim, nfi, enable, final_first)
+    last_frame = final_first + len(enable) + 3
+    require(last_frame < len(stim) // (asrc.PORTS * asrc.SLOTS), 'stop_restart: stimulus too short')
     model = run_model(param, stim, lanes, kernel)
 
     notes = []
@@ -782,6 +805,30 @@ def case_stop_restart(out_dir, lanes, name='stop_restart', kernel=None):
                 if other not in (stopped, paused):
                     require(t['ports'][other]['locked'], 'stop_restart: port %d disturbed' % other)
     notes.append('ports 0, 1, 2 and 5 stay locked')
+
+    # PORT_ENABLE at the pins: lock follows the enabled ports from each write's tick, while irq follows the
+    # lock-change flag, which port 3 sets when it locks again although it is disabled
+    sequence = [disable, enable_read, enable, disable, clear, enable]
+    found = [p for p in model.packets if p['status'] == 'accepted']
+    require([p['words'] for p in found] == sequence, 'stop_restart: PORT_ENABLE packets not all accepted')
+    frames = [p['commit_tick'] // asrc.FRAME_CYCLES for p in found]
+    disabled, _, enabled, disabled_again, cleared, enabled_locked = frames
+    require(found[1]['answer'][1] == without, 'stop_restart: PORT_ENABLE reads back %02x' % found[1]['answer'][1])
+    require(cleared < relock[0] < enabled_locked, 'stop_restart: port %d locks again outside its disabled frames'
+            % stopped)
+    lock_pin = [model.ticks[k]['lock'] for k in range(last_frame + 1)]
+    irq = [model.pins[k][0] for k in range(last_frame + 1)]
+    require(lock_pin[disabled - 1] == 0 and all(lock_pin[disabled:enabled])
+            and not any(lock_pin[enabled:disabled_again]) and all(lock_pin[disabled_again:]),
+            'stop_restart: lock does not follow the PORT_ENABLE writes')
+    require(all(irq[disabled:cleared]) and not any(irq[cleared:relock[0]]) and all(irq[relock[0]:]),
+            'stop_restart: irq does not fall at the clear and rise when port %d locks again' % stopped)
+    notes.append('PORT_ENABLE %02x from tick %d, read back at tick %d, %02x from tick %d, %02x from tick %d, '
+                 'IRQ_STATUS cleared at tick %d, %02x from tick %d'
+                 % (without, disabled, frames[1], all_ports, enabled, without, disabled_again, cleared, all_ports,
+                    enabled_locked))
+    notes.append('lock per frame from %d: %s' % (disabled - 1, ''.join(map(str, lock_pin[disabled - 1:]))))
+    notes.append('irq per frame from %d: %s' % (disabled - 1, ''.join(map(str, irq[disabled - 1:]))))
     lock = all_locked_frame(model)
     return finish_case(name, param, stim, lanes, lock + 1, last_frame, out_dir, notes, kernel)
 
