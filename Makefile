@@ -270,6 +270,8 @@ signoff:
 	bash tests/scan/run.sh build/flow/main/6_final.v build/flow/main/logs/4_place.log || failed=1; \
 	bash tests/xprop/run.sh || failed=1; \
 	wait $$chip || { tail -20 build/logs/chip.log; echo "chip build failed"; exit 1; }; \
+	SCAN_OUT=build/scan/chip bash tests/scan/run.sh build/flow/main/6_final.v build/flow/main/logs/4_place.log \
+	  build/chip/asrc_chip.v > build/logs/scan_chip.log 2>&1 & scan_chip=$$!; \
 	bash tests/antenna/run.sh build/chip/6_final.gds asrc_chip > build/logs/antenna_strict.log 2>&1 & antenna=$$!; \
 	signoff run signoff/asrc_chip.toml --record 2>&1 | tee build/logs/signoff_asrc_chip.log; \
 	grep -q '^SIGNOFF PASS' build/logs/signoff_asrc_chip.log || failed=1; \
@@ -278,6 +280,8 @@ signoff:
 	  sta -no_splash -exit tests/flat/flat_timing.tcl || failed=1; done; done; \
 	$(MAKE) current-density || failed=1; \
 	wait $$antenna || failed=1; \
+	wait $$scan_chip || failed=1; \
+	tail -3 build/logs/scan_chip.log; \
 	tail -5 build/logs/antenna_strict.log; \
 	exit $$failed
 

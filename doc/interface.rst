@@ -63,7 +63,9 @@ pad carries the signal of the same name.
      - scan chain outputs, held at 0 while ``test_mode`` is 0
 
 While ``rst_n`` is low every output is low. ``test_mode`` and ``scan_en`` must
-be held low in functional operation. With
+be held low in functional operation. ``test_mode`` may change only while
+``rst_n`` is low, because the reset synchronizers' bypass can pass a short
+reset pulse as it switches. With
 ``test_mode`` high the receive ports run on ``clk``, the soft resets are held
 off and ``rst_n`` reaches every register directly.
 

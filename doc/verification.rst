@@ -699,9 +699,18 @@ each:
        ``scan_out[3]`` stuck at 0 at its pad
      - in the RTL the gate's chain input is a constant 0, so ``scan_out``
        stays low either way. The gates and pads only matter in the netlists.
-     - the scan shift simulation (``tests/scan``), which flushes every chain
-       of the routed netlist through these gates and pads. Sign-off draws its
-       mutants in the RTL, where the chains do not exist yet.
+     - the scan shift simulation (``tests/scan``) on the routed netlist.
+       After the shift check it fills every chain with ones, stops ``clk``
+       low and lowers ``test_mode``, and all four ``scan_out`` must then be
+       low, so a gate whose input B is held at 1 shows its chain's 1. Its
+       chip-level form drives ``asrc_chip`` at the pads around the routed
+       core, so a ``scan_out`` pad input held at 0 loses its chain's bits.
+       ``tests/scan/faults.sh`` puts each fault into a copy of the routed
+       netlists of run signoff-8 (see Project checks) by one
+       connection. Each copy fails (chain 3's gate: ``scan_out 1000 with
+       test_mode low``, chain 0's gate: ``0001``, the pad: 938 errors on
+       chain 3) and the unfaulted core and chip netlists pass. With the
+       bench before the gating step all three copies passed.
    * - core and chip 92, ``read_scheduler`` window start stuck at 1
      - the read phases only change at the tick update or in a soft-reset
        pulse, both before the window starts, and a port in reset is muted
@@ -963,10 +972,17 @@ line it cannot read. Each was run once on a bad input and seen to fail.
    * - ``tests/scan/run.sh``
      - shifts patterns through all four chains of a netlist in test mode, with
        a 0 on every synchronizer stage (review finding R2), and compares each
-       ``scan_out`` after the chain's length
-     - CI (placed netlist), ``make signoff`` (routed netlist)
+       ``scan_out`` after the chain's length. It then fills the chains with
+       ones and checks that every ``scan_out`` is low while ``test_mode`` is
+       low. Given the chip netlist as well, it drives ``asrc_chip`` at its
+       pads around the core netlist.
+     - CI (placed netlist), ``make signoff`` (routed netlist, at both levels)
      - a stage log that gives chain 0 as 1,000 flops: chain 0 fails with
-       1,716 errors
+       1,716 errors. ``tests/scan/faults.sh`` on the routed netlists of a
+       ``make signoff`` of 0b45bb2 (run signoff-8, ``FAULTS PASS``, 15 minutes): each of a
+       ``scan_out`` gate's B input tied high on chain 3 and on chain 0 and
+       ``scan_out[3]``'s pad input tied low fails, the unfaulted netlists
+       pass
    * - ``flow/check_floorplan.tcl``
      - utilization, halos, pin sides, macro orientation, chains and routing
        layers of the placed design against the flow's settings, each
@@ -1009,6 +1025,13 @@ excuses every gate of its net, on a GDS. It was seen to fail on a drawn gate of
 1). On the chip GDS of signoff-2 it finds three gates inside ``asrc_core`` at
 cumulative ratios of 201.4, 203.7 and 261.4 against 200, which the partition's
 own antenna check passes (listed in ``signoff/pending``).
+
+The gating step forces the core's reset net high while ``test_mode`` falls and
+rises. The reset synchronizer's bypass mux (``test_mode ? rst_n :
+second_stage``, built as two NAND gates) has a static hazard when its select
+falls, and a zero-delay simulation passes it as a zero-width reset that clears
+every chain. In silicon the pulse is about one gate delay long, and the
+Interface note has ``test_mode`` change only while ``rst_n`` is low.
 
 The scan check builds a copy of the kit's cell models in ``build/scan`` in
 which every flip-flop and latch output switches 0.1 ns after its clock. The

@@ -1,4 +1,4 @@
-// Shifts a pseudo-random stream through the four scan chains of an asrc_core netlist.
+// Shifts a pseudo-random stream through the four scan chains of a netlist and checks the scan_out gates.
 `timescale 1ns/1ps
 module scan_shift_tb;
 
@@ -6,6 +6,8 @@ localparam integer MARKER_BITS = 64;
 localparam integer MAX_LENGTH = 4096;
 
 reg clk = 1'b0;
+reg clock_enable = 1'b1;
+reg test_mode = 1'b1;
 reg [3:0] scan_in = 4'd0;
 wire [3:0] scan_out;
 integer expected_length [0:3];    // lag of each chain in rising edges
@@ -19,9 +21,17 @@ integer cycle;
 integer chain;
 integer total;
 integer failures;
+integer longest;
+integer gate_errors;
 reg [31:0] state;
 
+`ifdef CHIP_LEVEL
+`define CORE_RESET dut.u_core.core_rst_n
+asrc_chip dut (
+`else
+`define CORE_RESET dut.core_rst_n
 asrc_core dut (
+`endif
     .clk(clk), .rst_n(1'b1),
     .rx0_bclk(1'b0), .rx1_bclk(1'b0), .rx2_bclk(1'b0), .rx3_bclk(1'b0), .rx4_bclk(1'b0), .rx5_bclk(1'b0),
     .rx0_fsync(1'b0), .rx1_fsync(1'b0), .rx2_fsync(1'b0), .rx3_fsync(1'b0), .rx4_fsync(1'b0), .rx5_fsync(1'b0),
@@ -30,11 +40,11 @@ asrc_core dut (
     .tx0_fsync(), .tx1_fsync(), .tx2_fsync(), .tx3_fsync(), .tx4_fsync(), .tx5_fsync(),
     .tx0_sdout(), .tx1_sdout(), .tx2_sdout(), .tx3_sdout(), .tx4_sdout(), .tx5_sdout(),
     .irq(), .lock(),
-    .test_mode(1'b1), .scan_en(1'b1), .scan_in(scan_in), .scan_out(scan_out)
+    .test_mode(test_mode), .scan_en(1'b1), .scan_in(scan_in), .scan_out(scan_out)
 );
 
 // SHIFT CLOCK
-always #20 clk = ~clk;
+always #20 if (clock_enable) clk = ~clk;
 
 // STREAM
 // Each chain gets its own pseudo-random sequence, so every stage holds both values during the run.
@@ -54,17 +64,17 @@ initial begin
     expected_length[1] = lag1;
     expected_length[2] = lag2;
     expected_length[3] = lag3;
-    total = 0;
+    longest = 0;
     for (chain = 0; chain < 4; chain = chain + 1) begin
         errors[chain] = 0;
         if (expected_length[chain] + MARKER_BITS > MAX_LENGTH) begin
             $display("SCAN FAIL: chain %0d is longer than the bench allows", chain);
             $finish;
         end
-        if (expected_length[chain] > total)
-            total = expected_length[chain];
+        if (expected_length[chain] > longest)
+            longest = expected_length[chain];
     end
-    total = 2 * total + MARKER_BITS;
+    total = 2 * longest + MARKER_BITS;
     state = 32'h1ace_b00c;
     for (cycle = 0; cycle < total; cycle = cycle + 1) begin
         for (chain = 0; chain < 4; chain = chain + 1) begin
@@ -100,10 +110,49 @@ initial begin
         if (errors[chain] != 0)
             failures = failures + 1;
     end
+
+    // GATING OUTSIDE TEST MODE
+    // Ones fill every chain, so that each gate has a 1 on its chain input when test_mode falls.
+    gate_errors = 0;
+    scan_in = 4'b1111;
+    repeat (longest + 8) @(posedge clk);
+    #15;
+    if (scan_out !== 4'b1111) begin
+        $display("gate: scan_out %b after a fill with ones, expected 1111", scan_out);
+        gate_errors = gate_errors + 1;
+    end
+
+    // The clock stops low, so the receive clock muxes and the clock gates pass no edge while test_mode switches
+    // them, and every chain keeps its ones.
+    @(negedge clk);
+    clock_enable = 1'b0;
+    #40;
+
+    // Hold the core reset high across the test_mode switch. The bypass mux of the reset synchronizer has a static
+    // hazard when its select falls, and a zero-delay simulation passes it as a zero-width reset that clears every
+    // chain.
+    force `CORE_RESET = 1'b1;
+    test_mode = 1'b0;
+    #40;
+    if (scan_out !== 4'b0000) begin
+        $display("gate: scan_out %b with test_mode low, expected 0000", scan_out);
+        gate_errors = gate_errors + 1;
+    end
+    test_mode = 1'b1;
+    #40;
+    release `CORE_RESET;
+    if (scan_out !== 4'b1111) begin
+        $display("gate: scan_out %b with test_mode high again, expected 1111", scan_out);
+        gate_errors = gate_errors + 1;
+    end
+    $display("gate: %0d errors", gate_errors);
+    if (gate_errors != 0)
+        failures = failures + 1;
+
     if (failures == 0)
         $display("SCAN PASS");
     else
-        $display("SCAN FAIL: %0d chains", failures);
+        $display("SCAN FAIL: %0d of 5 checks", failures);
     $finish;
 end
 
