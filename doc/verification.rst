@@ -127,6 +127,32 @@ cycles, so the longer runs must not print it. The bench tells the exit runs by
 parameter word 55.
 A watchdog ends the run with ``BENCH FAIL`` 64 cycles past the run length.
 
+Sign-off's figures come from these runs (run signoff-9 for the values):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run
+     - signoff-9
+   * - ``bench_cycles``, the exit criterion's length
+     - ``workload``, the first run that prints ``FIGURE cycles``
+     - 48,680
+   * - ``bench_compute_cycles``
+     - ``workload`` and ``dense_workload``
+     - 1,536
+   * - ``bench_latency_frames_max``
+     - ``workload``
+     - 1.778
+   * - ``bench_run_cycles``
+     - ``dense``, the power workload (its maximum over the other runs is
+       ``config``'s 929,320)
+     - 186,920
+   * - power and the activity for IR drop
+     - ``dense`` from 709,000 ns (frame 34) to its end, the ``[power]``
+       workload of both levels
+     - ``asrc_core`` 73.90 mW, ``asrc_chip`` 101.7 mW
+
 Runs
 ----
 

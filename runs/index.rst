@@ -4,7 +4,7 @@ Runs
 Every run of the core flow that decided something is listed here, failed ones too. Figures are at the slow corner
 (1.08 V, 125 C) with 5% derates and 0.25 ns setup uncertainty, from the run's own reports. Hold is not timed before
 the clock tree. DRC counts come from the kit's KLayout deck and are blank where no GDS was made. ``runs/signoff.csv`` is written by
-``signoff run signoff/asrc_core.toml --record`` and the chip's (last from signoff-6) and holds the figures that later runs are
+``signoff run signoff/asrc_core.toml --record`` and the chip's (last from signoff-9) and holds the figures that later runs are
 compared with.
 
 .. list-table::
@@ -157,6 +157,24 @@ compared with.
    * - signoff-7
      - :doc:`signoff-7`
      - make signoff of af5d861 (power workload trial, chip stamps); asrc_core PASS, chip FAIL on the goal bench_cycles
+     - +0.437 (sign-off, max RC)
+     - 0
+     - +0.078
+     - 0
+     - 0 at both levels
+     - 961,122
+   * - signoff-8
+     - :doc:`signoff-8`
+     - make signoff of 0b45bb2 on a replaced machine; PASS at both levels; netlists for the scan fault demonstration
+     - +0.437 (sign-off, max RC)
+     - 0
+     - +0.078
+     - 0
+     - 0 at both levels
+     - 961,122
+   * - signoff-9
+     - :doc:`signoff-9`
+     - make signoff of aec262e, release 1.1; PASS at both levels, also with --release
      - +0.437 (sign-off, max RC)
      - 0
      - +0.078

@@ -8,6 +8,7 @@ asrc_chip,bench_latency_frames_port2,1.777
 asrc_chip,bench_latency_frames_port3,1.774
 asrc_chip,bench_latency_frames_port4,1.778
 asrc_chip,bench_latency_frames_port5,1.774
+asrc_chip,bench_run_cycles,186920
 asrc_chip,cell_area_um2,272.16
 asrc_chip,core_area_um2,4.34285e+06
 asrc_chip,die_area_um2,7.4289e+06
@@ -17,7 +18,7 @@ asrc_chip,hold_slack_ns,1.89695
 asrc_chip,max_delays_ns,8.138
 asrc_chip,multicycles,-1
 asrc_chip,period_ns,8.138
-asrc_chip,power_mw,99.2309
+asrc_chip,power_mw,101.746
 asrc_chip,setup_slack_ns,0.215955
 asrc_chip,synth_cells,50
 asrc_chip,timed_endpoints,62
@@ -31,6 +32,7 @@ asrc_core,bench_latency_frames_port2,1.777
 asrc_core,bench_latency_frames_port3,1.774
 asrc_core,bench_latency_frames_port4,1.778
 asrc_core,bench_latency_frames_port5,1.774
+asrc_core,bench_run_cycles,186920
 asrc_core,cell_area_um2,961122
 asrc_core,core_area_um2,3.62948e+06
 asrc_core,die_area_um2,3.86358e+06
@@ -40,7 +42,7 @@ asrc_core,hold_slack_ns,0.077984
 asrc_core,max_delays_ns,20.345
 asrc_core,multicycles,-1
 asrc_core,period_ns,8.138
-asrc_core,power_mw,73.1776
+asrc_core,power_mw,73.8965
 asrc_core,setup_slack_ns,0.436838
 asrc_core,synth_cells,47968
 asrc_core,timed_endpoints,53071
