@@ -365,7 +365,8 @@ stages are listed beside the banks'.
 
 Stage 5 is shared by all six banks, because the crossbar has selected the bank
 by then. The figures below come from ``flow/handoff/bank_slack.tcl`` (``make
-bank-slack``) on the database of run signoff-5, which sign-off passed at both levels. Setup is
+bank-slack``) on the database of run signoff-5, which sign-off passed at both levels. The hand-off of
+release 1.1 (run signoff-9) gives the same figures to the last digit. Setup is
 taken at the slow corner with the flow's extraction at 1.17 times the
 capacitance, and hold at the fast corner with the nominal extraction. The SRAMs
 are timed by the kit's Liberty of the same corner, and the SDC's 5% derate and

@@ -77,3 +77,27 @@ Release bars
 
    SIGNOFF PASS asrc_core: 30 passed; not applicable: frozen, rebuilt, levels, faults
    SIGNOFF PASS asrc_chip: 31 passed; not applicable: frozen, rebuilt, faults
+
+Hand-off
+--------
+
+``HANDOFF_RUN=signoff-9 make handoff`` in a clone of the records commit a10ab66, whose ``build/flow``,
+``build/chip``, ``build/signoff``, ``build/logs`` and ``build/scan`` link to this run's folders, with an empty HOME
+(46 s). Every view was present and passed its checks. The read-slack tables (``bank_read_slack.txt``) equal those of
+the floorplan note, taken on signoff-5, in every figure. From the manifest:
+
+.. code-block:: text
+
+   checkout   a10ab66, 0 tracked files modified
+   run        signoff-9
+   Sources changed since asrc_core was built (stamp hashes):
+     none
+   Sources changed since asrc_chip was built (stamp hashes):
+     none
+   Tracked files modified in the checkout:
+     none
+   67ae92b96ca74c29b8c6ec7659ddd1edffad41cb46605ef0892a6b5502069cc5  asrc_chip.gds
+   0a789df7853a826c2d7f06e8f6dd25b0149cf102de98e46b65e5093de6c6eef6  asrc_core.gds
+
+Not run on this database: the chip picture. The chip's routed database is byte for byte signoff-8's, and the
+release changes no layout input, so runs/chip-signoff-5.png stands.
