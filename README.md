@@ -56,7 +56,8 @@ off the same way; its record is runs/signoff-6.rst.
   pass. The window snapshot proof passes in CI.
 - Hand-off: `HANDOFF_RUN=signoff-9 make handoff` from an empty HOME on the run's databases (runs/signoff-9.rst,
   section Hand-off).
-- CI: `.ci/run` passed 13 of 13 at aec262e from a fresh clone (11.2 minutes, beside the running signoff-9).
+- CI: `.ci/run` passed 13 of 13 on the tag from a fresh clone with an empty HOME (11.0 minutes), and at aec262e
+  (11.2 minutes, beside the running signoff-9).
 
 What the release adds:
 - A bank write check of the `test_mode` run in the SRAM model, which catches mutant 16 at both levels: sign-off's
@@ -118,7 +119,8 @@ Closed:
 
 CI (`make ci`) passed from a fresh clone with an empty HOME at commits 700ac89 (19.5 minutes), cbd6e85
 (23.2 minutes), 87ae3d7 (25.4 minutes, beside a running `make signoff`), the tag v1.0 (2d60c60, 13.0 minutes),
-d4e37f9 (11.8 minutes) and aec262e (13 of 13, 11.2 minutes, beside a running `make signoff`).
+d4e37f9 (11.8 minutes), aec262e (13 of 13, 11.2 minutes, beside a running `make signoff`) and the tag v1.1 (b5ab06d,
+13 of 13, 11.0 minutes).
 
 ## Building and testing
 
