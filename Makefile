@@ -70,6 +70,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CU
   WORK_HOME=$(RUN_DIR)/orfs NUM_CORES=$(NUM_CORES)
 ORFS_RESULTS := $(RUN_DIR)/orfs/results/ihp-sg13g2/asrc_core/base
 ORFS_REPORTS := $(RUN_DIR)/orfs/reports/ihp-sg13g2/asrc_core/base
+FLAT_SIGNOFF ?= build/signoff
 OPENROAD := openroad -no_splash -no_init -threads $(NUM_CORES) -exit
 
 .PHONY: synth floorplan pdn place ci-place check-floorplan images FORCE
@@ -283,6 +284,16 @@ signoff:
 	wait $$scan_chip || failed=1; \
 	tail -3 build/logs/scan_chip.log; \
 	tail -5 build/logs/antenna_strict.log; \
+	exit $$failed
+
+# KIT LIBERTY MARGIN
+# Flat timing of a signed-off run with the kit's standard-cell Liberty (revision 0.1.4) in place of the platform's.
+.PHONY: flat-kit
+flat-kit:
+	failed=0; \
+	for mode in func shift; do for corner in slow fast; do \
+	  FLAT_LIBRARY=kit CHIP_OUT=$(FLAT_SIGNOFF)/asrc_chip CORE_OUT=$(FLAT_SIGNOFF)/asrc_core MODE=$$mode CORNER=$$corner \
+	  sta -no_splash -exit tests/flat/flat_timing.tcl || failed=1; done; done; \
 	exit $$failed
 
 # STRAP CURRENTS

@@ -11,18 +11,35 @@ set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 # LIBRARIES
 # The flow and sign-off read the standard cells and the 512x64 SRAM from the flow's platform, whose copies differ
 # from the kit's (cell library revision 0.1.3 against the kit's 0.1.4), so flat timing reads the same files.
+# FLAT_LIBRARY=kit reads the kit's own copies instead, as a margin check against the newer revision.
 array set std {slow sg13g2_stdcell_slow_1p08V_125C fast sg13g2_stdcell_fast_1p32V_m40C}
 array set io {slow sg13g2_io_slow_1p08V_3p0V_125C fast sg13g2_io_fast_1p32V_3p6V_m40C}
 array set sram {slow slow_1p08V_125C fast fast_1p32V_m55C}
-read_liberty $platform/$std($corner).lib
+set library platform
+if {[info exists ::env(FLAT_LIBRARY)]} {
+    set library $::env(FLAT_LIBRARY)
+}
+switch $library {
+    platform { set std_dir $platform; set sram_dirs [list $platform $kit/sg13g2_sram/lib] }
+    kit { set std_dir $kit/sg13g2_stdcell/lib; set sram_dirs [list $kit/sg13g2_sram/lib] }
+    default { puts "FLAT FAIL: FLAT_LIBRARY is platform or kit, not $library"; exit 1 }
+}
+read_liberty $std_dir/$std($corner).lib
 read_liberty $kit/sg13g2_io/lib/$io($corner).lib
 foreach macro {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} {
-    set file $platform/${macro}_$sram($corner).lib
-    if {![file exists $file]} {
-        set file $kit/sg13g2_sram/lib/${macro}_$sram($corner).lib
+    set file ""
+    foreach dir $sram_dirs {
+        if {$file eq "" && [file exists $dir/${macro}_$sram($corner).lib]} {
+            set file $dir/${macro}_$sram($corner).lib
+        }
+    }
+    if {$file eq ""} {
+        puts "FLAT FAIL: no $sram($corner) Liberty for $macro"
+        exit 1
     }
     read_liberty $file
 }
+puts "FLAT library $library: $std_dir/$std($corner).lib"
 
 # NETLISTS AND PARASITICS
 foreach file [list $core_out/layout/final.v $chip_out/layout/final.v] {
@@ -72,7 +89,7 @@ foreach kind {max min} {
             [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
     }
 }
-puts [format "FLAT %s %s setup %.3f hold %.3f" $mode $corner $setup $hold]
+puts [format "FLAT %s %s %s setup %.3f hold %.3f" $library $mode $corner $setup $hold]
 if {$setup < 0 || $hold < 0} {
     puts "FLAT FAIL"
     exit 1
