@@ -321,3 +321,31 @@ pad-list:
 
 bank-slack:
 	NUM_CORES=$(HANDOFF_THREADS) $(HANDOFF_OPENROAD) flow/handoff/bank_slack.tcl
+
+# POWER GROUPS AND CELL COUNTS
+# Both read finished databases and build nothing. POWER_DIR is a sign-off folder of asrc_core, whose power table must
+# come from the same layout as POWER_ODB, and COUNT_RUN is a flow folder.
+POWER_DIR ?= build/signoff/asrc_core
+POWER_ODB ?= $(POWER_DIR)/layout/final.odb
+COUNT_RUN ?= $(RUN_DIR)
+RECORD_DIR := build/power
+RECORD_THREADS := 2
+RECORD_OPENROAD := NUM_CORES=$(RECORD_THREADS) openroad -no_splash -no_init -threads $(RECORD_THREADS) -exit
+
+.PHONY: power-groups cell-counts
+power-groups:
+	mkdir -p $(RECORD_DIR)
+	rm -f $(RECORD_DIR)/power_groups.dump
+	DUMP_ODB=$(abspath $(POWER_ODB)) DUMP_FILE=$(RECORD_DIR)/power_groups.dump $(RECORD_OPENROAD) flow/power_groups.tcl \
+	  2>&1 | tee $(RECORD_DIR)/power_groups.log
+	$(PYTHON_EXE) flow/power_groups.py power $(RECORD_DIR)/power_groups.dump $(POWER_DIR) | tee $(RECORD_DIR)/power_groups.txt
+
+cell-counts:
+	mkdir -p $(RECORD_DIR)
+	for stage in 2_floorplan 6_final; do \
+	  rm -f $(RECORD_DIR)/$$stage.dump; \
+	  DUMP_ODB=$(abspath $(COUNT_RUN))/$$stage.odb DUMP_FILE=$(RECORD_DIR)/$$stage.dump $(RECORD_OPENROAD) \
+	    flow/power_groups.tcl 2>&1 | tee $(RECORD_DIR)/$$stage.log || exit 1; \
+	done
+	$(PYTHON_EXE) flow/power_groups.py cells $(RECORD_DIR)/6_final.dump $(RECORD_DIR)/2_floorplan.dump \
+	  $(COUNT_RUN)/logs/2_floorplan.log | tee $(RECORD_DIR)/cell_counts.txt
