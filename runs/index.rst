@@ -190,3 +190,12 @@ compared with.
      -
      -
      - 581,330 (2 lanes), 665,694 (3 lanes)
+   * - power-1
+     - :doc:`power-1`
+     - signoff-9's databases read again: power by class, clock-gate group and unit, cells by kind
+     -
+     -
+     -
+     -
+     -
+     - 961,122 routed, 797,287 at floorplan
