@@ -23,6 +23,9 @@ remove_buffers
 # scan_replace must run before the power grid exists on IHP, where it crashes afterwards.
 scan_replace
 set scan_enable [$block findNet scan_en]
+if {$scan_enable eq "NULL"} {
+  error "no net scan_en"
+}
 set scan_flops 0
 foreach inst [$block getInsts] {
   set enable_pin [$inst findITerm SCE]
@@ -32,6 +35,9 @@ foreach inst [$block getInsts] {
   }
 }
 puts "scan flops: $scan_flops"
+if {$scan_flops == 0} {
+  error "no scan flip-flops after scan replacement"
+}
 
 # CORE SIZE
 set cell_area 0.0
@@ -78,16 +84,20 @@ foreach inst [$block getInsts] {
   if {![$master isBlock]} {
     continue
   }
-  set name [$inst getName]
+  set name [inst_path $inst]
   if {[regexp {u_bank(\d+)/} $name -> index]} {
-    dict set macros bank$index $inst
+    set key bank$index
   } elseif {[string match RM_IHPSG13_1P_512x64* [$master getName]] && [string match */u_coef/* $name]} {
-    dict set macros coef $inst
+    set key coef
   } elseif {[string match RM_IHPSG13_1P_256x32* [$master getName]]} {
-    dict set macros txbuf $inst
+    set key txbuf
   } else {
     error "macro $name ([$master getName]) has no place in the floorplan"
   }
+  if {[dict exists $macros $key]} {
+    error "macros $name and [inst_path [dict get $macros $key]] both take the place of $key"
+  }
+  dict set macros $key $inst
 }
 foreach key {bank0 bank1 bank2 bank3 bank4 bank5 coef txbuf} {
   if {![dict exists $macros $key]} {
@@ -127,10 +137,10 @@ proc row_height {macros west east} {
 # address, data and capture registers.
 set unit_areas [dict create]
 dict for {key inst} $macros {
-  set unit [join [lrange [split [$inst getName] /] 0 end-2] /]/
+  set unit [join [lrange [split [inst_path $inst] /] 0 end-2] /]/
   set unit_area 0.0
   foreach cell [$block getInsts] {
-    if {[string first $unit [$cell getName]] == 0 && ![[$cell getMaster] isBlock]} {
+    if {[string first $unit [inst_path $cell]] == 0 && ![[$cell getMaster] isBlock]} {
       set master [$cell getMaster]
       set unit_area [expr {$unit_area + [micron [$master getWidth]] * [micron [$master getHeight]]}]
     }
@@ -193,7 +203,7 @@ foreach {row orient west east} $rows {
     $inst setOrient $orient
     $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     $inst setPlacementStatus FIRM
-    puts [format "%-6s %-45s %s at (%.2f, %.2f)" $key [$inst getName] $orient $x $y]
+    puts [format "%-6s %-45s %s at (%.2f, %.2f)" $key [inst_path $inst] $orient $x $y]
   }
 }
 
@@ -223,7 +233,7 @@ dict for {edge spec} $sides {
   set names {}
   foreach pattern $patterns {
     set group {}
-    foreach port [get_ports $pattern] {
+    foreach port [require "ports $pattern" [get_ports -quiet $pattern]] {
       lappend group [get_name $port]
     }
     lappend names {*}[lsort -dictionary $group]

@@ -22,6 +22,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set box [$inst getBBox]
+  set moved $captures
   foreach iterm [$inst getITerms] {
     if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
       continue
@@ -38,6 +39,9 @@ foreach inst [$block getInsts] {
         incr captures
       }
     }
+  }
+  if {$captures == $moved} {
+    error "no capture register on the DOUT pins of [inst_path $inst]"
   }
 }
 puts "$captures capture registers moved to their DOUT pins"
@@ -81,6 +85,7 @@ foreach inst [$block getInsts] {
     lappend macros $inst
   }
 }
+require "macros" $macros 8
 set illegal 0
 foreach inst $macros {
   set name [$inst getName]
@@ -151,14 +156,16 @@ set read_report [open $reports/4_sram_read.rpt w]
 puts $read_report [format "%-40s %10s %10s  %s" macro "read (ns)" "write (ns)" "read capture"]
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $macros] {
   set name [$inst getName]
-  set read [lindex [find_timing_paths -path_delay max -scenes slow -through [get_pins $name/A_DOUT*] \
-    -group_path_count 1 -sort_by_slack] 0]
+  set outputs [require "DOUT pins of [inst_path $inst]" [get_pins -quiet $name/A_DOUT*]]
+  set inputs [require "input pins of [inst_path $inst]" [get_pins -quiet -filter "direction == input" $name/A_*]]
+  set read [lindex [require "read paths of [inst_path $inst]" [find_timing_paths -path_delay max -scenes slow \
+    -through $outputs -group_path_count 1 -sort_by_slack]] 0]
   set read_slack [get_property $read slack]
   set capture [get_full_name [get_property $read endpoint]]
-  set write [lindex [find_timing_paths -path_delay max -scenes slow \
-    -to [get_pins -filter "direction == input" $name/A_*] -group_path_count 1 -sort_by_slack] 0]
+  set write [lindex [require "write paths of [inst_path $inst]" [find_timing_paths -path_delay max -scenes slow \
+    -to $inputs -group_path_count 1 -sort_by_slack]] 0]
   set write_slack [get_property $write slack]
-  puts $read_report [format "%-40s %10.3f %10.3f  %s" $name $read_slack $write_slack $capture]
+  puts $read_report [format "%-40s %10.3f %10.3f  %s" [inst_path $inst] $read_slack $write_slack $capture]
 }
 close $read_report
 

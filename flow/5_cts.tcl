@@ -20,6 +20,7 @@ foreach inst [$block getInsts] {
     [$inst findITerm A_CLK] disconnect
   }
 }
+require "SRAMs" $srams 8
 
 # RECEIVE CLOCK MUXES
 # In test mode each receive domain runs on clk through its mux. Left on the net, the mux's clk input becomes a leaf
@@ -27,10 +28,13 @@ foreach inst [$block getInsts] {
 # input is taken off while the tree is built and joined to the branch that balances it afterwards.
 set muxes {}
 foreach inst [$block getInsts] {
-  if {[string match u_rx_clock*/u_mux [$inst getName]]} {
+  if {[string match u_rx_clock*/u_mux [inst_path $inst]]} {
     lappend muxes $inst
-    [$inst findITerm A1] disconnect
   }
+}
+require "receive clock muxes u_rx_clock*/u_mux" $muxes [llength [get_ports rx*_bclk]]
+foreach inst $muxes {
+  [$inst findITerm A1] disconnect
 }
 
 # CLOCK TREE
@@ -118,12 +122,14 @@ set buffer_delay 0.15
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 foreach inst $srams {
   set name [$inst getName]
+  set outputs [require "DOUT pins of [inst_path $inst]" [get_pins -quiet $name/A_DOUT*]]
   set clock_pins {}
-  foreach load [get_pins -of_objects [get_nets -of_objects [get_pins $name/A_DOUT*]] -filter "direction == input"] {
+  foreach load [get_pins -of_objects [get_nets -of_objects $outputs] -filter "direction == input"] {
     if {[get_property $load lib_pin_name] eq "D"} {
       lappend clock_pins [get_pins -of_objects [get_cells -of_objects $load] -filter "is_clock"]
     }
   }
+  require "capture registers of [inst_path $inst]" $clock_pins
   set total 0.0
   foreach pin $clock_pins {
     set total [expr {$total + [get_property $pin arrival_max_rise]}]
@@ -158,7 +164,11 @@ foreach inst $srams {
   } else {
     set y [expr {[$box yMax] + round($::env(MACRO_HALO) * $dbu)}]
   }
-  set label [string map {/ _} [file dirname [file dirname $name]]]
+  # The buffer is named after the macro's unit (u_engine_u_bank0_clock_buffer), so every macro must have its own.
+  set label [string map {/ _} [file dirname [file dirname [inst_path $inst]]]]
+  if {[$block findInst ${label}_clock_buffer] ne "NULL" || [$block findNet ${label}_clock] ne "NULL"} {
+    error "the clock buffer name ${label}_clock_buffer of [inst_path $inst] is taken"
+  }
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] ${label}_clock_buffer]
   set clock_net [odb::dbNet_create $block ${label}_clock]
   $clock_net setSigType CLOCK
@@ -167,7 +177,7 @@ foreach inst $srams {
   $clock_pin connect $clock_net
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  puts [format "%s clocked from %s, capture registers at %.3f ns" $name [$net getName] $capture]
+  puts [format "%s clocked from %s, capture registers at %.3f ns" [inst_path $inst] [$net getName] $capture]
 }
 
 # RECEIVE CLOCK MUX TAPS
@@ -180,16 +190,20 @@ foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
     lappend clk_arrivals [get_property $pin arrival_max_rise]
   }
 }
+require "registers on clk" $clk_arrivals
 set clk_mean [expr {[tcl::mathop::+ {*}$clk_arrivals] / [llength $clk_arrivals]}]
 foreach inst $muxes {
   set name [$inst getName]
-  regexp {u_rx_clock(\d+)} $name -> port
+  if {![regexp {^u_rx_clock(\d+)/} [inst_path $inst] -> port]} {
+    error "no port number in [inst_path $inst]"
+  }
   set mux_input [get_property [get_pins $name/A0] arrival_max_rise]
   set mux_output [get_property [get_pins $name/X] arrival_max_rise]
   set receive_arrivals {}
   foreach pin [all_registers -clock rx${port}_bclk -clock_pins] {
     lappend receive_arrivals [get_property $pin arrival_max_rise]
   }
+  require "registers on rx${port}_bclk" $receive_arrivals
   set receive_mean [expr {[tcl::mathop::+ {*}$receive_arrivals] / [llength $receive_arrivals]}]
   set behind_input [expr {$receive_mean - $mux_input}]
   set target [expr {$clk_mean - $behind_input - $buffer_delay}]
@@ -236,7 +250,7 @@ foreach inst $muxes {
   $buffer setLocation $mux_x $mux_y
   $buffer setPlacementStatus PLACED
   puts [format "%s: clk input from %s at %.3f ns, receive tree %.3f ns behind the mux input, clk mean %.3f ns" \
-    $name [$net getName] $arrival $behind_input $clk_mean]
+    [inst_path $inst] [$net getName] $arrival $behind_input $clk_mean]
 }
 
 detailed_placement

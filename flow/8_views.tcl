@@ -23,7 +23,11 @@ read_spef [expr {$corner eq "slow" ? "$run_dir/6_final_slow.spef" : "$run_dir/6_
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_drive 0 [all_inputs]
-delete_generated_clock [get_clocks tx*_bclk]
+set transmit_clocks [get_clocks -quiet tx*_bclk]
+if {[llength $transmit_clocks] != [llength [get_ports tx*_bclk]]} {
+  error "[llength $transmit_clocks] clocks tx*_bclk for [llength [get_ports tx*_bclk]] ports"
+}
+delete_generated_clock $transmit_clocks
 unset_timing_derate
 set_clock_latency -source 0 [all_clocks]
 
@@ -33,7 +37,11 @@ set_clock_latency -source 0 [all_clocks]
 # behind the tree's inverters, so that the clock muxes and reset bypasses keep their functional setting.
 unset_case_analysis [get_ports test_mode]
 set block [ord::get_db_block]
-set front [list [list [$block findNet test_mode] 0]]
+set test_mode [$block findNet test_mode]
+if {$test_mode eq "NULL"} {
+  error "no net test_mode"
+}
+set front [list [list $test_mode 0]]
 set gate_pins 0
 while {[llength $front] > 0} {
   lassign [lindex $front 0] net value

@@ -91,7 +91,11 @@ proc place_antenna_diodes {overruns} {
   set index 0
   foreach overrun $overruns {
     lassign $overrun net_name inst_name pin ratio
-    set iterm [[$block findInst $inst_name] findITerm $pin]
+    set gate_inst [$block findInst $inst_name]
+    if {$gate_inst eq "NULL"} {
+      error "the antenna report names $inst_name, which is not in the database"
+    }
+    set iterm [$gate_inst findITerm $pin]
     set net [$iterm getNet]
     while {[$block findInst "antenna_route_$index"] ne "NULL"} {
       incr index

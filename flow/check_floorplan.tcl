@@ -14,6 +14,10 @@ proc micron {value} {
   return [expr {$value / double($::dbu)}]
 }
 
+proc inst_path {inst} {
+  return [string map {\\ {}} [$inst getName]]
+}
+
 proc area_of {insts} {
   set total 0.0
   foreach inst $insts {
@@ -56,7 +60,7 @@ foreach inst $macros {
   set orient [$inst getOrient]
   set north [expr {([$box yMin] + [$box yMax]) / 2 > $core_middle}]
   set facing [expr {($north && $orient eq "R0") || (!$north && $orient eq "MX")}]
-  verdict [expr {$orient in {R0 MX} && $facing}] "[$inst getName] is $orient with its pins toward the core's middle"
+  verdict [expr {$orient in {R0 MX} && $facing}] "[inst_path $inst] is $orient with its pins toward the core's middle"
 }
 
 # KEEP-OUTS
@@ -74,7 +78,7 @@ foreach inst $macros {
       incr intruders
     }
   }
-  verdict [expr {$intruders == 0}] "[$inst getName] keeps a $::env(MACRO_HALO) um halo free of rows"
+  verdict [expr {$intruders == 0}] "[inst_path $inst] keeps a $::env(MACRO_HALO) um halo free of rows"
 }
 set soft 0
 foreach blockage [$block getBlockages] {
@@ -269,6 +273,14 @@ proc clock_source {inst} {
   return ""
 }
 
+set scan_out_gates 0
+foreach inst [$block getInsts] {
+  if {[is_scan_out_gate $inst]} {
+    incr scan_out_gates
+  }
+}
+verdict [expr {$scan_out_gates == $::env(SCAN_CHAINS)}] "$scan_out_gates scan_out gates found, one per chain"
+
 set lengths {}
 for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
   set scan_in [$block findBTerm "scan_in\[$chain\]"]
@@ -302,7 +314,7 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
   }
   verdict $gated "scan_out\[$chain\] is gated by test_mode"
   set source [expr {$last eq "" ? "" : [clock_source $last]}]
-  verdict [expr {$source eq "clk"}] "chain $chain ends on a flop clocked from clk ([expr {$last eq "" ? "none" : [$last getName]}])"
+  verdict [expr {$source eq "clk"}] "chain $chain ends on a flop clocked from clk ([expr {$last eq "" ? "none" : [inst_path $last]}])"
   lappend lengths $length
 }
 set chained [tcl::mathop::+ {*}$lengths]

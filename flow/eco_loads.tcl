@@ -16,11 +16,19 @@ proc limit_report {check file} {
   return $rows
 }
 
+# The report gives timing-graph names (u_engine/u_bank0/sram_data[3]$_DFFE_PNNP_/Q), which odb holds escaped, so a
+# pin is looked up through the timing graph. A port has no driver cell to strengthen.
 proc driver_of {pin_name} {
-  set block [ord::get_db_block]
-  set iterm [$block findITerm $pin_name]
+  set pins [get_pins -quiet $pin_name]
+  if {[llength $pins] != 1} {
+    if {[llength [get_ports -quiet $pin_name]] == 1} {
+      return NULL
+    }
+    error "the limit report names $pin_name, which matches [llength $pins] pins"
+  }
+  set iterm [sta::sta_to_db_pin $pins]
   if {$iterm eq "NULL"} {
-    return NULL
+    error "no database pin for $pin_name"
   }
   set net [$iterm getNet]
   if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {

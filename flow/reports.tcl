@@ -32,7 +32,7 @@ proc slack_summary {label} {
 # stand in the SRAM report instead.
 proc clock_summary {} {
   set receive {}
-  foreach register [all_registers -clock [get_clocks rx*_bclk]] {
+  foreach register [all_registers -clock [require "clocks rx*_bclk" [get_clocks -quiet rx*_bclk]]] {
     dict set receive [get_full_name $register] 1
   }
   set pins {}
@@ -41,6 +41,7 @@ proc clock_summary {} {
       lappend pins {*}[get_pins -of_objects $register -filter "is_clock"]
     }
   }
+  require "register clock pins on clk" $pins
   set lines {}
   foreach {scene property} {slow arrival_max_rise fast arrival_min_rise} {
     set arrivals {}
@@ -96,20 +97,24 @@ proc sram_read_report {file} {
       lappend macros [$inst getName]
     }
   }
+  require "macros" $macros 8
   set report [open $file w]
   puts $report [format "%-34s %9s %9s %9s %9s  %s" macro "read" "write" "macro clk" "capture" "capture register"]
   foreach name [lsort $macros] {
-    set read [lindex [find_timing_paths -path_delay max -scenes slow -through [get_pins $name/A_DOUT*] \
-      -group_path_count 1 -sort_by_slack] 0]
+    set path [string map {\\ {}} $name]
+    set outputs [require "DOUT pins of $path" [get_pins -quiet $name/A_DOUT*]]
+    set inputs [require "input pins of $path" [get_pins -quiet -filter "direction == input" $name/A_*]]
+    set read [lindex [require "read paths of $path" [find_timing_paths -path_delay max -scenes slow \
+      -through $outputs -group_path_count 1 -sort_by_slack]] 0]
     set read_slack [get_property $read slack]
     set capture_pin [get_property $read endpoint_clock_pin]
     set capture [get_full_name $capture_pin]
     set capture_arrival [get_property $capture_pin arrival_max_rise]
     set macro_arrival [get_property [get_pins $name/A_CLK] arrival_max_rise]
-    set write [lindex [find_timing_paths -path_delay max -scenes slow \
-      -to [get_pins -filter "direction == input" $name/A_*] -group_path_count 1 -sort_by_slack] 0]
+    set write [lindex [require "write paths of $path" [find_timing_paths -path_delay max -scenes slow \
+      -to $inputs -group_path_count 1 -sort_by_slack]] 0]
     set write_slack [get_property $write slack]
-    puts $report [format "%-34s %9.3f %9.3f %9.3f %9.3f  %s" [string map {/u_sram/u_macro ""} $name] \
+    puts $report [format "%-34s %9.3f %9.3f %9.3f %9.3f  %s" [string map {/u_sram/u_macro ""} $path] \
       $read_slack $write_slack $macro_arrival $capture_arrival $capture]
   }
   puts $report "slack and clock arrival in ns, slow corner"

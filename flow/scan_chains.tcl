@@ -28,6 +28,15 @@ foreach inst [$block getInsts] {
 }
 puts "scan flops: [llength $rising] rising edge, [llength $falling] falling edge"
 
+# Synchronizers are found by the name of their first stage, which never ends a chain.
+set first_stages {}
+foreach flop [concat $rising $falling] {
+  if {[string match *first_stage* [inst_path [lindex $flop 0]]]} {
+    lappend first_stages [lindex $flop 0]
+  }
+}
+require "synchronizer first stages among the scan flops" $first_stages
+
 # CLOCK SOURCES
 # A flop's clock is traced back through buffers, inverters and clock gates to a port, or to a clock mux.
 proc clock_source {inst} {
@@ -96,7 +105,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set end [llength $members]
   while {[incr end -1] >= 0} {
     set inst [lindex $members $end]
-    if {[clock_source $inst] eq "clk" && ![string match *first_stage* [$inst getName]]} {
+    if {[clock_source $inst] eq "clk" && $inst ni $first_stages} {
       break
     }
   }

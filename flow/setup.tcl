@@ -14,6 +14,24 @@ foreach sram $srams {
   read_liberty -corner fast $sram_dir/lib/${sram}_fast_1p32V_m55C.lib
 }
 
+# INSTANCE NAMES
+# The flat netlist keeps the hierarchy in its instance names, which odb stores escaped
+# (u_engine\/u_bank0\/u_sram\/u_macro). Names are compared with the escapes removed, which gives the same path as
+# the hierarchical netlist did.
+proc inst_path {inst} {
+  return [string map {\\ {}} [$inst getName]]
+}
+
+# A query that finds nothing, or fewer objects than the design holds, stops the stage. Otherwise a renamed instance
+# would drop a step of the flow without a word.
+proc require {what objects {expected 0}} {
+  set found [llength $objects]
+  if {$found == 0 || ($expected > 0 && $found != $expected)} {
+    error "$what: $found found[expr {$expected > 0 ? ", $expected expected" : ""}]"
+  }
+  return $objects
+}
+
 # A constraint that matches nothing is only a warning in OpenSTA, so the log of read_sdc is searched and the stage stops.
 proc read_constraints {} {
   utl::teeStringBegin

@@ -17,7 +17,7 @@ link_design asrc_chip
 set ring_offset 140
 set pad_depth 180
 set channel 60
-set core_master [[[ord::get_db_block] findInst u_core] getMaster]
+set core_master [[core_instance] getMaster]
 set core_width [ord::dbu_to_microns [$core_master getWidth]]
 set core_height [ord::dbu_to_microns [$core_master getHeight]]
 set margin [expr {$ring_offset + $pad_depth + $channel}]

@@ -57,7 +57,7 @@ pdngen
 # its length on both layers.
 set neck_width 10000
 set block [ord::get_db_block]
-set core_box [[$block findInst u_core] getBBox]
+set core_box [[core_instance] getBBox]
 set outer_sides {}
 foreach swire [[$block findNet VDD] getSWires] {
   foreach box [$swire getWires] {
@@ -297,7 +297,7 @@ foreach inst [$block getInsts] {
 }
 
 # The partition's TopMetal1 straps are carried on to the ring at both ends.
-set core [$block findInst u_core]
+set core [core_instance]
 set core_box [$core getBBox]
 if {[$core getOrient] ne "R0"} {
   utl::error FLW 4 "the partition must stay in R0"
@@ -363,7 +363,7 @@ utl::report "[llength $drawn] straps added to the pads and the partition"
 # layer wherever it stays clear of the other net, and the two layers are joined
 # by TopVia2 arrays in the gaps between pdngen's own vias.
 proc ring_sides {net} {
-  set core_box [[[ord::get_db_block] findInst u_core] getBBox]
+  set core_box [[core_instance] getBBox]
   set sides {}
   foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
     foreach box [$swire getWires] {

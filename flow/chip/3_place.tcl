@@ -10,7 +10,7 @@ set diode [[ord::get_db] findMaster sg13g2_antennanp]
 # is placed beside every partition input and beside every pad c2p pin that
 # the partition drives.
 set gates {}
-foreach iterm [[$block findInst u_core] getITerms] {
+foreach iterm [[core_instance] getITerms] {
   if {[$iterm getSigType] in {SIGNAL CLOCK} && [$iterm getIoType] eq "INPUT" && [$iterm getNet] ne "NULL"} {
     lappend gates $iterm
   }

@@ -35,8 +35,20 @@ proc stage_slack {delay scene arguments} {
   return $slack
 }
 
+proc pins {args} {
+  set found {}
+  foreach pattern $args {
+    set matched [get_pins -quiet $pattern]
+    if {[llength $matched] == 0} {
+      error "no pin matches $pattern"
+    }
+    lappend found {*}$matched
+  }
+  return $found
+}
+
 proc macro_inputs {macro} {
-  return [get_pins [lmap pin {A_ADDR* A_DIN* A_BM* A_MEN A_WEN A_REN} {string cat $macro / $pin}]]
+  return [pins {*}[lmap pin {A_ADDR* A_DIN* A_BM* A_MEN A_WEN A_REN} {string cat $macro / $pin}]]
 }
 
 proc mean_arrival {pins property} {
@@ -73,7 +85,7 @@ foreach bank {0 1 2 3 4 5} {
   lappend memories "bank $bank" $unit [list \
     [list -from [cells {*}$request] -to [cells $unit/sram_*]] \
     [list -from [cells $unit/sram_*] -to [macro_inputs $unit/u_sram/u_macro]] \
-    [list -through [get_pins $unit/u_sram/u_macro/A_DOUT*] -to [cells $unit/read_word*]] \
+    [list -through [pins $unit/u_sram/u_macro/A_DOUT*] -to [cells $unit/read_word*]] \
     [list -from [cells $unit/read_word*] -to $crossbar] \
     [list -from $crossbar -to $lanes]]
 }
@@ -82,7 +94,7 @@ set unit u_engine/u_coef
 lappend memories "coefficient table" $unit [list \
   [list -from [cells $unit/request_valid* $unit/request_address*] -to [cells $unit/sram_*]] \
   [list -from [cells $unit/sram_*] -to [macro_inputs $unit/u_sram/u_macro]] \
-  [list -through [get_pins $unit/u_sram/u_macro/A_DOUT*] -to [cells $unit/capture\[*]] \
+  [list -through [pins $unit/u_sram/u_macro/A_DOUT*] -to [cells $unit/capture\[*]] \
   [list -from [cells $unit/capture\[*] -to [cells $unit/lower_next* $unit/upper_word* $unit/high_tap*]] \
   [list -from [cells $unit/lower_word* $unit/upper_word*] -to [cells $unit/low_tap* $unit/high_tap*]]]
 
@@ -90,7 +102,7 @@ set unit u_engine/u_txbuf
 lappend memories "transmit buffer" $unit [list \
   [list -from [cells $unit/routed_*] -to [cells $unit/sram_*]] \
   [list -from [cells $unit/sram_*] -to [macro_inputs $unit/u_sram/u_macro]] \
-  [list -through [get_pins $unit/u_sram/u_macro/A_DOUT*] -to [cells $unit/capture\[*]] \
+  [list -through [pins $unit/u_sram/u_macro/A_DOUT*] -to [cells $unit/capture\[*]] \
   [list -from [cells $unit/capture\[*] -to [cells u_engine/u_tx*/next_word*]] \
   {}]
 
@@ -106,8 +118,9 @@ foreach {label unit stages} $memories {
     dict set slack $label $check $row
   }
 
+  # The timing graph finds the macro by its path, which odb holds escaped in a flat netlist.
   set outputs {}
-  foreach iterm [[$block findInst $macro] getITerms] {
+  foreach iterm [[sta::sta_to_db_inst [cells $macro]] getITerms] {
     if {[string match A_DOUT* [[$iterm getMTerm] getName]]} {
       lappend outputs [$iterm getBBox]
     }
@@ -118,9 +131,12 @@ foreach {label unit stages} $memories {
 
   # The capture registers are the loads of the DOUT nets.
   set capture_clocks [get_pins -of_objects [get_cells -of_objects [get_pins -of_objects \
-    [get_nets -of_objects [get_pins $macro/A_DOUT*]] -filter "direction == input"]] -filter "is_clock"]
+    [get_nets -of_objects [pins $macro/A_DOUT*]] -filter "direction == input"]] -filter "is_clock"]
+  if {[llength $capture_clocks] == 0} {
+    error "no capture register on the DOUT pins of $macro"
+  }
   foreach {corner property} {slow arrival_max_rise fast arrival_min_rise} {
-    set sram [get_property [get_pins $macro/A_CLK] $property]
+    set sram [get_property [pins $macro/A_CLK] $property]
     set capture [mean_arrival $capture_clocks $property]
     dict set clocks $label $corner [list $sram $capture [expr {$capture - $sram}]]
   }

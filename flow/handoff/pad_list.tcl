@@ -3,7 +3,7 @@ source $::env(CHIP_DIR)/pads.tcl
 read_db $build/4_route.odb
 
 set block [ord::get_db_block]
-set core [$block findInst u_core]
+set core [core_instance]
 set die [$block getDieArea]
 set pad_order [read_pad_order $::env(CHIP_ROOT)/doc/pads.rst]
 
