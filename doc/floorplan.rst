@@ -57,6 +57,11 @@ upright on Metal4 and only horizontal Metal5 straps can reach them. Their
 signal pins are all on the bottom edge in R0, so R0 faces them south and MX
 faces them north. The scripts find the macros by master and tell them apart by
 the unit above them (``u_bank0`` to ``u_bank5``, ``u_coef``, ``u_txbuf``).
+OpenROAD stores the flat netlist's names with every ``/`` escaped
+(``u_engine\/u_bank0\/u_sram\/u_macro``), so the scripts compare names with the
+escapes removed. Every query by name stops its stage when it finds nothing or
+fewer objects than the design holds (eight macros, one clock mux per receive
+port).
 
 .. list-table:: Rows of run ``main`` (``MACRO_ROWS=proposal``), north to south
    :header-rows: 1
@@ -100,29 +105,77 @@ Channels and centre band
 ------------------------
 
 The address, data and capture registers of an edge-row macro sit in the channel
-along its pin edge. Each channel is sized from the cell area of the units that
-own its two macros, at 35% fill along the macro's width, plus a halo on each
-side, and is at least 80 um.
+along its pin edge. Each channel is sized from the area of the units that own
+its two macros, at 35% fill along the macro's width, plus a halo on each side.
+For a unit of area A beside a macro of width w the channel needs
 
-.. list-table:: Channels of run ``main``
+.. code-block:: text
+
+   h = A / (0.35 w) + 2 x 10 um
+
+and it takes the larger of its two macros' figures, at least 80 um, rounded up
+to a whole row of 3.78 um.
+
+The partition is synthesized flat, with ``/`` between the levels of an instance
+name, so the registers and macros keep their hierarchical paths
+(``u_engine/u_coef/capture[3]``). ABC's gates are named by number, though, and
+carry no unit. The unit area A is therefore counted from connectivity:
+
+- A flip-flop belongs to the unit of its path, and a macro's inputs belong to
+  the unit two levels above the macro (``u_engine/u_coef`` for
+  ``u_engine/u_coef/u_sram/u_macro``).
+- From every D pin and macro input of a unit, the floorplan stage walks back
+  through combinational cells until it reaches a register, a macro or a port.
+  Every cell on the way computes an input of that unit, which is the logic that
+  synthesis of a hierarchical netlist kept inside the module.
+- A cell reached from several units is shared equally among them.
+
+Logic that drives another unit's registers counts for the receiving unit. We
+checked the method on release 1.1's hierarchical netlist, where the units can
+also be summed by instance path. It gives 16,940 um² for a bank port against
+16,829 um² by path, and 40,937 um² against 40,263 um² for the coefficient
+reader. The transmit buffer port comes out at 22,071 um² against 10,705 um²,
+because its routed registers take in the route table's read multiplexers. On
+that netlist its channel figure (173.88 um) would decide the south channel.
+
+The stage stops when a macro has no place in the rows, when two macros claim
+the same place, or when a macro's unit holds no register.
+
+.. list-table:: Channels, flat synthesis (``build/flow/flat``) against release 1.1 (run signoff-9)
    :header-rows: 1
 
    * - band
      - units
-     - unit cell area (um²)
-     - height (um)
+     - registers (um²)
+     - logic (um²)
+     - height, flat (um)
+     - height, release 1.1 (um)
    * - north channel
      - ``u_bank0``, ``u_bank1``
-     - 16,829 each
+     - 5,398 each
+     - 2,068 and 2,083
+     - 83.16
      - 83.16
    * - centre band
      - the rest of the design
      -
-     - 916.74
+     -
+     - 829.80
+     - 886.50
    * - south channel
      - ``u_coef``, ``u_txbuf``
-     - 40,263 and 10,703
+     - 27,116 and 6,922
+     - 12,022 and 10,160
+     - 166.32
      - 170.10
+
+- The north channel stays at its 80 um minimum. Flattening removes 105 of the
+  190 flip-flops of each bank port, which held constants or copies of the
+  write bus, or the read flag that only an assertion reads.
+- The coefficient reader counts 39,138 um² in the flat netlist against
+  40,263 um² by path in release 1.1, so the south channel is one row lower.
+- The centre band is narrower mainly because the core side falls from
+  1,905.12 um to 1,844.64 um with the smaller cell area.
 
 Halos and soft blockages
 ------------------------

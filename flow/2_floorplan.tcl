@@ -133,20 +133,88 @@ proc row_height {macros west east} {
 }
 
 # UNIT AREAS
-# Each macro belongs to the unit two levels above it (u_bank0 for u_bank0/u_sram/u_macro), which holds its
-# address, data and capture registers.
-set unit_areas [dict create]
-dict for {key inst} $macros {
-  set unit [join [lrange [split [inst_path $inst] /] 0 end-2] /]/
-  set unit_area 0.0
-  foreach cell [$block getInsts] {
-    if {[string first $unit [inst_path $cell]] == 0 && ![[$cell getMaster] isBlock]} {
-      set master [$cell getMaster]
-      set unit_area [expr {$unit_area + [micron [$master getWidth]] * [micron [$master getHeight]]}]
+# ABC's gates in the flat netlist carry no unit in their names, so only registers are assigned by name, each to
+# the unit above it. A combinational cell belongs to the registers whose inputs it computes, found by walking back
+# from every D pin and macro input to the registers before them, and a cell that feeds several units is shared
+# equally among them. A macro's inputs count for the unit two levels above it (u_engine/u_bank0 for
+# u_engine/u_bank0/u_sram/u_macro), which holds its address, data and capture registers.
+proc cell_area {inst} {
+  set master [$inst getMaster]
+  return [expr {[micron [$master getWidth]] * [micron [$master getHeight]]}]
+}
+
+proc is_register {inst} {
+  return [expr {[[$inst getMaster] isBlock] || [$inst findITerm SCD] ne "NULL"
+    || [string match sg13g2_slgcp_* [[$inst getMaster] getName]]}]
+}
+
+set unit_inputs [dict create]
+set register_areas [dict create]
+foreach inst [$block getInsts] {
+  set levels [split [inst_path $inst] /]
+  if {[[$inst getMaster] isBlock]} {
+    set unit [join [lrange $levels 0 end-2] /]
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend inputs $iterm
+      }
+    }
+  } elseif {[$inst findITerm SCD] ne "NULL"} {
+    set unit [join [lrange $levels 0 end-1] /]
+    set inputs [list [$inst findITerm D]]
+    if {![dict exists $register_areas $unit]} {
+      dict set register_areas $unit 0.0
+    }
+    dict set register_areas $unit [expr {[dict get $register_areas $unit] + [cell_area $inst]}]
+  } else {
+    continue
+  }
+  dict lappend unit_inputs $unit {*}$inputs
+}
+
+set cones [dict create]
+set sharing [dict create]
+dict for {unit pending} $unit_inputs {
+  set seen [dict create]
+  set cone [dict create]
+  while {[llength $pending] > 0} {
+    set net [[lindex $pending end] getNet]
+    set pending [lrange $pending 0 end-1]
+    if {$net eq "NULL" || [dict exists $seen $net]} {
+      continue
+    }
+    dict set seen $net 1
+    foreach driver [$net getITerms] {
+      set inst [$driver getInst]
+      if {![$driver isOutputSignal] || [is_register $inst] || [dict exists $cone $inst]} {
+        continue
+      }
+      dict set cone $inst 1
+      dict incr sharing $inst
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend pending $iterm
+        }
+      }
     }
   }
-  dict set unit_areas $key $unit_area
-  puts [format "%-6s %-20s %8.0f um2 of cells" $key $unit $unit_area]
+  dict set cones $unit [dict keys $cone]
+}
+
+set unit_areas [dict create]
+dict for {key inst} $macros {
+  set unit [join [lrange [split [inst_path $inst] /] 0 end-2] /]
+  if {![dict exists $register_areas $unit]} {
+    error "macro [inst_path $inst] has no registers in its unit $unit"
+  }
+  set logic_area 0.0
+  foreach cell [dict get $cones $unit] {
+    set logic_area [expr {$logic_area + [cell_area $cell] / [dict get $sharing $cell]}]
+  }
+  dict set unit_areas $key [expr {[dict get $register_areas $unit] + $logic_area}]
+  puts [format "%-6s %-20s %8.0f um2 of registers, %8.0f um2 of logic" $key $unit [dict get $register_areas $unit] \
+    $logic_area]
 }
 
 # CHANNELS
