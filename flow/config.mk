@@ -23,6 +23,9 @@ export ADDITIONAL_GDS = $(foreach m,$(SRAMS),$(SRAM_DIR)/gds/$(m).gds)
 export LIB_FILES = $(SLOW_LIB_FILES)
 export ABC_CLOCK_PERIOD_IN_PS = 8138
 export ABC_AREA = 1
-export SYNTH_HIERARCHICAL = 1
+# The partition is flattened so that constants and copies are removed across modules. The flow finds instances by
+# path, so the flattened names keep the hierarchy separator of the hierarchical netlist.
+export SYNTH_HIERARCHICAL = 0
+export SYNTH_HIER_SEPARATOR = /
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 export DONT_USE_CELLS = sg13g2_IOPad* sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
