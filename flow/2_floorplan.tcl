@@ -23,6 +23,9 @@ remove_buffers
 # scan_replace must run before the power grid exists on IHP, where it crashes afterwards.
 scan_replace
 set scan_enable [$block findNet scan_en]
+if {$scan_enable eq "NULL"} {
+  error "no net scan_en"
+}
 set scan_flops 0
 foreach inst [$block getInsts] {
   set enable_pin [$inst findITerm SCE]
@@ -32,6 +35,9 @@ foreach inst [$block getInsts] {
   }
 }
 puts "scan flops: $scan_flops"
+if {$scan_flops == 0} {
+  error "no scan flip-flops after scan replacement"
+}
 
 # CORE SIZE
 set cell_area 0.0
@@ -78,16 +84,20 @@ foreach inst [$block getInsts] {
   if {![$master isBlock]} {
     continue
   }
-  set name [$inst getName]
+  set name [inst_path $inst]
   if {[regexp {u_bank(\d+)/} $name -> index]} {
-    dict set macros bank$index $inst
+    set key bank$index
   } elseif {[string match RM_IHPSG13_1P_512x64* [$master getName]] && [string match */u_coef/* $name]} {
-    dict set macros coef $inst
+    set key coef
   } elseif {[string match RM_IHPSG13_1P_256x32* [$master getName]]} {
-    dict set macros txbuf $inst
+    set key txbuf
   } else {
     error "macro $name ([$master getName]) has no place in the floorplan"
   }
+  if {[dict exists $macros $key]} {
+    error "macros $name and [inst_path [dict get $macros $key]] both take the place of $key"
+  }
+  dict set macros $key $inst
 }
 foreach key {bank0 bank1 bank2 bank3 bank4 bank5 coef txbuf} {
   if {![dict exists $macros $key]} {
@@ -123,20 +133,88 @@ proc row_height {macros west east} {
 }
 
 # UNIT AREAS
-# Each macro belongs to the unit two levels above it (u_bank0 for u_bank0/u_sram/u_macro), which holds its
-# address, data and capture registers.
-set unit_areas [dict create]
-dict for {key inst} $macros {
-  set unit [join [lrange [split [$inst getName] /] 0 end-2] /]/
-  set unit_area 0.0
-  foreach cell [$block getInsts] {
-    if {[string first $unit [$cell getName]] == 0 && ![[$cell getMaster] isBlock]} {
-      set master [$cell getMaster]
-      set unit_area [expr {$unit_area + [micron [$master getWidth]] * [micron [$master getHeight]]}]
+# ABC's gates in the flat netlist carry no unit in their names, so only registers are assigned by name, each to
+# the unit above it. A combinational cell belongs to the registers whose inputs it computes, found by walking back
+# from every D pin and macro input to the registers before them, and a cell that feeds several units is shared
+# equally among them. A macro's inputs count for the unit two levels above it (u_engine/u_bank0 for
+# u_engine/u_bank0/u_sram/u_macro), which holds its address, data and capture registers.
+proc cell_area {inst} {
+  set master [$inst getMaster]
+  return [expr {[micron [$master getWidth]] * [micron [$master getHeight]]}]
+}
+
+proc is_register {inst} {
+  return [expr {[[$inst getMaster] isBlock] || [$inst findITerm SCD] ne "NULL"
+    || [string match sg13g2_slgcp_* [[$inst getMaster] getName]]}]
+}
+
+set unit_inputs [dict create]
+set register_areas [dict create]
+foreach inst [$block getInsts] {
+  set levels [split [inst_path $inst] /]
+  if {[[$inst getMaster] isBlock]} {
+    set unit [join [lrange $levels 0 end-2] /]
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend inputs $iterm
+      }
+    }
+  } elseif {[$inst findITerm SCD] ne "NULL"} {
+    set unit [join [lrange $levels 0 end-1] /]
+    set inputs [list [$inst findITerm D]]
+    if {![dict exists $register_areas $unit]} {
+      dict set register_areas $unit 0.0
+    }
+    dict set register_areas $unit [expr {[dict get $register_areas $unit] + [cell_area $inst]}]
+  } else {
+    continue
+  }
+  dict lappend unit_inputs $unit {*}$inputs
+}
+
+set cones [dict create]
+set sharing [dict create]
+dict for {unit pending} $unit_inputs {
+  set seen [dict create]
+  set cone [dict create]
+  while {[llength $pending] > 0} {
+    set net [[lindex $pending end] getNet]
+    set pending [lrange $pending 0 end-1]
+    if {$net eq "NULL" || [dict exists $seen $net]} {
+      continue
+    }
+    dict set seen $net 1
+    foreach driver [$net getITerms] {
+      set inst [$driver getInst]
+      if {![$driver isOutputSignal] || [is_register $inst] || [dict exists $cone $inst]} {
+        continue
+      }
+      dict set cone $inst 1
+      dict incr sharing $inst
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend pending $iterm
+        }
+      }
     }
   }
-  dict set unit_areas $key $unit_area
-  puts [format "%-6s %-20s %8.0f um2 of cells" $key $unit $unit_area]
+  dict set cones $unit [dict keys $cone]
+}
+
+set unit_areas [dict create]
+dict for {key inst} $macros {
+  set unit [join [lrange [split [inst_path $inst] /] 0 end-2] /]
+  if {![dict exists $register_areas $unit]} {
+    error "macro [inst_path $inst] has no registers in its unit $unit"
+  }
+  set logic_area 0.0
+  foreach cell [dict get $cones $unit] {
+    set logic_area [expr {$logic_area + [cell_area $cell] / [dict get $sharing $cell]}]
+  }
+  dict set unit_areas $key [expr {[dict get $register_areas $unit] + $logic_area}]
+  puts [format "%-6s %-20s %8.0f um2 of registers, %8.0f um2 of logic" $key $unit [dict get $register_areas $unit] \
+    $logic_area]
 }
 
 # CHANNELS
@@ -193,7 +271,7 @@ foreach {row orient west east} $rows {
     $inst setOrient $orient
     $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     $inst setPlacementStatus FIRM
-    puts [format "%-6s %-45s %s at (%.2f, %.2f)" $key [$inst getName] $orient $x $y]
+    puts [format "%-6s %-45s %s at (%.2f, %.2f)" $key [inst_path $inst] $orient $x $y]
   }
 }
 
@@ -223,7 +301,7 @@ dict for {edge spec} $sides {
   set names {}
   foreach pattern $patterns {
     set group {}
-    foreach port [get_ports $pattern] {
+    foreach port [require "ports $pattern" [get_ports -quiet $pattern]] {
       lappend group [get_name $port]
     }
     lappend names {*}[lsort -dictionary $group]
