@@ -26,15 +26,29 @@ set scan_enable [$block findNet scan_en]
 if {$scan_enable eq "NULL"} {
   error "no net scan_en"
 }
+# The clock gates' SCE pins stay on test_mode, as in the RTL, so that every gate is open throughout test mode.
 set scan_flops 0
+set clock_gates 0
 foreach inst [$block getInsts] {
   set enable_pin [$inst findITerm SCE]
-  if {$enable_pin ne "NULL"} {
+  if {$enable_pin eq "NULL"} {
+    continue
+  }
+  set master [[$inst getMaster] getName]
+  if {[string match sg13g2_sdf* $master]} {
     $enable_pin connect $scan_enable
     incr scan_flops
+  } elseif {[string match sg13g2_slgcp* $master]} {
+    set net [$enable_pin getNet]
+    if {$net eq "NULL" || [$net getName] ne "test_mode"} {
+      error "clock gate [$inst getName]: SCE is not on test_mode"
+    }
+    incr clock_gates
+  } else {
+    error "[$inst getName]: $master has an SCE pin and is neither a scan flip-flop nor a clock gate"
   }
 }
-puts "scan flops: $scan_flops"
+puts "scan flops: $scan_flops, clock gates on test_mode: $clock_gates"
 if {$scan_flops == 0} {
   error "no scan flip-flops after scan replacement"
 }
