@@ -30,6 +30,7 @@ step cases bash -c 'rm -rf build/ci/cases && mkdir -p build/ci/cases &&
 
 # FUNCTION
 step reset_x bash tests/xprop/run.sh
+step random_starts bash tests/random/run.sh
 step core_function signoff run signoff/asrc_core.toml --only lock,design,bench,coverage,mutants --out build/ci/core_function
 step chip_function signoff run signoff/asrc_chip.toml --only lock,design,bench --out build/ci/chip_function
 
