@@ -346,8 +346,8 @@ module asrc_core (
     // BANK WRITES
     wire [5:0]   bw_valid;
     wire [53:0]  bw_address;
-    wire [383:0] bw_data;
-    wire [383:0] bw_mask;
+    wire [143:0] bw_sample;
+    wire [11:0]  bw_half;
     wire [5:0]   bw_accept;
 
     bank_writer u_bank_writer (
@@ -360,8 +360,8 @@ module asrc_core (
         .bw_accept(bw_accept),
         .bw_valid(bw_valid),
         .bw_address(bw_address),
-        .bw_data(bw_data),
-        .bw_mask(bw_mask)
+        .bw_sample(bw_sample),
+        .bw_half(bw_half)
     );
 
 `ifndef SYNTHESIS
@@ -494,8 +494,8 @@ module asrc_core (
         .read_mute(read_mute),
         .bw_valid(bw_valid),
         .bw_address(bw_address),
-        .bw_data(bw_data),
-        .bw_mask(bw_mask),
+        .bw_sample(bw_sample),
+        .bw_half(bw_half),
         .bw_accept(bw_accept),
         .coef_write(coef_write),
         .coef_read(coef_read),

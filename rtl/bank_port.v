@@ -9,8 +9,8 @@ module bank_port (
     input  wire [8:0]  request_address,
     input  wire        write_valid,
     input  wire [8:0]  write_address,
-    input  wire [63:0] write_data,
-    input  wire [63:0] write_mask,
+    input  wire [23:0] write_sample,
+    input  wire [1:0]  write_half,
     output wire        write_accept,
     output reg  [47:0] read_word,    // bits 55:32 and 23:0 of the word
     output reg         read_done     // read path check only
@@ -19,8 +19,8 @@ module bank_port (
     reg        sram_enable;
     reg        sram_write;
     reg [8:0]  sram_address;
-    reg [63:0] sram_data;
-    reg [63:0] sram_mask;
+    reg [23:0] sram_sample;
+    reg [1:0]  sram_half;
     reg        read_sent;
     reg        read_accessed;
 
@@ -36,8 +36,8 @@ module bank_port (
             sram_enable <= 1'b0;
             sram_write <= 1'b0;
             sram_address <= 9'd0;
-            sram_data <= 64'd0;
-            sram_mask <= 64'd0;
+            sram_sample <= 24'd0;
+            sram_half <= 2'b00;
         end else begin
             sram_enable <= request_valid | init_write | write_accept;
             sram_write <= ~request_valid & (init_write | write_accept);
@@ -45,12 +45,12 @@ module bank_port (
                 sram_address <= request_address;
             end else if (init_write) begin
                 sram_address <= init_address;
-                sram_data <= 64'd0;
-                sram_mask <= {64{1'b1}};
+                sram_sample <= 24'd0;
+                sram_half <= 2'b11;
             end else if (write_accept) begin
                 sram_address <= write_address;
-                sram_data <= write_data;
-                sram_mask <= write_mask;
+                sram_sample <= write_sample;
+                sram_half <= write_half;
             end
         end
     end
@@ -61,8 +61,8 @@ module bank_port (
         .enable   (sram_enable),
         .write    (sram_write),
         .address  (sram_address),
-        .data_in  (sram_data),
-        .mask     (sram_mask),
+        .sample   (sram_sample),
+        .half     (sram_half),
         .data_out (sram_out)
     );
 

@@ -4,10 +4,17 @@ module bank_sram (
     input  wire        enable,
     input  wire        write,
     input  wire [8:0]  address,
-    input  wire [63:0] data_in,
-    input  wire [63:0] mask,
+    input  wire [23:0] sample,
+    input  wire [1:0]  half,        // write mask of bits 55:32 and 23:0
     output wire [63:0] data_out
 );
+
+    // WORD AND MASK
+    wire [63:0] data_in;
+    wire [63:0] mask;
+
+    assign data_in = {8'h00, sample, 8'h00, sample};
+    assign mask = {{32{half[1]}}, {32{half[0]}}};
 
     RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (
         .A_CLK       (clk),

@@ -9,8 +9,8 @@ module bank_writer (
     input  wire [5:0]   bw_accept,
     output reg  [5:0]   bw_valid,
     output wire [53:0]  bw_address,
-    output wire [383:0] bw_data,
-    output wire [383:0] bw_mask
+    output wire [143:0] bw_sample,
+    output wire [11:0]  bw_half
 );
 
     // CHANNEL PLACEMENT
@@ -138,15 +138,16 @@ module bank_writer (
         end
     end
 
-    // WORD AND MASK
+    // HALF MASK
     genvar b;
 
     generate
         for (b = 0; b < 6; b = b + 1) begin : offer
-            assign bw_address[9*b +: 9] = offer_address[9*b +: 9];
-            assign bw_data[64*b +: 64] = {8'h00, offer_sample[24*b +: 24], 8'h00, offer_sample[24*b +: 24]};
-            assign bw_mask[64*b +: 64] = offer_half[b] ? {32'hFFFF_FFFF, 32'h0000_0000} : {32'h0000_0000, 32'hFFFF_FFFF};
+            assign bw_half[2*b +: 2] = {offer_half[b], ~offer_half[b]};
         end
     endgenerate
+
+    assign bw_address = offer_address;
+    assign bw_sample = offer_sample;
 
 endmodule
