@@ -12,8 +12,7 @@ module bank_port (
     input  wire [23:0] write_sample,
     input  wire [1:0]  write_half,
     output wire        write_accept,
-    output reg  [47:0] read_word,    // bits 55:32 and 23:0 of the word
-    output reg         read_done     // read path check only
+    output reg  [47:0] read_word     // bits 55:32 and 23:0 of the word
 );
 
     reg        sram_enable;
@@ -21,8 +20,6 @@ module bank_port (
     reg [8:0]  sram_address;
     reg [23:0] sram_sample;
     reg [1:0]  sram_half;
-    reg        read_sent;
-    reg        read_accessed;
 
     // verilator lint_off UNUSEDSIGNAL
     wire [63:0] sram_out;
@@ -74,19 +71,6 @@ module bank_port (
             read_word <= 48'd0;
         else
             read_word <= {sram_out[55:32], sram_out[23:0]};
-    end
-
-    // READ TRACKING
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            read_sent <= 1'b0;
-            read_accessed <= 1'b0;
-            read_done <= 1'b0;
-        end else begin
-            read_sent <= request_valid;
-            read_accessed <= read_sent;
-            read_done <= read_accessed;
-        end
     end
 
 endmodule

@@ -45,8 +45,6 @@ module engine #(
     wire       lane_enable;
 
     wire [LANES-1:0] tap_valid;
-    wire [LANES-1:0] tap_read;
-    wire [LANES*3-1:0] tap_bank;
 
     frame_timer u_timer (
         .clk            (clk),
@@ -105,7 +103,6 @@ module engine #(
 
     // HISTORY BANKS
     wire [6*48-1:0] bank_word;
-    wire [5:0]      read_done;
 
     bank_port u_bank0 (
         .clk             (clk),
@@ -120,8 +117,7 @@ module engine #(
         .write_sample    (bw_sample[0 +: 24]),
         .write_half      (bw_half[0 +: 2]),
         .write_accept    (bw_accept[0]),
-        .read_word       (bank_word[0 +: 48]),
-        .read_done       (read_done[0])
+        .read_word       (bank_word[0 +: 48])
     );
 
     bank_port u_bank1 (
@@ -137,8 +133,7 @@ module engine #(
         .write_sample    (bw_sample[24 +: 24]),
         .write_half      (bw_half[2 +: 2]),
         .write_accept    (bw_accept[1]),
-        .read_word       (bank_word[48 +: 48]),
-        .read_done       (read_done[1])
+        .read_word       (bank_word[48 +: 48])
     );
 
     bank_port u_bank2 (
@@ -154,8 +149,7 @@ module engine #(
         .write_sample    (bw_sample[48 +: 24]),
         .write_half      (bw_half[4 +: 2]),
         .write_accept    (bw_accept[2]),
-        .read_word       (bank_word[96 +: 48]),
-        .read_done       (read_done[2])
+        .read_word       (bank_word[96 +: 48])
     );
 
     bank_port u_bank3 (
@@ -171,8 +165,7 @@ module engine #(
         .write_sample    (bw_sample[72 +: 24]),
         .write_half      (bw_half[6 +: 2]),
         .write_accept    (bw_accept[3]),
-        .read_word       (bank_word[144 +: 48]),
-        .read_done       (read_done[3])
+        .read_word       (bank_word[144 +: 48])
     );
 
     bank_port u_bank4 (
@@ -188,8 +181,7 @@ module engine #(
         .write_sample    (bw_sample[96 +: 24]),
         .write_half      (bw_half[8 +: 2]),
         .write_accept    (bw_accept[4]),
-        .read_word       (bank_word[192 +: 48]),
-        .read_done       (read_done[4])
+        .read_word       (bank_word[192 +: 48])
     );
 
     bank_port u_bank5 (
@@ -205,8 +197,7 @@ module engine #(
         .write_sample    (bw_sample[120 +: 24]),
         .write_half      (bw_half[10 +: 2]),
         .write_accept    (bw_accept[5]),
-        .read_word       (bank_word[240 +: 48]),
-        .read_done       (read_done[5])
+        .read_word       (bank_word[240 +: 48])
     );
 
     // CROSSBAR
@@ -290,11 +281,9 @@ module engine #(
                 .clk          (lane_clk),
                 .rst_n        (rst_n),
                 .word         (lane_word[48*lane +: 48]),
-                .control      (lane_control[10*lane +: 10]),
+                .control      (lane_control[10*lane + 4 +: 6]),
                 .coefficient  (coefficient),
                 .tap_valid    (tap_valid[lane]),
-                .tap_read     (tap_read[lane]),
-                .tap_bank     (tap_bank[3*lane +: 3]),
                 .result_valid (result_valid[lane]),
                 .result       (result[24*lane +: 24])
             );
@@ -434,8 +423,8 @@ module engine #(
 `ifndef SYNTHESIS
     // verilator lint_off SYNCASYNCNET
     // READ PIPELINE CHECK
-    // Every bank read reaches its DOUT capture three cycles and a lane's sample register five cycles
-    // after its request register, and nothing arrives that was not requested.
+    // Each bank read is tracked to its DOUT capture three cycles after its request register and must reach
+    // a lane's sample register two cycles later, and nothing arrives that was not requested.
     // A random start can begin with the synchronized reset already released, so the check waits for a
     // clock edge with reset low, after which every pipeline register holds a known value.
     bit reset_acted = 1'b0;
@@ -443,6 +432,43 @@ module engine #(
     always @(posedge clk)
         if (!rst_n)
             reset_acted <= 1'b1;
+
+    // Each lane's read bit and bank go through the crossbar's four stages beside its control, and the last
+    // stage loads only while the lane clock runs, as the lane's sample register does.
+    reg [5:0]         read_sent;
+    reg [5:0]         read_accessed;
+    reg [5:0]         read_done;
+    reg [LANES*4-1:0] lane_sent;
+    reg [LANES*4-1:0] lane_accessed;
+    reg [LANES*4-1:0] lane_captured;
+    reg [LANES*4-1:0] lane_delivered;
+    reg [LANES*4-1:0] lane_tap;
+
+    integer checked_lane;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_sent <= 6'd0;
+            read_accessed <= 6'd0;
+            read_done <= 6'd0;
+            lane_sent <= {LANES*4{1'b0}};
+            lane_accessed <= {LANES*4{1'b0}};
+            lane_captured <= {LANES*4{1'b0}};
+            lane_delivered <= {LANES*4{1'b0}};
+            lane_tap <= {LANES*4{1'b0}};
+        end else begin
+            read_sent <= request_valid;
+            read_accessed <= read_sent;
+            read_done <= read_accessed;
+            for (checked_lane = 0; checked_lane < LANES; checked_lane = checked_lane + 1)
+                lane_sent[4*checked_lane +: 4] <= request_control[10*checked_lane +: 4];
+            lane_accessed <= lane_sent;
+            lane_captured <= lane_accessed;
+            lane_delivered <= lane_captured;
+            if (lane_enable | test_mode)
+                lane_tap <= lane_delivered;
+        end
+    end
 
     genvar bank;
     generate
@@ -453,7 +479,7 @@ module engine #(
             always @(*) begin
                 arrival = 1'b0;
                 for (source = 0; source < LANES; source = source + 1)
-                    if (tap_valid[source] && tap_read[source] && tap_bank[3*source +: 3] == bank)
+                    if (tap_valid[source] && lane_tap[4*source + 3] && lane_tap[4*source +: 3] == bank)
                         arrival = 1'b1;
             end
 

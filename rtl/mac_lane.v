@@ -3,11 +3,9 @@ module mac_lane (
     input  wire        clk,
     input  wire        rst_n,
     input  wire [47:0] word,
-    input  wire [9:0]  control,
+    input  wire [5:0]  control,       // half 0, zero 1, first 2, last 3, valid 4, mute 5
     input  wire [17:0] coefficient,
     output reg         tap_valid,
-    output reg         tap_read,      // read path check only
-    output reg  [2:0]  tap_bank,      // read path check only
     output reg         result_valid,
     output reg  [23:0] result
 );
@@ -95,21 +93,17 @@ module mac_lane (
             sample_last <= 1'b0;
             sample_mute <= 1'b0;
             tap_valid <= 1'b0;
-            tap_read <= 1'b0;
-            tap_bank <= 3'd0;
         end else begin
-            if (control[5])
+            if (control[1])
                 sample <= 24'd0;
-            else if (control[4])
+            else if (control[0])
                 sample <= word[47:24];
             else
                 sample <= word[23:0];
-            sample_first <= control[6];
-            sample_last <= control[7];
-            tap_valid <= control[8];
-            sample_mute <= control[9];
-            tap_read <= control[3];
-            tap_bank <= control[2:0];
+            sample_first <= control[2];
+            sample_last <= control[3];
+            tap_valid <= control[4];
+            sample_mute <= control[5];
         end
     end
 
