@@ -146,9 +146,11 @@ module asrc_core (
     wire [5:0]   ack_toggle;
     wire [5:0]   frame_toggle;
     wire [5:0]   word_toggle;
-    wire [191:0] word_data;
+    wire [143:0] word_sample;    // bits 31:8 of each port's slot word
+    wire [7:0]   config_low;     // bits 7:0 of port 0's slot word
     wire [23:0]  word_slot;
 
+    // Only port 0 keeps the low byte of its slot words, because its slot 15 carries the configuration packets.
     rx_port u_rx0 (
         .bclk(rx_clock[0]),
         .rst_n(rst_n),
@@ -159,11 +161,13 @@ module asrc_core (
         .ack_toggle(ack_toggle[0]),
         .frame_toggle(frame_toggle[0]),
         .word_toggle(word_toggle[0]),
-        .word_data(word_data[31:0]),
+        .word_data({word_sample[23:0], config_low}),
         .word_slot(word_slot[3:0])
     );
 
-    rx_port u_rx1 (
+    rx_port #(
+        .WORD_WIDTH(24)
+    ) u_rx1 (
         .bclk(rx_clock[1]),
         .rst_n(rst_n),
         .soft_reset(soft_reset[1]),
@@ -173,11 +177,13 @@ module asrc_core (
         .ack_toggle(ack_toggle[1]),
         .frame_toggle(frame_toggle[1]),
         .word_toggle(word_toggle[1]),
-        .word_data(word_data[63:32]),
+        .word_data(word_sample[47:24]),
         .word_slot(word_slot[7:4])
     );
 
-    rx_port u_rx2 (
+    rx_port #(
+        .WORD_WIDTH(24)
+    ) u_rx2 (
         .bclk(rx_clock[2]),
         .rst_n(rst_n),
         .soft_reset(soft_reset[2]),
@@ -187,11 +193,13 @@ module asrc_core (
         .ack_toggle(ack_toggle[2]),
         .frame_toggle(frame_toggle[2]),
         .word_toggle(word_toggle[2]),
-        .word_data(word_data[95:64]),
+        .word_data(word_sample[71:48]),
         .word_slot(word_slot[11:8])
     );
 
-    rx_port u_rx3 (
+    rx_port #(
+        .WORD_WIDTH(24)
+    ) u_rx3 (
         .bclk(rx_clock[3]),
         .rst_n(rst_n),
         .soft_reset(soft_reset[3]),
@@ -201,11 +209,13 @@ module asrc_core (
         .ack_toggle(ack_toggle[3]),
         .frame_toggle(frame_toggle[3]),
         .word_toggle(word_toggle[3]),
-        .word_data(word_data[127:96]),
+        .word_data(word_sample[95:72]),
         .word_slot(word_slot[15:12])
     );
 
-    rx_port u_rx4 (
+    rx_port #(
+        .WORD_WIDTH(24)
+    ) u_rx4 (
         .bclk(rx_clock[4]),
         .rst_n(rst_n),
         .soft_reset(soft_reset[4]),
@@ -215,11 +225,13 @@ module asrc_core (
         .ack_toggle(ack_toggle[4]),
         .frame_toggle(frame_toggle[4]),
         .word_toggle(word_toggle[4]),
-        .word_data(word_data[159:128]),
+        .word_data(word_sample[119:96]),
         .word_slot(word_slot[19:16])
     );
 
-    rx_port u_rx5 (
+    rx_port #(
+        .WORD_WIDTH(24)
+    ) u_rx5 (
         .bclk(rx_clock[5]),
         .rst_n(rst_n),
         .soft_reset(soft_reset[5]),
@@ -229,7 +241,7 @@ module asrc_core (
         .ack_toggle(ack_toggle[5]),
         .frame_toggle(frame_toggle[5]),
         .word_toggle(word_toggle[5]),
-        .word_data(word_data[191:160]),
+        .word_data(word_sample[143:120]),
         .word_slot(word_slot[23:20])
     );
 
@@ -237,10 +249,10 @@ module asrc_core (
     wire         init_done;
     wire [5:0]   frame_start;
     wire [5:0]   word_valid;
-    wire [191:0] word;
-    wire [23:0]  slot;
     wire [35:0]  frame_count;
 
+    // The slot word and slot number are read straight from the port registers, which hold them until the
+    // acknowledge returns.
     rx_crossing u_rxc0 (
         .clk(clk),
         .rst_n(core_rst_n),
@@ -248,13 +260,9 @@ module asrc_core (
         .port_reset(soft_reset[0]),
         .frame_toggle(frame_toggle[0]),
         .word_toggle(word_toggle[0]),
-        .word_data(word_data[31:0]),
-        .word_slot(word_slot[3:0]),
         .ack_toggle(ack_toggle[0]),
         .frame_start(frame_start[0]),
         .word_valid(word_valid[0]),
-        .word(word[31:0]),
-        .slot(slot[3:0]),
         .frame_count(frame_count[5:0])
     );
 
@@ -265,13 +273,9 @@ module asrc_core (
         .port_reset(soft_reset[1]),
         .frame_toggle(frame_toggle[1]),
         .word_toggle(word_toggle[1]),
-        .word_data(word_data[63:32]),
-        .word_slot(word_slot[7:4]),
         .ack_toggle(ack_toggle[1]),
         .frame_start(frame_start[1]),
         .word_valid(word_valid[1]),
-        .word(word[63:32]),
-        .slot(slot[7:4]),
         .frame_count(frame_count[11:6])
     );
 
@@ -282,13 +286,9 @@ module asrc_core (
         .port_reset(soft_reset[2]),
         .frame_toggle(frame_toggle[2]),
         .word_toggle(word_toggle[2]),
-        .word_data(word_data[95:64]),
-        .word_slot(word_slot[11:8]),
         .ack_toggle(ack_toggle[2]),
         .frame_start(frame_start[2]),
         .word_valid(word_valid[2]),
-        .word(word[95:64]),
-        .slot(slot[11:8]),
         .frame_count(frame_count[17:12])
     );
 
@@ -299,13 +299,9 @@ module asrc_core (
         .port_reset(soft_reset[3]),
         .frame_toggle(frame_toggle[3]),
         .word_toggle(word_toggle[3]),
-        .word_data(word_data[127:96]),
-        .word_slot(word_slot[15:12]),
         .ack_toggle(ack_toggle[3]),
         .frame_start(frame_start[3]),
         .word_valid(word_valid[3]),
-        .word(word[127:96]),
-        .slot(slot[15:12]),
         .frame_count(frame_count[23:18])
     );
 
@@ -316,13 +312,9 @@ module asrc_core (
         .port_reset(soft_reset[4]),
         .frame_toggle(frame_toggle[4]),
         .word_toggle(word_toggle[4]),
-        .word_data(word_data[159:128]),
-        .word_slot(word_slot[19:16]),
         .ack_toggle(ack_toggle[4]),
         .frame_start(frame_start[4]),
         .word_valid(word_valid[4]),
-        .word(word[159:128]),
-        .slot(slot[19:16]),
         .frame_count(frame_count[29:24])
     );
 
@@ -333,13 +325,9 @@ module asrc_core (
         .port_reset(soft_reset[5]),
         .frame_toggle(frame_toggle[5]),
         .word_toggle(word_toggle[5]),
-        .word_data(word_data[191:160]),
-        .word_slot(word_slot[23:20]),
         .ack_toggle(ack_toggle[5]),
         .frame_start(frame_start[5]),
         .word_valid(word_valid[5]),
-        .word(word[191:160]),
-        .slot(slot[23:20]),
         .frame_count(frame_count[35:30])
     );
 
@@ -354,8 +342,8 @@ module asrc_core (
         .clk(clk),
         .rst_n(core_rst_n),
         .word_valid(word_valid),
-        .word(word),
-        .slot(slot),
+        .sample(word_sample),
+        .slot(word_slot),
         .frame_count(frame_count),
         .bw_accept(bw_accept),
         .bw_valid(bw_valid),
@@ -443,8 +431,8 @@ module asrc_core (
         .test_mode(test_mode),
         .tick(tick),
         .word_valid(word_valid[0]),
-        .word(word[31:0]),
-        .word_slot(slot[3:0]),
+        .word({word_sample[23:0], config_low}),
+        .word_slot(word_slot[3:0]),
         .frame_start(frame_start[0]),
         .source_lost(port0_lost),
         .locked(locked),

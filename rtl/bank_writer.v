@@ -3,7 +3,7 @@ module bank_writer (
     input  wire         clk,
     input  wire         rst_n,
     input  wire [5:0]   word_valid,
-    input  wire [191:0] word,
+    input  wire [143:0] sample,
     input  wire [23:0]  slot,
     input  wire [35:0]  frame_count,
     input  wire [5:0]   bw_accept,
@@ -79,7 +79,7 @@ module bank_writer (
                     pending_bank[3*port +: 3] <= channel_bank(port[2:0], slot[4*port +: 4]);
                     pending_address[9*port +: 9] <= {channel_index(port[2:0], slot[4*port +: 4]), frame_count[6*port+1 +: 5]};
                     pending_half[port] <= frame_count[6*port];
-                    pending_sample[24*port +: 24] <= word[32*port+8 +: 24];
+                    pending_sample[24*port +: 24] <= sample[24*port +: 24];
                 end else if (taken[port]) begin
                     pending_valid[port] <= 1'b0;
                 end

@@ -6,13 +6,9 @@ module rx_crossing (
     input  wire        port_reset,
     input  wire        frame_toggle,
     input  wire        word_toggle,
-    input  wire [31:0] word_data,
-    input  wire [3:0]  word_slot,
     output wire        ack_toggle,
     output wire        frame_start,
     output wire        word_valid,
-    output wire [31:0] word,
-    output wire [3:0]  slot,
     output reg  [5:0]  frame_count
 );
 
@@ -45,10 +41,6 @@ module rx_crossing (
     assign frame_start = (frame_synced ^ frame_seen) & accept;
     assign word_valid = (word_synced ^ word_seen) & accept & counting;
     assign ack_toggle = word_seen;
-
-    // The word stays stable in the port register until the acknowledge returns.
-    assign word = word_data;
-    assign slot = word_slot;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

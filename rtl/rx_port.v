@@ -1,5 +1,7 @@
 // TDM16 receiver that runs on the port's own bit clock.
-module rx_port (
+module rx_port #(
+    parameter WORD_WIDTH = 32
+) (
     input  wire        bclk,
     input  wire        rst_n,
     input  wire        soft_reset,
@@ -9,7 +11,7 @@ module rx_port (
     input  wire        ack_toggle,
     output reg         frame_toggle,
     output reg         word_toggle,
-    output reg  [31:0] word_data,
+    output reg  [WORD_WIDTH-1:0] word_data,    // upper bits of the slot word
     output reg  [3:0]  word_slot
 );
 
@@ -43,13 +45,17 @@ module rx_port (
     reg [3:0]  slot;
     reg [30:0] shift;
 
-    wire frame_start;
-    wire slot_end;
-    wire word_busy;
+    wire        frame_start;
+    wire        slot_end;
+    wire        word_busy;
+    // verilator lint_off UNUSEDSIGNAL
+    wire [31:0] received;
+    // verilator lint_on UNUSEDSIGNAL
 
     assign frame_start = fsync & ~fsync_last;
     assign slot_end = in_frame & (bit_count == 5'd31);
     assign word_busy = word_toggle ^ ack_synced;
+    assign received = {shift, sdin};
 
     // FSYNC counts as low before the first edge after reset, so a frame can start on that edge.
     always @(posedge bclk or negedge domain_rst_n) begin
@@ -84,11 +90,11 @@ module rx_port (
     always @(posedge bclk or negedge domain_rst_n) begin
         if (!domain_rst_n) begin
             word_toggle <= 1'b0;
-            word_data <= 32'd0;
+            word_data <= {WORD_WIDTH{1'b0}};
             word_slot <= 4'd0;
         end else if (slot_end & ~frame_start & ~word_busy) begin
             word_toggle <= ~word_toggle;
-            word_data <= {shift, sdin};
+            word_data <= received[31 -: WORD_WIDTH];
             word_slot <= slot;
         end
     end
