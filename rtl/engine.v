@@ -202,7 +202,7 @@ module engine #(
 
     // CROSSBAR
     wire [LANES*48-1:0] lane_word;
-    wire [LANES*10-1:0] lane_control;
+    wire [5:0]          group_control;
 
     read_crossbar #(
         .LANES (LANES)
@@ -212,7 +212,7 @@ module engine #(
         .bank_word       (bank_word),
         .request_control (request_control),
         .lane_word       (lane_word),
-        .lane_control    (lane_control)
+        .group_control   (group_control)
     );
 
     // COEFFICIENTS
@@ -281,7 +281,7 @@ module engine #(
                 .clk          (lane_clk),
                 .rst_n        (rst_n),
                 .word         (lane_word[48*lane +: 48]),
-                .control      (lane_control[10*lane + 4 +: 6]),
+                .control      (group_control),
                 .coefficient  (coefficient),
                 .tap_valid    (tap_valid[lane]),
                 .result_valid (result_valid[lane]),

@@ -5,43 +5,61 @@ module read_crossbar #(
     input  wire                clk,
     input  wire                rst_n,
     input  wire [6*48-1:0]     bank_word,
+    // verilator lint_off UNUSEDSIGNAL
     input  wire [LANES*10-1:0] request_control,
+    // verilator lint_on UNUSEDSIGNAL
     output reg  [LANES*48-1:0] lane_word,
-    output reg  [LANES*10-1:0] lane_control
+    output reg  [5:0]          group_control    // half 0, zero 1, first 2, last 3, valid 4, mute 5
 );
 
     // Lane control fields: bank 2:0, read 3, half 4, zero 5, first 6, last 7, valid 8, mute 9.
+    // The lanes of a group take channels of one port at the same tap, so only the bank differs between
+    // them, and the other fields are delayed once, from lane 0.
 
-    reg [LANES*10-1:0] control_sent;
-    reg [LANES*10-1:0] control_accessed;
-    reg [LANES*10-1:0] control_captured;
+    reg [LANES*3-1:0] bank_sent;
+    reg [LANES*3-1:0] bank_accessed;
+    reg [LANES*3-1:0] bank_captured;
+    reg [6:0]         shared_sent;
+    reg [6:0]         shared_accessed;
+    reg [6:0]         shared_captured;
+
+    integer source;
 
     // CONTROL DELAY
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            control_sent <= {LANES*10{1'b0}};
-            control_accessed <= {LANES*10{1'b0}};
-            control_captured <= {LANES*10{1'b0}};
-            lane_control <= {LANES*10{1'b0}};
+            bank_sent <= {LANES*3{1'b0}};
+            bank_accessed <= {LANES*3{1'b0}};
+            bank_captured <= {LANES*3{1'b0}};
+            shared_sent <= 7'd0;
+            shared_accessed <= 7'd0;
+            shared_captured <= 7'd0;
+            group_control <= 6'd0;
         end else begin
-            control_sent <= request_control;
-            control_accessed <= control_sent;
-            control_captured <= control_accessed;
-            lane_control <= control_captured;
+            for (source = 0; source < LANES; source = source + 1)
+                bank_sent[3*source +: 3] <= request_control[10*source +: 3];
+            bank_accessed <= bank_sent;
+            bank_captured <= bank_accessed;
+            shared_sent <= request_control[9:3];
+            shared_accessed <= shared_sent;
+            shared_captured <= shared_accessed;
+            group_control <= shared_captured[6:1];
         end
     end
 
     // WORD SELECT
     // A lane keeps its word until its next read, because every word serves two taps.
+    wire read;
+
+    assign read = shared_captured[0];
+
     genvar lane;
     generate
         for (lane = 0; lane < LANES; lane = lane + 1) begin : lanes
-            wire       read;
             wire [2:0] bank;
             reg [47:0] selected;
 
-            assign read = control_captured[10*lane + 3];
-            assign bank = control_captured[10*lane +: 3];
+            assign bank = bank_captured[3*lane +: 3];
 
             always @(*) begin
                 case (bank)
@@ -62,5 +80,17 @@ module read_crossbar #(
             end
         end
     endgenerate
+
+`ifndef SYNTHESIS
+    // SHARED CONTROL CHECK
+    genvar other;
+    generate
+        for (other = 1; other < LANES; other = other + 1) begin : g_shared_check
+            assert property (@(posedge clk) disable iff (!rst_n)
+                             (request_control[8] || request_control[10*other + 8])
+                             |-> request_control[10*other + 3 +: 7] == request_control[3 +: 7]);
+        end
+    endgenerate
+`endif
 
 endmodule

@@ -8,7 +8,9 @@ module txbuf_port (
     input  wire [7:0]  init_address,
     input  wire        write_valid,
     input  wire [7:0]  write_address,
+    // verilator lint_off UNUSEDSIGNAL
     input  wire [31:0] write_data,
+    // verilator lint_on UNUSEDSIGNAL
     output wire        write_accept,
     output wire [6:0]  fetch_index,
     input  wire [6:0]  fetch_channel,
@@ -35,7 +37,7 @@ module txbuf_port (
     reg        sram_enable;
     reg        sram_write;
     reg [7:0]  sram_address;
-    reg [31:0] sram_data;
+    reg [23:0] sram_data;     // bits 31:8, because the low byte of a result word is zero
     wire [31:0] sram_out;
 
     reg        sent_valid;
@@ -101,7 +103,7 @@ module txbuf_port (
             sram_enable <= 1'b0;
             sram_write <= 1'b0;
             sram_address <= 8'd0;
-            sram_data <= 32'd0;
+            sram_data <= 24'd0;
         end else begin
             sram_enable <= routed_read | init_write | write_accept;
             sram_write <= ~routed_read & (init_write | write_accept);
@@ -109,10 +111,10 @@ module txbuf_port (
                 sram_address <= routed_address;
             end else if (init_write) begin
                 sram_address <= init_address;
-                sram_data <= 32'd0;
+                sram_data <= 24'd0;
             end else if (write_accept) begin
                 sram_address <= write_address;
-                sram_data <= write_data;
+                sram_data <= write_data[31:8];
             end
         end
     end
@@ -122,7 +124,7 @@ module txbuf_port (
         .enable   (sram_enable),
         .write    (sram_write),
         .address  (sram_address),
-        .data_in  (sram_data),
+        .data_in  ({sram_data, 8'h00}),
         .mask     ({32{1'b1}}),
         .data_out (sram_out)
     );
