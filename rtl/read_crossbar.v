@@ -82,11 +82,20 @@ module read_crossbar #(
     endgenerate
 
 `ifndef SYNTHESIS
+    // verilator lint_off SYNCASYNCNET
     // SHARED CONTROL CHECK
+    // A random start can begin with the synchronized reset already released, so the check waits for a
+    // clock edge with reset low.
+    bit reset_acted = 1'b0;
+
+    always @(posedge clk)
+        if (!rst_n)
+            reset_acted <= 1'b1;
+
     genvar other;
     generate
         for (other = 1; other < LANES; other = other + 1) begin : g_shared_check
-            assert property (@(posedge clk) disable iff (!rst_n)
+            assert property (@(posedge clk) disable iff (!rst_n || !reset_acted)
                              (request_control[8] || request_control[10*other + 8])
                              |-> request_control[10*other + 3 +: 7] == request_control[3 +: 7]);
         end
