@@ -341,6 +341,7 @@ module asrc_core (
     bank_writer u_bank_writer (
         .clk(clk),
         .rst_n(core_rst_n),
+        .test_mode(test_mode),
         .word_valid(word_valid),
         .sample(word_sample),
         .slot(word_slot),

@@ -2,6 +2,7 @@
 module bank_writer (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         test_mode,
     input  wire [5:0]   word_valid,
     input  wire [143:0] sample,
     input  wire [23:0]  slot,
@@ -54,12 +55,24 @@ module bank_writer (
         end
     endfunction
 
+    // CLOCK GATES
+    // The gates are open during reset and in the cycle after it, so that the gated registers also see their
+    // reset in a simulation that starts with reset already low. Each register keeps its own load condition.
+    reg gates_open;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            gates_open <= 1'b1;
+        else
+            gates_open <= 1'b0;
+    end
+
     // PENDING SAMPLE PER PORT
-    reg [5:0]   pending_valid;
-    reg [17:0]  pending_bank;
-    reg [53:0]  pending_address;
-    reg [5:0]   pending_half;
-    reg [143:0] pending_sample;
+    reg  [5:0]   pending_valid;
+    wire [17:0]  pending_bank;
+    wire [53:0]  pending_address;
+    wire [5:0]   pending_half;
+    wire [143:0] pending_sample;
 
     reg [5:0] taken;
 
@@ -68,24 +81,55 @@ module bank_writer (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             pending_valid <= 6'd0;
-            pending_bank <= 18'd0;
-            pending_address <= 54'd0;
-            pending_half <= 6'd0;
-            pending_sample <= 144'd0;
         end else begin
             for (port = 0; port < 6; port = port + 1) begin
-                if (word_valid[port]) begin
+                if (word_valid[port])
                     pending_valid[port] <= 1'b1;
-                    pending_bank[3*port +: 3] <= channel_bank(port[2:0], slot[4*port +: 4]);
-                    pending_address[9*port +: 9] <= {channel_index(port[2:0], slot[4*port +: 4]), frame_count[6*port+1 +: 5]};
-                    pending_half[port] <= frame_count[6*port];
-                    pending_sample[24*port +: 24] <= sample[24*port +: 24];
-                end else if (taken[port]) begin
+                else if (taken[port])
                     pending_valid[port] <= 1'b0;
-                end
             end
         end
     end
+
+    genvar p;
+
+    generate
+        for (p = 0; p < 6; p = p + 1) begin : g_pending
+            localparam [2:0] PORT = p;
+
+            wire       hold_clk;
+            reg [2:0]  held_bank;
+            reg [8:0]  held_address;
+            reg        held_half;
+            reg [23:0] held_sample;
+
+            clock_gate u_hold_gate (
+                .clk(clk),
+                .enable(word_valid[p] | gates_open),
+                .test_enable(test_mode),
+                .gated_clk(hold_clk)
+            );
+
+            always @(posedge hold_clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    held_bank <= 3'd0;
+                    held_address <= 9'd0;
+                    held_half <= 1'b0;
+                    held_sample <= 24'd0;
+                end else if (word_valid[p]) begin
+                    held_bank <= channel_bank(PORT, slot[4*p +: 4]);
+                    held_address <= {channel_index(PORT, slot[4*p +: 4]), frame_count[6*p+1 +: 5]};
+                    held_half <= frame_count[6*p];
+                    held_sample <= sample[24*p +: 24];
+                end
+            end
+
+            assign pending_bank[3*p +: 3] = held_bank;
+            assign pending_address[9*p +: 9] = held_address;
+            assign pending_half[p] = held_half;
+            assign pending_sample[24*p +: 24] = held_sample;
+        end
+    endgenerate
 
     // BANK SELECTION IN PORT ORDER
     reg [17:0] chosen_port;
@@ -111,18 +155,15 @@ module bank_writer (
     end
 
     // OFFERED WRITES
-    reg [53:0]  offer_address;
-    reg [5:0]   offer_half;
-    reg [143:0] offer_sample;
+    wire [5:0] offer_load;
 
     integer target;
+
+    assign offer_load = chosen_valid & ~bw_valid;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             bw_valid <= 6'd0;
-            offer_address <= 54'd0;
-            offer_half <= 6'd0;
-            offer_sample <= 144'd0;
         end else begin
             for (target = 0; target < 6; target = target + 1) begin
                 if (bw_valid[target]) begin
@@ -130,24 +171,46 @@ module bank_writer (
                         bw_valid[target] <= 1'b0;
                 end else if (chosen_valid[target]) begin
                     bw_valid[target] <= 1'b1;
-                    offer_address[9*target +: 9] <= pending_address[9*chosen_port[3*target +: 3] +: 9];
-                    offer_half[target] <= pending_half[chosen_port[3*target +: 3]];
-                    offer_sample[24*target +: 24] <= pending_sample[24*chosen_port[3*target +: 3] +: 24];
                 end
             end
         end
     end
 
-    // HALF MASK
     genvar b;
 
     generate
-        for (b = 0; b < 6; b = b + 1) begin : offer
-            assign bw_half[2*b +: 2] = {offer_half[b], ~offer_half[b]};
+        for (b = 0; b < 6; b = b + 1) begin : g_offer
+            wire       offer_clk;
+            wire [2:0] source;
+            reg [8:0]  offer_address;
+            reg        offer_half;
+            reg [23:0] offer_sample;
+
+            assign source = chosen_port[3*b +: 3];
+
+            clock_gate u_offer_gate (
+                .clk(clk),
+                .enable(offer_load[b] | gates_open),
+                .test_enable(test_mode),
+                .gated_clk(offer_clk)
+            );
+
+            always @(posedge offer_clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    offer_address <= 9'd0;
+                    offer_half <= 1'b0;
+                    offer_sample <= 24'd0;
+                end else if (offer_load[b]) begin
+                    offer_address <= pending_address[9*source +: 9];
+                    offer_half <= pending_half[source];
+                    offer_sample <= pending_sample[24*source +: 24];
+                end
+            end
+
+            assign bw_address[9*b +: 9] = offer_address;
+            assign bw_sample[24*b +: 24] = offer_sample;
+            assign bw_half[2*b +: 2] = {offer_half, ~offer_half};
         end
     endgenerate
-
-    assign bw_address = offer_address;
-    assign bw_sample = offer_sample;
 
 endmodule
