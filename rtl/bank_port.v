@@ -2,6 +2,7 @@
 module bank_port (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        test_mode,
     input  wire        init_done,
     input  wire        init_write,
     input  wire [8:0]  init_address,
@@ -25,27 +26,73 @@ module bank_port (
     wire [63:0] sram_out;
     // verilator lint_on UNUSEDSIGNAL
 
+    wire access;
+    wire write_load;
+
     assign write_accept = write_valid & init_done & ~request_valid;
+    assign access = request_valid | init_write | write_accept;
+    assign write_load = ~request_valid & (init_write | write_accept);
+
+    // CLOCK GATES
+    // The gates are open during reset and in the cycle after it, so that the gated registers also see their
+    // reset in a simulation that starts with reset already low. Each register keeps its own load condition.
+    reg gates_open;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            gates_open <= 1'b1;
+        else
+            gates_open <= 1'b0;
+    end
+
+    wire address_clk;
+    wire write_clk;
+
+    clock_gate u_address_gate (
+        .clk(clk),
+        .enable(access | gates_open),
+        .test_enable(test_mode),
+        .gated_clk(address_clk)
+    );
+
+    clock_gate u_write_gate (
+        .clk(clk),
+        .enable(write_load | gates_open),
+        .test_enable(test_mode),
+        .gated_clk(write_clk)
+    );
 
     // STAGE 1
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             sram_enable <= 1'b0;
             sram_write <= 1'b0;
+        end else begin
+            sram_enable <= access;
+            sram_write <= write_load;
+        end
+    end
+
+    always @(posedge address_clk or negedge rst_n) begin
+        if (!rst_n)
             sram_address <= 9'd0;
+        else if (request_valid)
+            sram_address <= request_address;
+        else if (init_write)
+            sram_address <= init_address;
+        else if (write_accept)
+            sram_address <= write_address;
+    end
+
+    always @(posedge write_clk or negedge rst_n) begin
+        if (!rst_n) begin
             sram_sample <= 24'd0;
             sram_half <= 2'b00;
-        end else begin
-            sram_enable <= request_valid | init_write | write_accept;
-            sram_write <= ~request_valid & (init_write | write_accept);
-            if (request_valid) begin
-                sram_address <= request_address;
-            end else if (init_write) begin
-                sram_address <= init_address;
+        end else if (write_load) begin
+            if (init_write) begin
                 sram_sample <= 24'd0;
                 sram_half <= 2'b11;
-            end else if (write_accept) begin
-                sram_address <= write_address;
+            end else begin
                 sram_sample <= write_sample;
                 sram_half <= write_half;
             end

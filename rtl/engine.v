@@ -107,6 +107,7 @@ module engine #(
     bank_port u_bank0 (
         .clk             (clk),
         .rst_n           (rst_n),
+        .test_mode       (test_mode),
         .init_done       (init_done),
         .init_write      (init_write),
         .init_address    (init_address),
@@ -123,6 +124,7 @@ module engine #(
     bank_port u_bank1 (
         .clk             (clk),
         .rst_n           (rst_n),
+        .test_mode       (test_mode),
         .init_done       (init_done),
         .init_write      (init_write),
         .init_address    (init_address),
@@ -139,6 +141,7 @@ module engine #(
     bank_port u_bank2 (
         .clk             (clk),
         .rst_n           (rst_n),
+        .test_mode       (test_mode),
         .init_done       (init_done),
         .init_write      (init_write),
         .init_address    (init_address),
@@ -155,6 +158,7 @@ module engine #(
     bank_port u_bank3 (
         .clk             (clk),
         .rst_n           (rst_n),
+        .test_mode       (test_mode),
         .init_done       (init_done),
         .init_write      (init_write),
         .init_address    (init_address),
@@ -171,6 +175,7 @@ module engine #(
     bank_port u_bank4 (
         .clk             (clk),
         .rst_n           (rst_n),
+        .test_mode       (test_mode),
         .init_done       (init_done),
         .init_write      (init_write),
         .init_address    (init_address),
@@ -187,6 +192,7 @@ module engine #(
     bank_port u_bank5 (
         .clk             (clk),
         .rst_n           (rst_n),
+        .test_mode       (test_mode),
         .init_done       (init_done),
         .init_write      (init_write),
         .init_address    (init_address),
