@@ -64,11 +64,15 @@ Data flow
                                    tx pads (east)
 
 - Each ``rx_port`` shifts SDIN in on the rising edge of its BCLK, counts slots
-  from FSYNC and hands each 32-bit slot word with its slot number to
-  ``rx_crossing`` through a toggle handshake. Frame starts cross the same way
-  and are time-stamped in core cycles.
+  from FSYNC and holds each slot word and its slot number in its registers,
+  where the core reads them once a toggle handshake through ``rx_crossing``
+  marks them. Frame starts cross the same way and are time-stamped in core
+  cycles. Port 0 holds the whole 32-bit word, because its slot 15 carries
+  configuration packets. Ports 1 to 5 hold only bits 31:8.
 - ``bank_writer`` keeps the upper 24 bits of each slot as the sample and writes
-  it into the history bank of its channel. Channel (port P, slot S) is kept in
+  it into the history bank of its channel. A write carries the sample, the
+  address and a two-bit mask of the word's halves, and ``bank_sram`` places the
+  sample in both halves of the 64-bit word. Channel (port P, slot S) is kept in
   bank (P + S) mod 6, so aligned ports write their slot S into six different
   banks. Ports that are skewed against each other can still meet on one bank.
   ``bank_writer`` then holds one sample per port and serves the bank in port
@@ -259,7 +263,7 @@ lane, and the count is the same for all six banks.
      - ``read_scheduler``
      - core centre
    * - 1
-     - bank address, enable, write data and mask
+     - bank address, enable, sample and half mask
      - ``bank_port``
      - beside the bank's pin edge
    * - 2
@@ -467,6 +471,11 @@ Scan and clock gating
   the test enable tied to ``test_mode``. The lanes and interpolators are gated
   off outside the window. The tracker's per-port register groups and its tick
   snapshot sit behind 31 further gates, which open only when the group loads.
+  In the bank writer each port's held sample and each bank's offered write
+  have a gate, and each bank port has one for its stage 1 address and one for
+  its write registers. These 24 gates open about once in 160 cycles, and the
+  address gates also for every read, in 11% of the cycles of the ``dense``
+  case.
   Every gate is open while reset is asserted, so gated registers see clock
   edges during reset. The gated clock may rise only with ``clk``, and an
   assertion in the wrapper holds this in every RTL run. A gate clocked on the

@@ -69,7 +69,12 @@ Kit cells stand only inside these wrappers.
      - ``chain_out, test_mode, scan_out``
      - ``sg13g2_and2_2``; ``chain_out`` is tied to 0 in the RTL and joined to
        the chain's last flip-flop at placement
-   * - ``bank_sram``, ``coef_sram``
+   * - ``bank_sram``
+     - ``clk, enable, write, address[8:0], sample[23:0], half[1:0], data_out[63:0]``
+     - the 512x64 macro, BIST inputs tied off, ``A_DLY`` tied to 1. ``A_DIN``
+       is ``{8'h00, sample, 8'h00, sample}``, and ``half[1]`` and ``half[0]``
+       fill bits 63:32 and 31:0 of ``A_BM``.
+   * - ``coef_sram``
      - ``clk, enable, write, address[8:0], data_in[63:0], mask[63:0], data_out[63:0]``
      - the 512x64 macro, BIST inputs tied off, ``A_DLY`` tied to 1
    * - ``txbuf_sram``
@@ -109,9 +114,10 @@ reset.
    * - ``bw_valid[5:0]``
      - bank writer
      - a write is offered to bank b
-   * - ``bw_address[6*9-1:0]``, ``bw_data[6*64-1:0]``, ``bw_mask[6*64-1:0]``
+   * - ``bw_address[6*9-1:0]``, ``bw_sample[6*24-1:0]``, ``bw_half[6*2-1:0]``
      - bank writer
-     - the offered write of each bank, held until accepted
+     - the offered write of each bank, held until accepted. ``bw_half`` is
+       ``2'b10`` for a sample in bits 55:32 and ``2'b01`` for one in bits 23:0.
    * - ``bw_accept[5:0]``
      - engine
      - the offered write to bank b is taken in this cycle
@@ -167,7 +173,7 @@ Read pipeline
      - request (bank, address)
      - read_scheduler
    * - 1
-     - bank address, enable, write data and mask
+     - bank address, enable, sample and half mask
      - bank_port
    * - 2
      - SRAM clock
@@ -184,4 +190,8 @@ Read pipeline
 
 At L = 2 group ``m`` (0 to 47) holds channels ``2m`` and ``2m + 1`` and takes tap
 ``t`` in window cycle ``32m + t``. At L = 3 group ``m`` (0 to 31) holds channels
-``3m`` to ``3m + 2``. The lanes of one group never read the same bank.
+``3m`` to ``3m + 2``. The lanes of one group never read the same bank. At
+L = 2 both channels of a group belong to one port, so the lanes differ only in
+the bank, and ``read_crossbar`` delays one copy of the other control bits for
+both lanes. An assertion in the crossbar checks that the scheduler's lanes
+agree in every cycle in which one of them is valid.
