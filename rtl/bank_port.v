@@ -29,9 +29,11 @@ module bank_port (
     wire access;
     wire write_load;
 
+    // Initialization is over at cycle 512, long before the window's first read request, so an initialization
+    // write never meets one.
     assign write_accept = write_valid & init_done & ~request_valid;
-    assign access = request_valid | init_write | write_accept;
-    assign write_load = ~request_valid & (init_write | write_accept);
+    assign write_load = init_write | write_accept;
+    assign access = request_valid | write_load;
 
     // CLOCK GATES
     // The gates are open during reset and in the cycle after it, so that the gated registers also see their
