@@ -96,8 +96,8 @@ module read_crossbar #(
     generate
         for (other = 1; other < LANES; other = other + 1) begin : g_shared_check
             assert property (@(posedge clk) disable iff (!rst_n || !reset_acted)
-                             (request_control[8] || request_control[10*other + 8])
-                             |-> request_control[10*other + 3 +: 7] == request_control[3 +: 7]);
+                             !(request_control[8] || request_control[10*other + 8])
+                             || request_control[10*other + 3 +: 7] == request_control[3 +: 7]);
         end
     endgenerate
 `endif
