@@ -13,8 +13,8 @@ module engine #(
     input  wire [5:0]      read_mute,
     input  wire [5:0]      bw_valid,
     input  wire [6*9-1:0]  bw_address,
-    input  wire [6*64-1:0] bw_data,
-    input  wire [6*64-1:0] bw_mask,
+    input  wire [6*24-1:0] bw_sample,
+    input  wire [6*2-1:0]  bw_half,
     output wire [5:0]      bw_accept,
     input  wire            coef_write,
     input  wire            coef_read,
@@ -45,8 +45,6 @@ module engine #(
     wire       lane_enable;
 
     wire [LANES-1:0] tap_valid;
-    wire [LANES-1:0] tap_read;
-    wire [LANES*3-1:0] tap_bank;
 
     frame_timer u_timer (
         .clk            (clk),
@@ -105,11 +103,11 @@ module engine #(
 
     // HISTORY BANKS
     wire [6*48-1:0] bank_word;
-    wire [5:0]      read_done;
 
     bank_port u_bank0 (
         .clk             (clk),
         .rst_n           (rst_n),
+        .test_mode       (test_mode),
         .init_done       (init_done),
         .init_write      (init_write),
         .init_address    (init_address),
@@ -117,16 +115,16 @@ module engine #(
         .request_address (request_address[0 +: 9]),
         .write_valid     (bw_valid[0]),
         .write_address   (bw_address[0 +: 9]),
-        .write_data      (bw_data[0 +: 64]),
-        .write_mask      (bw_mask[0 +: 64]),
+        .write_sample    (bw_sample[0 +: 24]),
+        .write_half      (bw_half[0 +: 2]),
         .write_accept    (bw_accept[0]),
-        .read_word       (bank_word[0 +: 48]),
-        .read_done       (read_done[0])
+        .read_word       (bank_word[0 +: 48])
     );
 
     bank_port u_bank1 (
         .clk             (clk),
         .rst_n           (rst_n),
+        .test_mode       (test_mode),
         .init_done       (init_done),
         .init_write      (init_write),
         .init_address    (init_address),
@@ -134,16 +132,16 @@ module engine #(
         .request_address (request_address[9 +: 9]),
         .write_valid     (bw_valid[1]),
         .write_address   (bw_address[9 +: 9]),
-        .write_data      (bw_data[64 +: 64]),
-        .write_mask      (bw_mask[64 +: 64]),
+        .write_sample    (bw_sample[24 +: 24]),
+        .write_half      (bw_half[2 +: 2]),
         .write_accept    (bw_accept[1]),
-        .read_word       (bank_word[48 +: 48]),
-        .read_done       (read_done[1])
+        .read_word       (bank_word[48 +: 48])
     );
 
     bank_port u_bank2 (
         .clk             (clk),
         .rst_n           (rst_n),
+        .test_mode       (test_mode),
         .init_done       (init_done),
         .init_write      (init_write),
         .init_address    (init_address),
@@ -151,16 +149,16 @@ module engine #(
         .request_address (request_address[18 +: 9]),
         .write_valid     (bw_valid[2]),
         .write_address   (bw_address[18 +: 9]),
-        .write_data      (bw_data[128 +: 64]),
-        .write_mask      (bw_mask[128 +: 64]),
+        .write_sample    (bw_sample[48 +: 24]),
+        .write_half      (bw_half[4 +: 2]),
         .write_accept    (bw_accept[2]),
-        .read_word       (bank_word[96 +: 48]),
-        .read_done       (read_done[2])
+        .read_word       (bank_word[96 +: 48])
     );
 
     bank_port u_bank3 (
         .clk             (clk),
         .rst_n           (rst_n),
+        .test_mode       (test_mode),
         .init_done       (init_done),
         .init_write      (init_write),
         .init_address    (init_address),
@@ -168,16 +166,16 @@ module engine #(
         .request_address (request_address[27 +: 9]),
         .write_valid     (bw_valid[3]),
         .write_address   (bw_address[27 +: 9]),
-        .write_data      (bw_data[192 +: 64]),
-        .write_mask      (bw_mask[192 +: 64]),
+        .write_sample    (bw_sample[72 +: 24]),
+        .write_half      (bw_half[6 +: 2]),
         .write_accept    (bw_accept[3]),
-        .read_word       (bank_word[144 +: 48]),
-        .read_done       (read_done[3])
+        .read_word       (bank_word[144 +: 48])
     );
 
     bank_port u_bank4 (
         .clk             (clk),
         .rst_n           (rst_n),
+        .test_mode       (test_mode),
         .init_done       (init_done),
         .init_write      (init_write),
         .init_address    (init_address),
@@ -185,16 +183,16 @@ module engine #(
         .request_address (request_address[36 +: 9]),
         .write_valid     (bw_valid[4]),
         .write_address   (bw_address[36 +: 9]),
-        .write_data      (bw_data[256 +: 64]),
-        .write_mask      (bw_mask[256 +: 64]),
+        .write_sample    (bw_sample[96 +: 24]),
+        .write_half      (bw_half[8 +: 2]),
         .write_accept    (bw_accept[4]),
-        .read_word       (bank_word[192 +: 48]),
-        .read_done       (read_done[4])
+        .read_word       (bank_word[192 +: 48])
     );
 
     bank_port u_bank5 (
         .clk             (clk),
         .rst_n           (rst_n),
+        .test_mode       (test_mode),
         .init_done       (init_done),
         .init_write      (init_write),
         .init_address    (init_address),
@@ -202,16 +200,15 @@ module engine #(
         .request_address (request_address[45 +: 9]),
         .write_valid     (bw_valid[5]),
         .write_address   (bw_address[45 +: 9]),
-        .write_data      (bw_data[320 +: 64]),
-        .write_mask      (bw_mask[320 +: 64]),
+        .write_sample    (bw_sample[120 +: 24]),
+        .write_half      (bw_half[10 +: 2]),
         .write_accept    (bw_accept[5]),
-        .read_word       (bank_word[240 +: 48]),
-        .read_done       (read_done[5])
+        .read_word       (bank_word[240 +: 48])
     );
 
     // CROSSBAR
     wire [LANES*48-1:0] lane_word;
-    wire [LANES*10-1:0] lane_control;
+    wire [5:0]          group_control;
 
     read_crossbar #(
         .LANES (LANES)
@@ -221,7 +218,7 @@ module engine #(
         .bank_word       (bank_word),
         .request_control (request_control),
         .lane_word       (lane_word),
-        .lane_control    (lane_control)
+        .group_control   (group_control)
     );
 
     // COEFFICIENTS
@@ -290,11 +287,9 @@ module engine #(
                 .clk          (lane_clk),
                 .rst_n        (rst_n),
                 .word         (lane_word[48*lane +: 48]),
-                .control      (lane_control[10*lane +: 10]),
+                .control      (group_control),
                 .coefficient  (coefficient),
                 .tap_valid    (tap_valid[lane]),
-                .tap_read     (tap_read[lane]),
-                .tap_bank     (tap_bank[3*lane +: 3]),
                 .result_valid (result_valid[lane]),
                 .result       (result[24*lane +: 24])
             );
@@ -434,8 +429,8 @@ module engine #(
 `ifndef SYNTHESIS
     // verilator lint_off SYNCASYNCNET
     // READ PIPELINE CHECK
-    // Every bank read reaches its DOUT capture three cycles and a lane's sample register five cycles
-    // after its request register, and nothing arrives that was not requested.
+    // Each bank read is tracked to its DOUT capture three cycles after its request register and must reach
+    // a lane's sample register two cycles later, and nothing arrives that was not requested.
     // A random start can begin with the synchronized reset already released, so the check waits for a
     // clock edge with reset low, after which every pipeline register holds a known value.
     bit reset_acted = 1'b0;
@@ -443,6 +438,43 @@ module engine #(
     always @(posedge clk)
         if (!rst_n)
             reset_acted <= 1'b1;
+
+    // Each lane's read bit and bank go through the crossbar's four stages beside its control, and the last
+    // stage loads only while the lane clock runs, as the lane's sample register does.
+    reg [5:0]         read_sent;
+    reg [5:0]         read_accessed;
+    reg [5:0]         read_done;
+    reg [LANES*4-1:0] lane_sent;
+    reg [LANES*4-1:0] lane_accessed;
+    reg [LANES*4-1:0] lane_captured;
+    reg [LANES*4-1:0] lane_delivered;
+    reg [LANES*4-1:0] lane_tap;
+
+    integer checked_lane;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_sent <= 6'd0;
+            read_accessed <= 6'd0;
+            read_done <= 6'd0;
+            lane_sent <= {LANES*4{1'b0}};
+            lane_accessed <= {LANES*4{1'b0}};
+            lane_captured <= {LANES*4{1'b0}};
+            lane_delivered <= {LANES*4{1'b0}};
+            lane_tap <= {LANES*4{1'b0}};
+        end else begin
+            read_sent <= request_valid;
+            read_accessed <= read_sent;
+            read_done <= read_accessed;
+            for (checked_lane = 0; checked_lane < LANES; checked_lane = checked_lane + 1)
+                lane_sent[4*checked_lane +: 4] <= request_control[10*checked_lane +: 4];
+            lane_accessed <= lane_sent;
+            lane_captured <= lane_accessed;
+            lane_delivered <= lane_captured;
+            if (lane_enable | test_mode)
+                lane_tap <= lane_delivered;
+        end
+    end
 
     genvar bank;
     generate
@@ -453,7 +485,7 @@ module engine #(
             always @(*) begin
                 arrival = 1'b0;
                 for (source = 0; source < LANES; source = source + 1)
-                    if (tap_valid[source] && tap_read[source] && tap_bank[3*source +: 3] == bank)
+                    if (tap_valid[source] && lane_tap[4*source + 3] && lane_tap[4*source +: 3] == bank)
                         arrival = 1'b1;
             end
 
