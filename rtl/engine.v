@@ -350,6 +350,7 @@ module engine #(
     route_table u_routes (
         .clk             (clk),
         .rst_n           (rst_n),
+        .test_mode       (test_mode),
         .route_write     (route_write),
         .route_address   (route_address),
         .route_data      (route_data),
@@ -362,6 +363,7 @@ module engine #(
     tx_port u_tx0 (
         .clk       (clk),
         .rst_n     (rst_n),
+        .test_mode (test_mode),
         .bit_phase (bit_phase),
         .bit_count (bit_count),
         .load      (fetch_load[0]),
@@ -374,6 +376,7 @@ module engine #(
     tx_port u_tx1 (
         .clk       (clk),
         .rst_n     (rst_n),
+        .test_mode (test_mode),
         .bit_phase (bit_phase),
         .bit_count (bit_count),
         .load      (fetch_load[1]),
@@ -386,6 +389,7 @@ module engine #(
     tx_port u_tx2 (
         .clk       (clk),
         .rst_n     (rst_n),
+        .test_mode (test_mode),
         .bit_phase (bit_phase),
         .bit_count (bit_count),
         .load      (fetch_load[2]),
@@ -398,6 +402,7 @@ module engine #(
     tx_port u_tx3 (
         .clk       (clk),
         .rst_n     (rst_n),
+        .test_mode (test_mode),
         .bit_phase (bit_phase),
         .bit_count (bit_count),
         .load      (fetch_load[3]),
@@ -410,6 +415,7 @@ module engine #(
     tx_port u_tx4 (
         .clk       (clk),
         .rst_n     (rst_n),
+        .test_mode (test_mode),
         .bit_phase (bit_phase),
         .bit_count (bit_count),
         .load      (fetch_load[4]),
@@ -422,6 +428,7 @@ module engine #(
     tx_port u_tx5 (
         .clk       (clk),
         .rst_n     (rst_n),
+        .test_mode (test_mode),
         .bit_phase (bit_phase),
         .bit_count (bit_count),
         .load      (fetch_load[5]),
