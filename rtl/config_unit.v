@@ -114,18 +114,19 @@ module config_unit (
     reg        host_lost;
     reg        host_reset;
 
+    wire host_load;
+
+    assign host_load = word_valid & (word_slot == 4'd15);
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             host_valid <= 1'b0;
-            host_word <= 32'd0;
             host_frame_start <= 1'b0;
             host_tick <= 1'b0;
             host_lost <= 1'b0;
             host_reset <= 1'b0;
         end else begin
-            host_valid <= word_valid & (word_slot == 4'd15);
-            if (word_valid & (word_slot == 4'd15))
-                host_word <= word;
+            host_valid <= host_load;
             host_frame_start <= frame_start;
             host_tick <= tick;
             host_lost <= source_lost;
@@ -290,8 +291,72 @@ module config_unit (
         end
     end
 
-    // PARSER STATE
+    // CLOCK GATES
+    // Packets arrive at one word per frame, so every register group that only changes with a packet, a tick or a
+    // frame start sits behind a gate. The gates are open during reset and in the cycle after it, when no register's
+    // own load condition holds.
+    reg  gates_open;
+    wire host_clk;
+    wire parser_clk;
+    wire pending_clk;
+    wire register_clk;
+    wire answer_clk;
+
     always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            gates_open <= 1'b1;
+        else
+            gates_open <= 1'b0;
+    end
+
+    clock_gate u_host_gate (
+        .clk(clk),
+        .enable(host_load | gates_open),
+        .test_enable(test_mode),
+        .gated_clk(host_clk)
+    );
+
+    // The parser only moves on a slot word, a tick, a frame start or a loss or reset of port 0.
+    clock_gate u_parser_gate (
+        .clk(clk),
+        .enable(host_valid | host_tick | host_frame_start | host_reset | host_lost | gates_open),
+        .test_enable(test_mode),
+        .gated_clk(parser_clk)
+    );
+
+    // A packet is accepted only at a frame start, and a pending command is cleared at the tick.
+    clock_gate u_pending_gate (
+        .clk(clk),
+        .enable(tick | host_frame_start | gates_open),
+        .test_enable(test_mode),
+        .gated_clk(pending_clk)
+    );
+
+    clock_gate u_register_gate (
+        .clk(clk),
+        .enable(commit | coef_done | (soft_count != 5'd0) | gates_open),
+        .test_enable(test_mode),
+        .gated_clk(register_clk)
+    );
+
+    clock_gate u_answer_gate (
+        .clk(clk),
+        .enable(commit | answer_taken | route_capture | read_selected | update_seen | status_ready | coef_done
+                | gates_open),
+        .test_enable(test_mode),
+        .gated_clk(answer_clk)
+    );
+
+    // HOST WORD
+    always @(posedge host_clk or negedge rst_n) begin
+        if (!rst_n)
+            host_word <= 32'd0;
+        else if (host_load)
+            host_word <= word;
+    end
+
+    // PARSER STATE
+    always @(posedge parser_clk or negedge rst_n) begin
         if (!rst_n) begin
             parse_state <= PARSE_IDLE;
             packet_opcode <= 4'd0;
@@ -345,23 +410,11 @@ module config_unit (
     end
 
     // COMMAND EXECUTION
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge pending_clk or negedge rst_n) begin
         if (!rst_n) begin
             pending_valid <= 1'b0;
             pending_opcode <= 4'd0;
             pending_argument <= 16'd0;
-            coef_write_active <= 1'b0;
-            coef_read_active <= 1'b0;
-            gain_register <= 12'h494;
-            lock_shift <= 5'd6;
-            unlock_shift <= 5'd2;
-            port_enable <= 6'h3F;
-            irq_mask <= 4'hF;
-            irq_status <= 4'd0;
-            soft_mask <= 6'd0;
-            soft_count <= 5'd0;
-            irq <= 1'b0;
-            lock <= 1'b0;
         end else begin
             if (tick)
                 pending_valid <= 1'b0;
@@ -370,7 +423,22 @@ module config_unit (
                 pending_opcode <= packet_opcode;
                 pending_argument <= packet_argument;
             end
+        end
+    end
 
+    // The mask loads its own next value, which only differs from it in a mask write at a commit.
+    always @(posedge register_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            coef_write_active <= 1'b0;
+            coef_read_active <= 1'b0;
+            gain_register <= 12'h494;
+            lock_shift <= 5'd6;
+            unlock_shift <= 5'd2;
+            port_enable <= 6'h3F;
+            irq_mask <= 4'hF;
+            soft_mask <= 6'd0;
+            soft_count <= 5'd0;
+        end else begin
             if (coef_done) begin
                 coef_write_active <= 1'b0;
                 coef_read_active <= 1'b0;
@@ -400,8 +468,17 @@ module config_unit (
                 soft_count <= soft_count - 5'd1;
             end
 
-            irq_status <= irq_status_next;
             irq_mask <= irq_mask_next;
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            irq_status <= 4'd0;
+            irq <= 1'b0;
+            lock <= 1'b0;
+        end else begin
+            irq_status <= irq_status_next;
             irq <= |(irq_status_next & irq_mask_next);
 
             if (update_done)
@@ -412,18 +489,9 @@ module config_unit (
     // ANSWER SEQUENCE
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            answer_active <= 1'b0;
-            answer_index <= 2'd0;
-            answer_opcode <= 4'd0;
-            answer_argument <= 16'd0;
-            answer_first <= 32'd0;
-            answer_second <= 32'd0;
-            answer_crc <= CRC_START;
             read_capture <= 1'b0;
             read_selected <= 1'b0;
             route_capture <= 1'b0;
-            tracker_capture <= 1'b0;
-            step_capture <= 1'b0;
             register_selected <= 32'd0;
             tracker_selected <= 32'd0;
             update_seen <= 1'b0;
@@ -434,7 +502,21 @@ module config_unit (
             register_selected <= register_value;
             tracker_selected <= tracker_value;
             update_seen <= update_done;
+        end
+    end
 
+    always @(posedge answer_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            answer_active <= 1'b0;
+            answer_index <= 2'd0;
+            answer_opcode <= 4'd0;
+            answer_argument <= 16'd0;
+            answer_first <= 32'd0;
+            answer_second <= 32'd0;
+            answer_crc <= CRC_START;
+            tracker_capture <= 1'b0;
+            step_capture <= 1'b0;
+        end else begin
             if (commit_read) begin
                 answer_active <= 1'b1;
                 answer_index <= 2'd0;
