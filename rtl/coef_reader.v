@@ -4,6 +4,7 @@ module coef_reader #(
 ) (
     input  wire               clk,
     input  wire               rst_n,
+    input  wire               test_mode,
     input  wire               coef_start,
     input  wire               select_start,
     input  wire [6*18-1:0]    port_fraction,
@@ -77,25 +78,89 @@ module coef_reader #(
     // verilator lint_on UNUSEDSIGNAL
     wire [2:0] select_port;
 
+    // CLOCK GATES
+    // Each gated group loads in under a third of the cycles. The gates are open during reset and in the cycle
+    // after it, when no register's own load condition holds.
+    reg  gates_open;
+    wire request_clk;
+    wire address_clk;
+    wire data_clk;
+    wire lower_next_clk;
+    wire phase_word_clk;
+    wire select_clk;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            gates_open <= 1'b1;
+        else
+            gates_open <= 1'b0;
+    end
+
+    clock_gate u_request_gate (
+        .clk(clk),
+        .enable(request_load | gates_open),
+        .test_enable(test_mode),
+        .gated_clk(request_clk)
+    );
+
+    clock_gate u_address_gate (
+        .clk(clk),
+        .enable(request_valid | init_write | config_accept | gates_open),
+        .test_enable(test_mode),
+        .gated_clk(address_clk)
+    );
+
+    clock_gate u_data_gate (
+        .clk(clk),
+        .enable(init_write | config_accept | gates_open),
+        .test_enable(test_mode),
+        .gated_clk(data_clk)
+    );
+
+    clock_gate u_lower_next_gate (
+        .clk(clk),
+        .enable((stream_captured & ~upper_captured) | gates_open),
+        .test_enable(test_mode),
+        .gated_clk(lower_next_clk)
+    );
+
+    clock_gate u_phase_word_gate (
+        .clk(clk),
+        .enable((stream_captured & upper_captured) | gates_open),
+        .test_enable(test_mode),
+        .gated_clk(phase_word_clk)
+    );
+
+    clock_gate u_select_gate (
+        .clk(clk),
+        .enable(select_load | (select_active & (select_tap == 5'd0)) | gates_open),
+        .test_enable(test_mode),
+        .gated_clk(select_clk)
+    );
+
     // REQUEST SEQUENCE
     // Per group and phase word v, the lower phase word is read at position 4v and the upper at 4v + 2,
     // so a group of 32 taps takes 16 reads, one every other cycle.
     always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            request_position <= 5'd0;
+        else if (coef_start)
+            request_position <= 5'd0;
+        else if (request_active)
+            request_position <= request_position + 5'd1;
+    end
+
+    always @(posedge request_clk or negedge rst_n) begin
         if (!rst_n) begin
             request_active <= 1'b0;
             request_group <= 6'd0;
-            request_position <= 5'd0;
         end else if (coef_start) begin
             request_active <= 1'b1;
             request_group <= 6'd0;
-            request_position <= 5'd0;
-        end else if (request_active) begin
-            request_position <= request_position + 5'd1;
-            if (request_position == 5'd31) begin
-                request_group <= request_group + 6'd1;
-                if (request_group == LAST_GROUP[5:0])
-                    request_active <= 1'b0;
-            end
+        end else if (request_active && request_position == 5'd31) begin
+            request_group <= request_group + 6'd1;
+            if (request_group == LAST_GROUP[5:0])
+                request_active <= 1'b0;
         end
     end
 
@@ -106,7 +171,7 @@ module coef_reader #(
     assign request_channel = {1'b0, request_next_group} * LANE_COUNT;
     assign request_port = request_channel[6:4];
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge request_clk or negedge rst_n) begin
         if (!rst_n)
             request_phase <= 6'd0;
         else if (request_load)
@@ -135,23 +200,34 @@ module coef_reader #(
         if (!rst_n) begin
             sram_enable <= 1'b0;
             sram_write <= 1'b0;
-            sram_address <= 9'd0;
-            sram_data <= 64'd0;
         end else begin
             sram_enable <= request_valid | init_write | config_accept;
             sram_write <= 1'b0;
-            if (request_valid) begin
-                sram_address <= request_address;
-            end else if (init_write) begin
+            if (!request_valid && init_write)
                 sram_write <= 1'b1;
-                sram_address <= init_address;
-                sram_data <= init_kernel;
-            end else if (config_accept) begin
+            else if (config_accept)
                 sram_write <= coef_write;
-                sram_address <= coef_address;
-                sram_data <= coef_data;
-            end
         end
+    end
+
+    always @(posedge address_clk or negedge rst_n) begin
+        if (!rst_n)
+            sram_address <= 9'd0;
+        else if (request_valid)
+            sram_address <= request_address;
+        else if (init_write)
+            sram_address <= init_address;
+        else if (config_accept)
+            sram_address <= coef_address;
+    end
+
+    always @(posedge data_clk or negedge rst_n) begin
+        if (!rst_n)
+            sram_data <= 64'd0;
+        else if (!request_valid && init_write)
+            sram_data <= init_kernel;
+        else if (config_accept)
+            sram_data <= coef_data;
     end
 
     coef_sram u_sram (
@@ -207,38 +283,44 @@ module coef_reader #(
     // PHASE WORDS
     // The lower word of the next four taps waits in lower_next until the upper word arrives, and both
     // then move into place together.
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always @(posedge lower_next_clk or negedge rst_n) begin
+        if (!rst_n)
             lower_next <= 64'd0;
+        else if (stream_captured && !upper_captured)
+            lower_next <= capture;
+    end
+
+    always @(posedge phase_word_clk or negedge rst_n) begin
+        if (!rst_n) begin
             lower_word <= 64'd0;
             upper_word <= 64'd0;
-        end else if (stream_captured) begin
-            if (upper_captured) begin
-                upper_word <= capture;
-                lower_word <= lower_next;
-            end else begin
-                lower_next <= capture;
-            end
+        end else if (stream_captured && upper_captured) begin
+            upper_word <= capture;
+            lower_word <= lower_next;
         end
     end
 
     // TAP SELECTION SEQUENCE
     always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            select_tap <= 5'd0;
+        else if (select_start)
+            select_tap <= 5'd0;
+        else if (select_active)
+            select_tap <= select_tap + 5'd1;
+    end
+
+    always @(posedge select_clk or negedge rst_n) begin
         if (!rst_n) begin
             select_active <= 1'b0;
             select_group <= 6'd0;
-            select_tap <= 5'd0;
         end else if (select_start) begin
             select_active <= 1'b1;
             select_group <= 6'd0;
-            select_tap <= 5'd0;
-        end else if (select_active) begin
-            select_tap <= select_tap + 5'd1;
-            if (select_tap == 5'd31) begin
-                select_group <= select_group + 6'd1;
-                if (select_group == LAST_GROUP[5:0])
-                    select_active <= 1'b0;
-            end
+        end else if (select_active && select_tap == 5'd31) begin
+            select_group <= select_group + 6'd1;
+            if (select_group == LAST_GROUP[5:0])
+                select_active <= 1'b0;
         end
     end
 
@@ -259,7 +341,7 @@ module coef_reader #(
             assign port = channel[6:4];
 
             // The weight follows the selected taps through their register, one cycle after the selection.
-            always @(posedge clk or negedge rst_n) begin
+            always @(posedge select_clk or negedge rst_n) begin
                 if (!rst_n)
                     lane_alpha[12*lane +: 12] <= 12'd0;
                 else if (select_active && select_tap == 5'd0)
@@ -268,7 +350,7 @@ module coef_reader #(
         end
     endgenerate
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge select_clk or negedge rst_n) begin
         if (!rst_n)
             select_last_phase <= 1'b0;
         else if (select_load)

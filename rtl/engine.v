@@ -92,6 +92,7 @@ module engine #(
     ) u_scheduler (
         .clk             (clk),
         .rst_n           (rst_n),
+        .test_mode       (test_mode),
         .window_start    (window_start),
         .request_start   (request_start),
         .read_phase      (read_phase),
@@ -234,6 +235,7 @@ module engine #(
     ) u_coef (
         .clk            (clk),
         .rst_n          (rst_n),
+        .test_mode      (test_mode),
         .coef_start     (coef_start),
         .select_start   (select_start),
         .port_fraction  (port_fraction),

@@ -4,6 +4,7 @@ module read_scheduler #(
 ) (
     input  wire                clk,
     input  wire                rst_n,
+    input  wire                test_mode,
     input  wire                window_start,
     input  wire                request_start,
     // verilator lint_off UNUSEDSIGNAL
@@ -13,7 +14,10 @@ module read_scheduler #(
     input  wire [5:0]          read_mute,
     output reg  [6*18-1:0]     port_fraction,    // phase and weight of each port
     output reg  [5:0]          request_valid,
+    // Each bank's slice loads on its own gated clock.
+    // verilator lint_off MULTIDRIVEN
     output reg  [6*9-1:0]      request_address,
+    // verilator lint_on MULTIDRIVEN
     output reg  [LANES*10-1:0] request_control   // per lane, see read_crossbar
 );
 
@@ -66,11 +70,39 @@ module read_scheduler #(
         end
     endfunction
 
+    // CLOCK GATES
+    // The snapshot loads once per frame and the group registers once per group of 32 taps. The gates are open
+    // during reset and in the cycle after it, when no register's own load condition holds.
+    reg  gates_open;
+    wire snapshot_clk;
+    wire group_clk;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            gates_open <= 1'b1;
+        else
+            gates_open <= 1'b0;
+    end
+
+    clock_gate u_snapshot_gate (
+        .clk(clk),
+        .enable(window_start | gates_open),
+        .test_enable(test_mode),
+        .gated_clk(snapshot_clk)
+    );
+
+    clock_gate u_group_gate (
+        .clk(clk),
+        .enable(group_load | gates_open),
+        .test_enable(test_mode),
+        .gated_clk(group_clk)
+    );
+
     // WINDOW SNAPSHOT
     genvar port;
     generate
         for (port = 0; port < 6; port = port + 1) begin : ports
-            always @(posedge clk or negedge rst_n) begin
+            always @(posedge snapshot_clk or negedge rst_n) begin
                 if (!rst_n) begin
                     port_newest[6*port +: 6] <= 6'd0;
                     port_fraction[18*port +: 18] <= 18'd0;
@@ -87,22 +119,27 @@ module read_scheduler #(
     endgenerate
 
     // GROUP AND TAP COUNTERS
+    // The group count and the active flag only change where a group starts, so they run on the group clock.
     always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            tap <= 5'd0;
+        else if (request_start)
+            tap <= 5'd0;
+        else if (active)
+            tap <= tap + 5'd1;
+    end
+
+    always @(posedge group_clk or negedge rst_n) begin
         if (!rst_n) begin
             active <= 1'b0;
             group <= 6'd0;
-            tap <= 5'd0;
         end else if (request_start) begin
             active <= 1'b1;
             group <= 6'd0;
-            tap <= 5'd0;
-        end else if (active) begin
-            tap <= tap + 5'd1;
-            if (tap == 5'd31) begin
-                group <= group + 6'd1;
-                if (group == LAST_GROUP[5:0])
-                    active <= 1'b0;
-            end
+        end else if (active && tap == 5'd31) begin
+            group <= group + 6'd1;
+            if (group == LAST_GROUP[5:0])
+                active <= 1'b0;
         end
     end
 
@@ -123,7 +160,7 @@ module read_scheduler #(
             assign channel_port = channel[6:4];
             assign location = bank_location(channel);
 
-            always @(posedge clk or negedge rst_n) begin
+            always @(posedge group_clk or negedge rst_n) begin
                 if (!rst_n) begin
                     lane_bank[3*lane +: 3] <= 3'd0;
                     lane_index[4*lane +: 4] <= 4'd0;
@@ -177,15 +214,28 @@ module read_scheduler #(
                 end
             end
 
+            // A bank takes a read in about one cycle of ten, so its address register has its own gate.
+            wire address_clk;
+
+            clock_gate u_address_gate (
+                .clk(clk),
+                .enable(wanted | gates_open),
+                .test_enable(test_mode),
+                .gated_clk(address_clk)
+            );
+
             always @(posedge clk or negedge rst_n) begin
-                if (!rst_n) begin
+                if (!rst_n)
                     request_valid[bank] <= 1'b0;
-                    request_address[9*bank +: 9] <= 9'd0;
-                end else begin
+                else
                     request_valid[bank] <= wanted;
-                    if (wanted)
-                        request_address[9*bank +: 9] <= address;
-                end
+            end
+
+            always @(posedge address_clk or negedge rst_n) begin
+                if (!rst_n)
+                    request_address[9*bank +: 9] <= 9'd0;
+                else if (wanted)
+                    request_address[9*bank +: 9] <= address;
             end
         end
     endgenerate

@@ -152,6 +152,7 @@ module window_hold (
     ) u_scheduler (
         .clk             (clk),
         .rst_n           (rst_n),
+        .test_mode       (test_mode),
         .window_start    (window_start),
         .request_start   (request_start),
         .read_phase      (read_phase),
@@ -174,6 +175,7 @@ module window_hold (
     ) u_copy (
         .clk             (clk),
         .rst_n           (rst_n),
+        .test_mode       (test_mode),
         .window_start    (1'b1),
         .request_start   (request_start),
         .read_phase      (read_phase),
@@ -195,6 +197,7 @@ module window_hold (
     ) u_coef (
         .clk            (clk),
         .rst_n          (rst_n),
+        .test_mode      (test_mode),
         .coef_start     (coef_start),
         .select_start   (select_start),
         .port_fraction  (port_fraction),
