@@ -467,11 +467,23 @@ Scan and clock gating
   the test enable tied to ``test_mode``. The lanes and interpolators are gated
   off outside the window. The tracker's per-port register groups and its tick
   snapshot sit behind 31 further gates, which open only when the group loads.
-  Every gate is open while reset is asserted, so gated registers see clock
-  edges during reset. The gated clock may rise only with ``clk``, and an
-  assertion in the wrapper holds this in every RTL run. A gate clocked on the
-  wrong edge can otherwise go unseen, because its registers load the same value
-  half a cycle early and are read long after.
+  Another 32 gates serve the register groups of the route table, the
+  configuration unit, the transmit ports, the read scheduler and the
+  coefficient reader that load in under half of the cycles. The units note
+  lists every gate with its registers and enable.
+- The enable of each of these 32 gates covers every load condition of its
+  registers, and each register keeps its own condition, so the registers hold
+  the same values as they would on ``clk``.
+- Every gate is open while reset is asserted, so gated registers see clock
+  edges during reset. The gates added for the low-activity groups also stay
+  open in the cycle after reset, in which none of their registers loads.
+  The gated clock may rise only with ``clk``, and an assertion in the wrapper
+  holds this in every RTL run. A gate clocked on the wrong edge can otherwise
+  go unseen, because its registers load the same value half a cycle early and
+  are read long after.
+- The transmit ports' falling-edge registers (``sdout``, ``fsync``) stay on
+  ``clk``. A gate's latch closes at the rising edge, so behind a gate they
+  would take the enable of the cycle before and send each bit one cycle late.
 
 Memories
 --------

@@ -76,6 +76,147 @@ Kit cells stand only inside these wrappers.
      - ``clk, enable, write, address[7:0], data_in[31:0], mask[31:0], data_out[31:0]``
      - the 256x32 macro, likewise
 
+Clock gates
+-----------
+
+Every gate is a ``clock_gate`` with its test enable on ``test_mode``. In the
+units below, each gate's enable is the term in the table ORed with
+``gates_open``, a register of the unit that is 1 during reset and in the cycle
+after it. The table's term covers every load condition of the gate's
+registers, and those registers keep their own conditions, so the cycle after
+reset loads nothing. The terms come from registers through a few gates,
+because a gate's clock arrives earlier than its registers' clock by the
+insertion delay of its subtree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - gate
+     - registers
+     - flops
+     - enable term
+   * - ``route_table``
+     - ``u_entries_gate``
+     - all 96 entries
+     - 672
+     - ``route_write``
+   * - ``config_unit``
+     - ``u_host_gate``
+     - ``host_word``
+     - 32
+     - ``word_valid`` in slot 15
+   * - ``config_unit``
+     - ``u_parser_gate``
+     - parser state, opcode, argument, CRC, word count, data words
+     - 121
+     - ``host_valid``, ``host_tick``, ``host_frame_start``, ``host_reset``,
+       ``host_lost``
+   * - ``config_unit``
+     - ``u_pending_gate``
+     - ``pending_valid``, ``pending_opcode``, ``pending_argument``
+     - 21
+     - ``tick``, ``host_frame_start``
+   * - ``config_unit``
+     - ``u_register_gate``
+     - gain, lock levels, ``port_enable``, ``irq_mask``, soft reset mask and
+       count, coefficient access flags
+     - 45
+     - ``commit``, ``coef_done``, ``soft_count`` not 0
+   * - ``config_unit``
+     - ``u_answer_gate``
+     - answer state, words and CRC, tracker and step capture flags
+     - 121
+     - ``commit``, ``answer_taken``, ``route_capture``, ``read_selected``,
+       ``update_seen``, ``status_ready``, ``coef_done``
+   * - ``tx_port``, each port
+     - ``u_next_word_gate``
+     - ``next_word``
+     - 32
+     - ``load``
+   * - ``tx_port``, each port
+     - ``u_shift_gate``
+     - ``shift``
+     - 32
+     - ``bit_phase == 2``
+   * - ``read_scheduler``
+     - ``u_snapshot_gate``
+     - ``port_newest``, ``port_fraction``, ``port_depth``, ``port_mute``
+     - 192
+     - ``window_start``
+   * - ``read_scheduler``
+     - ``u_group_gate``
+     - ``active``, ``group`` and the lane registers
+     - 49
+     - ``group_load``
+   * - ``read_scheduler``, each bank
+     - ``banks[b].u_address_gate``
+     - that bank's ``request_address``
+     - 9
+     - ``wanted``
+   * - ``coef_reader``
+     - ``u_request_gate``
+     - ``request_active``, ``request_group``, ``request_phase``
+     - 13
+     - ``request_load``
+   * - ``coef_reader``
+     - ``u_address_gate``
+     - ``sram_address``
+     - 9
+     - ``request_valid``, ``init_write``, ``config_accept``
+   * - ``coef_reader``
+     - ``u_data_gate``
+     - ``sram_data``
+     - 64
+     - ``init_write``, ``config_accept``
+   * - ``coef_reader``
+     - ``u_lower_next_gate``
+     - ``lower_next``
+     - 64
+     - ``stream_captured`` without ``upper_captured``
+   * - ``coef_reader``
+     - ``u_phase_word_gate``
+     - ``lower_word``, ``upper_word``
+     - 128
+     - ``stream_captured`` with ``upper_captured``
+   * - ``coef_reader``
+     - ``u_select_gate``
+     - ``select_active``, ``select_group``, ``select_last_phase``,
+       ``lane_alpha``
+     - 32
+     - ``select_load``, ``select_active`` at tap 0
+   * - ``ratio_tracker``
+     - ``u_tick_gate``
+     - ``tick_period`` of every port
+     - 66
+     - ``tick``
+   * - ``ratio_tracker``, each port
+     - ``u_state_gate``, ``u_term_gate``, ``u_phase_gate``,
+       ``u_depth_gate``, ``u_step_gate``
+     - lock state, integral and error, phase, depth, step
+     - 5, 56, 34, 7, 30
+     - the group's load term
+   * - ``engine``, each lane
+     - ``g_lane[l].u_gate``
+     - ``coef_interp`` and ``mac_lane``
+     - 448
+     - ``lane_enable``, with no ``gates_open``
+
+Flop counts are RTL bits, before synthesis merges copies. The tracker's gated
+registers load their shared write value at every open edge, and the write
+values in the cycle after reset are reset values.
+
+These registers stay on ``clk``:
+
+- the transmit ports' ``bclk`` and their falling-edge ``sdout`` and ``fsync``
+- the read scheduler's and coefficient reader's tap and position counters,
+  which count in 60% of the cycles
+- registers that load in every cycle, such as ``irq``, ``irq_status``,
+  ``register_selected``, ``tracker_selected``, the request stage and the
+  coefficient capture
+- the ``lock`` register and the coefficient reader's ``config_busy``, one flop
+  each
+
 Signals between the engine and the rest
 ---------------------------------------
 
