@@ -476,11 +476,24 @@ Scan and clock gating
   its write registers. These 24 gates open about once in 160 cycles, and the
   address gates also for every read, in 11% of the cycles of the ``dense``
   case.
-  Every gate is open while reset is asserted, so gated registers see clock
-  edges during reset. The gated clock may rise only with ``clk``, and an
-  assertion in the wrapper holds this in every RTL run. A gate clocked on the
-  wrong edge can otherwise go unseen, because its registers load the same value
-  half a cycle early and are read long after.
+  A further 32 gates serve the register groups of the route table, the
+  configuration unit, the transmit ports, the read scheduler and the
+  coefficient reader that load in under half of the cycles. The units note
+  lists every gate with its registers and enable.
+- The enable of each of these gates covers every load condition of its
+  registers, and each register keeps its own condition, so the registers hold
+  the same values as they would on ``clk``.
+- Every gate is open while reset is asserted, so gated registers see clock
+  edges during reset. The gates added in the bank path and for the
+  low-activity groups also stay open in the cycle after reset, in which none
+  of their registers loads.
+  The gated clock may rise only with ``clk``, and an assertion in the wrapper
+  holds this in every RTL run. A gate clocked on the wrong edge can otherwise
+  go unseen, because its registers load the same value half a cycle early and
+  are read long after.
+- The transmit ports' falling-edge registers (``sdout``, ``fsync``) stay on
+  ``clk``. A gate's latch closes at the rising edge, so behind a gate they
+  would take the enable of the cycle before and send each bit one cycle late.
 
 Memories
 --------

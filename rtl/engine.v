@@ -90,6 +90,7 @@ module engine #(
     ) u_scheduler (
         .clk             (clk),
         .rst_n           (rst_n),
+        .test_mode       (test_mode),
         .window_start    (window_start),
         .request_start   (request_start),
         .read_phase      (read_phase),
@@ -231,6 +232,7 @@ module engine #(
     ) u_coef (
         .clk            (clk),
         .rst_n          (rst_n),
+        .test_mode      (test_mode),
         .coef_start     (coef_start),
         .select_start   (select_start),
         .port_fraction  (port_fraction),
@@ -345,6 +347,7 @@ module engine #(
     route_table u_routes (
         .clk             (clk),
         .rst_n           (rst_n),
+        .test_mode       (test_mode),
         .route_write     (route_write),
         .route_address   (route_address),
         .route_data      (route_data),
@@ -357,6 +360,7 @@ module engine #(
     tx_port u_tx0 (
         .clk       (clk),
         .rst_n     (rst_n),
+        .test_mode (test_mode),
         .bit_phase (bit_phase),
         .bit_count (bit_count),
         .load      (fetch_load[0]),
@@ -369,6 +373,7 @@ module engine #(
     tx_port u_tx1 (
         .clk       (clk),
         .rst_n     (rst_n),
+        .test_mode (test_mode),
         .bit_phase (bit_phase),
         .bit_count (bit_count),
         .load      (fetch_load[1]),
@@ -381,6 +386,7 @@ module engine #(
     tx_port u_tx2 (
         .clk       (clk),
         .rst_n     (rst_n),
+        .test_mode (test_mode),
         .bit_phase (bit_phase),
         .bit_count (bit_count),
         .load      (fetch_load[2]),
@@ -393,6 +399,7 @@ module engine #(
     tx_port u_tx3 (
         .clk       (clk),
         .rst_n     (rst_n),
+        .test_mode (test_mode),
         .bit_phase (bit_phase),
         .bit_count (bit_count),
         .load      (fetch_load[3]),
@@ -405,6 +412,7 @@ module engine #(
     tx_port u_tx4 (
         .clk       (clk),
         .rst_n     (rst_n),
+        .test_mode (test_mode),
         .bit_phase (bit_phase),
         .bit_count (bit_count),
         .load      (fetch_load[4]),
@@ -417,6 +425,7 @@ module engine #(
     tx_port u_tx5 (
         .clk       (clk),
         .rst_n     (rst_n),
+        .test_mode (test_mode),
         .bit_phase (bit_phase),
         .bit_count (bit_count),
         .load      (fetch_load[5]),
