@@ -2,7 +2,7 @@ Design review
 =============
 
 The architecture went through two reviews, which worked concrete cases through
-it against the requirements. Each finding below comes with its failing case.
+it against the requirements, and the plan of release 1.2 through a third. Each finding below comes with its failing case.
 The fixes are part of the specification and the interface note, and each row
 names the run or check that covers it. Runs are those of the testbench
 ``asrc_chip_tb``.
@@ -129,3 +129,66 @@ Second review
      - medium
      - taps older than the last seed read zero
      - soft_reset and stop_restart runs
+
+Release 1.2 review
+------------------
+
+Release 1.2 changes the implementation only (flat synthesis, a narrower bank
+write bus, 56 more clock gates). Its plan was reviewed in the same way before
+the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 10 30 25
+
+   * - 
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R12
+     - Flat synthesis names the macro ``u_engine.u_bank0.u_sram.u_macro``, so
+       the floorplan's bank and coefficient queries stop, the clock tree
+       stage's receive clock-mux query matches nothing and skips its taps,
+       and the channels lose the area of ABC's numbered gates
+     - high
+     - separator ``/``, every query stops its stage when it matches nothing
+       or fewer objects than expected, channels sized from each unit's
+       registers and the logic that computes their inputs
+     - CI's placement run and floorplan check on the flat netlist; the clock
+       tree stage stops on a copy with one mux renamed (5 found, 6
+       expected); read-slack tables of the release run
+   * - R13
+     - A new gate whose enable is low during reset keeps its registers from
+       reset in a run that starts with the reset synchronizer already
+       released, so 95 of 96 route entries keep random values
+     - high
+     - every new gate's enable is ``load | gates_open``, open during reset and
+       the cycle after, each register keeps its own load condition
+     - CI's random-start exit runs on the RTL (a route-table gate without
+       ``gates_open`` fails seeds 5 and 8), four-state reset check. Sign-off's
+       gate-level runs pass that fault, because its flip-flop models act on a
+       reset that is already low at time 0
+   * - R14
+     - A one-bit half select cannot form the initialization write's full
+       mask, so all 512 initialization writes of each bank fail the SRAM
+       model's check
+     - high
+     - two-bit half mask to ``bank_sram``, which forms ``A_DIN`` and ``A_BM``
+     - the ``test_mode`` run's bank write check on RTL and both netlists, exit
+       run from random starts
+   * - R15
+     - ``sg13g2_slgcp_1`` driving eight scan flops gives about 0.156 ns of
+       clock slew at the slow corner, above the ECO stage's 0.15 ns
+     - medium
+     - a gate drives one clock buffer (the tree stage places a
+       ``sg13g2_buf_16`` after every gate) or at most 4 flops
+     - gate fanout in the clock tree stage's database, sign-off's
+       ``clocks`` and ``electrical`` checks, the ECO stage's clock-slew log
+   * - R16
+     - Behind a gate, ``sdout`` and ``fsync`` load on the falling edge after
+       the enable's cycle and send bit n + 1 in bit period n
+     - medium
+     - the 12 falling-edge transmit registers stay on ``clk``
+     - bit-exact transmit comparison of every bench run on RTL and both
+       netlists

@@ -529,20 +529,27 @@ of each macro are on one long edge, and the strips block Metal1 to Metal4.
 Sizes
 -----
 
-The requirements name about 30,000 cells, which is what a plain flat Yosys
-mapping of this RTL gives (31,159 standard cells). We plan with the flow's own
-figures, measured in run route-3: 47,968 cells after synthesis and 55,819 in
-the routed partition. The run record lanes measures the causes:
+The requirements name about 30,000 cells, and a plain flat Yosys mapping of
+this RTL gives 31,217 standard cells (``flow/plain_synth.tcl``). We plan with
+the flow's own count at ``LANES = 2``: 47,462 cells after synthesis (release
+1.2, the flow's synthesis of commit 5c8a0a7 in CI). Synthesis is flat, so no
+register that holds a constant or copies another stays at a module boundary.
+The RTL no longer has such registers either (release 1.1 kept 721 of them,
+run record lanes). The gap to the plain mapping is the flow's own:
 
-- ABC's area script in the flow builds multiplexers from NAND and OAI gates.
-  That gives 9,251 more cells than the plain mapping but only 4% more area.
-- Synthesis keeps every module, so 721 flip-flops that hold constants or copies
-  stay at module boundaries. Most are in the bank ports, whose 64-bit write
-  word holds one 24-bit sample twice.
-- Synthesis adds 4,219 buffers, which the floorplan removes again. Placement,
-  the clock tree and hold repair then add 9,725 buffers and delay cells.
-- The floorplan gives every tied pin its own tie cell. Of the 1,354 tie cells,
-  1,175 drive SRAM pins.
+- ABC's area script ends with ``buffer -c``, and the flow adds pass-through
+  buffers, 10,859 in all. The floorplan removes them again, which leaves
+  36,603 cells.
+- The remaining 5,386 cells come from ABC's area script, which builds
+  multiplexers from NAND and OAI gates, and from the Kogge-Stone carry map. On
+  release 1.1's hierarchical netlist the run record lanes measured 9,251 and
+  884 cells for these two, at 4% more area than the plain mapping.
+- Placement, the clock tree and hold repair then add buffers and delay cells,
+  and the floorplan gives every tied pin its own tie cell, most of them on SRAM
+  pins.
+
+The following table is release 1.0's routed partition, kept for its split by
+kind. Release 1.2's figures are in its run record.
 
 .. list-table:: Routed partition, run route-3
    :header-rows: 1
@@ -574,20 +581,21 @@ the routed partition. The run record lanes measures the causes:
 
 - ``asrc_core`` is square. Its core is sized at the floorplan, after the
   synthesis buffers are removed and every flip-flop is replaced by its scan
-  version. There 0.797 mm² of cells and 1.100 mm² of macros at 53% starting
-  utilization need 3.58 mm², 1,892 um a side, which is rounded up to 1,905.12
-  um (63 x 30.24 um). The routed cells fill 57.0% of it.
-- With a 30.24 um margin on each side the partition is 1,965.6 um wide. The
+  version. There 0.703 mm² of cells and 1.100 mm² of macros at 53% starting
+  utilization need 3.40 mm², 1,844 um a side, which is rounded to 1,844.64 um
+  (61 x 30.24 um, 52.98%).
+- With a 30.24 um margin on each side the partition is 1,905.12 um wide. The
   chip adds a 60 um channel around it, a pad ring 180 um deep and 140 um for the
   bond pads and seal ring, so the die is
-  1,965.6 + 2 x (60 + 180 + 140) = 2,725.6 um a side.
-- A row between the corners is 2,725.6 − 2 x (140 + 180) = 2,085.6 um long,
-  room for 26 pad sites of 80 um. The west and east rows need 20 each.
+  1,905.12 + 2 x (60 + 180 + 140) = 2,665.12 um a side.
+- A row between the corners is 2,665.12 − 2 x (140 + 180) = 2,025.12 um long,
+  room for 25 pad sites of 80 um. The west and east rows need 20 each, at a
+  pitch of 101.3 um.
 
 All macros stay in R0 or MX, because their supply pins run upright on Metal4
 and only horizontal Metal5 straps can cross them. Two macros take 1,569 um of
-the 1,905 um core, so the core holds four rows of two, pushed to its west and
-east edges with a gap of 336 um in the middle. Banks 2 to 5 face the lanes in
+the 1,844.64 um core, so the core holds four rows of two, pushed to its west and
+east edges with a gap of 276 um in the middle. Banks 2 to 5 face the lanes in
 the centre band, and banks 0 and 1 reach it through the middle gap. The receive
 logic sits at the west end of the band and the transmit logic at its east
 end. The floorplan note gives the rows, channels and pin placement.

@@ -199,3 +199,21 @@ compared with.
      -
      -
      - 961,122 routed, 797,287 at floorplan
+   * - activity-1
+     - :doc:`activity-1`
+     - RTL bench, case dense from 709,000 ns: load-enable activity of each register group
+     -
+     -
+     -
+     -
+     -
+     -
+   * - gate-1
+     - :doc:`gate-1`
+     - synthesis and clock tree with the 32 low-activity clock gates, hierarchical synthesis
+     - +0.024 (after the tree, placement parasitics)
+     -
+     - +0.050
+     -
+     -
+     - 958,375 after the tree
