@@ -34,8 +34,9 @@ side has:
      - 62
      - the seal ring at the die edge and the space inside it
 
-With route-3's partition of 1,965.6 um the die is
-1,965.6 + 2 x (60 + 180 + 78 + 62) = 2,725.6 um a side, 7.43 mm². The flow reads the
+With release 1.2's partition of 1,905.12 um (run signoff-10) the die is
+1,905.12 + 2 x (60 + 180 + 78 + 62) = 2,665.12 um a side, 7.10 mm² (release
+1.1: 2,725.6 um). The flow reads the
 partition's size from its LEF and derives the die from these margins, so a
 larger partition grows the die by the same amount. The partition's origin is
 rounded up to the 0.48 um and 0.42 um routing pitches, so that its pins stay on
@@ -44,7 +45,7 @@ the chip's tracks.
 Pad ring
 --------
 
-A row between two corners is 2,725.6 − 2 x (140 + 180) = 2,085.6 um long and has 26 sites of 80 um. We spread
+A row between two corners is 2,665.12 − 2 x (140 + 180) = 2,025.12 um long and has 25 sites of 80 um. We spread
 the pads of each row at an equal pitch in the order of the pad note (Pads, Pad
 order), so that every gap between two pads takes I/O fillers. No pad abuts
 another, which keeps the kit's supply pads clear of the rule they break when
@@ -60,24 +61,24 @@ they abut.
      - free sites
    * - west
      - 20
-     - 104.28
-     - 24.28
-     - 6
+     - 101.26
+     - 21.26
+     - 5
    * - east
      - 20
-     - 104.28
-     - 24.28
-     - 6
+     - 101.26
+     - 21.26
+     - 5
    * - north
      - 10
-     - 208.56
-     - 128.56
-     - 16
+     - 202.51
+     - 122.51
+     - 15
    * - south
      - 16
-     - 130.35
-     - 50.35
-     - 10
+     - 126.57
+     - 46.57
+     - 9
 
 - Pads are found by query. A signal pad is the pad on the net of the chip port
   with the signal's name, and the supply pads of a row are taken in name order

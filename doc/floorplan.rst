@@ -22,32 +22,41 @@ that will be placed. The side is rounded to a multiple of 30.24 um, which is a
 whole number of sites (0.48 um) and of rows (3.78 um), so the core is exactly
 square.
 
-.. list-table:: Core size, run place-4
+.. list-table:: Core size, release 1.2 (run signoff-10) against release 1.1 (place-4, signoff-9)
    :header-rows: 1
 
    * - quantity
-     - value
+     - release 1.2
+     - release 1.1
    * - standard cells after scan replacement
-     - 793,853 um²
+     - 702,621 um²
+     - 793,853 um² (797,287 um² in signoff-9)
    * - macros (7 x 784.48 x 191.34, 1 x 416.64 x 118.78)
+     - 1,100,205 um²
      - 1,100,205 um²
    * - target utilization
      - 53%
-   * - side, sqrt(1,894,058 / 0.53) rounded up to 30.24 um
-     - 1,905.12 um
+     - 53%
+   * - side, sqrt((cells + macros) / 0.53) rounded to 30.24 um
+     - sqrt(1,802,826 / 0.53) = 1,844.3, so 1,844.64 um
+     - sqrt(1,894,058 / 0.53) = 1,890.4, so 1,905.12 um
    * - utilization at floorplan
-     - 52.2%
+     - 53.0%
+     - 52.2% (52.3% in signoff-9)
    * - core margin on each side
      - 30.24 um
+     - 30.24 um
    * - partition (die) side
+     - 1,905.12 um
      - 1,965.60 um
 
-The cell area is 37% above the review's estimate of 0.58 mm², which the
-specification now replaces with the measured size, so the core is 125 um wider
-than the 1,780 um of that estimate. With the chip's 60 um channel, 180 um pads and 140 um for bond pads
-and seal ring, the die becomes about 2,726 um a side. The first placement
-(place-1) had 226,000 um² more in the ratio trackers, which computed all six
-ports in one cycle, and a core of 1,935.36 um.
+Release 1.2 synthesizes the partition flat and narrows the bank write bus,
+which takes 11.9% off the cell area at floorplan (the specification, section
+Sizes). With the chip's 60 um channel, 180 um pads and 140 um for bond pads
+and seal ring, the die becomes 2,665.12 um a side (2,725.60 um in release
+1.1). The first placement (place-1) had 226,000 um² more in the ratio
+trackers, which computed all six ports in one cycle, and a core of 1,935.36
+um.
 
 Macro rows
 ----------
@@ -63,7 +72,7 @@ escapes removed. Every query by name stops its stage when it finds nothing or
 fewer objects than the design holds (eight macros, one clock mux per receive
 port).
 
-.. list-table:: Rows of run ``main`` (``MACRO_ROWS=proposal``), north to south
+.. list-table:: Rows of run signoff-10 (``MACRO_ROWS=proposal``), north to south
    :header-rows: 1
 
    * - row
@@ -77,19 +86,19 @@ port).
      - bank 1
      - R0
      - the north channel
-     - 1,774.08
+     - 1,683.36
    * - north inner
      - bank 2
      - bank 3
      - R0
      - the centre band
-     - 1,499.82
+     - 1,409.10
    * - south inner
      - bank 4
      - bank 5
      - MX
      - the centre band
-     - 391.44
+     - 383.88
    * - south edge
      - coefficient table
      - transmit buffer
@@ -98,8 +107,8 @@ port).
      - 30.24
 
 A shorter macro keeps its pin edge on the band side of its row (the transmit
-buffer sits on the core's south edge). The middle gap of every row is 366.4 um
-wide, of which 346.4 um lie outside the halos.
+buffer sits on the core's south edge). The middle gap of every row is 275.36 um
+wide, of which 255.36 um lie outside the halos (335.84 um in release 1.1).
 
 Channels and centre band
 ------------------------
@@ -141,39 +150,39 @@ that netlist its channel figure (173.88 um) would decide the south channel.
 The stage stops when a macro has no place in the rows, when two macros claim
 the same place, or when a macro's unit holds no register.
 
-.. list-table:: Channels, flat synthesis (``build/flow/flat``) against release 1.1 (run signoff-9)
+.. list-table:: Channels, release 1.2 (run signoff-10) against release 1.1 (run signoff-9)
    :header-rows: 1
 
    * - band
      - units
      - registers (um²)
      - logic (um²)
-     - height, flat (um)
+     - height, release 1.2 (um)
      - height, release 1.1 (um)
    * - north channel
      - ``u_bank0``, ``u_bank1``
      - 5,398 each
-     - 2,068 and 2,083
+     - 2,142 each
      - 83.16
      - 83.16
    * - centre band
      - the rest of the design
      -
      -
-     - 829.80
+     - 833.58
      - 886.50
    * - south channel
      - ``u_coef``, ``u_txbuf``
      - 27,116 and 6,922
-     - 12,022 and 10,160
-     - 166.32
+     - 12,019 and 10,212
+     - 162.54
      - 170.10
 
-- The north channel stays at its 80 um minimum. Flattening removes 105 of the
-  190 flip-flops of each bank port, which held constants or copies of the
-  write bus, or the read flag that only an assertion reads.
-- The coefficient reader counts 39,138 um² in the flat netlist against
-  40,263 um² by path in release 1.1, so the south channel is one row lower.
+- The north channel stays at its 80 um minimum. The bank ports lost 105 of
+  their 190 flip-flops, which held constants or copies of the write bus, or
+  the read flag that only an assertion reads.
+- The coefficient reader counts 39,135 um² against 40,263 um² by path in
+  release 1.1, so the south channel is two rows lower.
 - The centre band is narrower mainly because the core side falls from
   1,905.12 um to 1,844.64 um with the smaller cell area.
 
@@ -206,19 +215,19 @@ edge.
      - layer
    * - west
      - ``rx0_bclk`` to ``rx5_sdin``, north to south
-     - 582.78 to 1,499.82 (the centre band)
+     - 575.22 to 1,409.10 (the centre band)
      - Metal3
    * - east
      - ``tx0_bclk`` to ``tx5_sdout``, north to south
-     - 582.78 to 1,499.82
+     - 575.22 to 1,409.10
      - Metal3
    * - north
      - ``rst_n``, ``clk``, ``irq``, ``lock``
-     - 824.72 to 1,171.12 (the middle gap)
+     - 814.72 to 1,090.08 (the middle gap)
      - Metal2
    * - south
      - ``test_mode``, ``scan_en``, ``scan_in[3:0]``, ``scan_out[3:0]``
-     - 824.72 to 1,171.12
+     - 814.72 to 1,090.08
      - Metal2
 
 Power grid
@@ -392,7 +401,7 @@ stages are listed beside the banks'.
    * - 1, request to SRAM inputs
      - ``read_scheduler`` ``request_valid``, ``request_address`` to
        ``bank_port`` ``sram_enable``, ``sram_write``, ``sram_address``,
-       ``sram_data``, ``sram_mask``
+       ``sram_sample``, ``sram_half``
      - ``coef_reader`` ``request_valid``, ``request_address`` to its
        ``sram_*`` registers
      - ``txbuf_port`` route registers (``routed_*``) to its ``sram_*``
@@ -418,15 +427,16 @@ stages are listed beside the banks'.
 
 Stage 5 is shared by all six banks, because the crossbar has selected the bank
 by then. The figures below come from ``flow/handoff/bank_slack.tcl`` (``make
-bank-slack``) on the database of run signoff-5, which sign-off passed at both levels. The hand-off of
-release 1.1 (run signoff-9) gives the same figures to the last digit. Setup is
+bank-slack``) on the database of run signoff-10 (release 1.2), which sign-off
+passed at both levels. Release 1.1's figures are those of run signoff-5 in the
+run records. Setup is
 taken at the slow corner with the flow's extraction at 1.17 times the
 capacitance, and hold at the fast corner with the nominal extraction. The SRAMs
 are timed by the kit's Liberty of the same corner, and the SDC's 5% derate and
 uncertainty apply. The DOUT column is the Manhattan distance from the centre of
 the macro's DOUT pins to the centre of the crossbar's ``lane_word`` registers.
 
-.. list-table:: Setup slack (ns), signoff-5, slow corner, maximum RC
+.. list-table:: Setup slack (ns), signoff-10, slow corner, maximum RC
    :header-rows: 1
 
    * - memory
@@ -437,63 +447,63 @@ the macro's DOUT pins to the centre of the crossbar's ``lane_word`` registers.
      - stage 4
      - stage 5
    * - bank 0
-     - 1,184
-     - 4.120
-     - 5.740
-     - 1.554
-     - 4.421
-     - 6.126
+     - 1,191
+     - 2.526
+     - 5.086
+     - 1.468
+     - 4.456
+     - 5.744
    * - bank 1
-     - 802
-     - 4.162
-     - 5.998
-     - 1.434
-     - 4.461
-     - 6.126
+     - 670
+     - 4.133
+     - 5.138
+     - 1.640
+     - 4.286
+     - 5.744
    * - bank 2
-     - 909
-     - 3.860
-     - 5.713
-     - 1.683
-     - 4.852
-     - 6.126
+     - 917
+     - 3.779
+     - 5.547
+     - 1.774
+     - 4.644
+     - 5.744
    * - bank 3
-     - 528
-     - 3.548
-     - 5.175
-     - 1.363
-     - 5.005
-     - 6.126
+     - 396
+     - 4.265
+     - 5.475
+     - 1.463
+     - 5.282
+     - 5.744
    * - bank 4
-     - 1,480
-     - 4.094
-     - 5.649
-     - 1.683
-     - 4.522
-     - 6.126
+     - 1,498
+     - 2.047
+     - 5.513
+     - 1.647
+     - 4.528
+     - 5.744
    * - bank 5
-     - 1,098
-     - 3.631
-     - 5.430
-     - 1.592
-     - 4.694
-     - 6.126
+     - 977
+     - 4.638
+     - 4.955
+     - 1.647
+     - 5.183
+     - 5.744
    * - coefficient table
      -
-     - 4.461
-     - 5.680
-     - 1.631
-     - 4.248
-     - 5.267
+     - 2.264
+     - 5.776
+     - 1.479
+     - 3.989
+     - 5.901
    * - transmit buffer
      -
-     - 4.740
-     - 6.026
-     - 2.758
-     - 4.508
+     - 4.474
+     - 5.692
+     - 2.866
+     - 5.301
      -
 
-.. list-table:: Hold slack (ns), signoff-5, fast corner, nominal RC
+.. list-table:: Hold slack (ns), signoff-10, fast corner, nominal RC
    :header-rows: 1
 
    * - memory
@@ -503,75 +513,77 @@ the macro's DOUT pins to the centre of the crossbar's ``lane_word`` registers.
      - stage 4
      - stage 5
    * - bank 0
-     - 0.327
-     - 0.171
-     - 1.796
-     - 0.571
-     - 0.119
+     - 0.365
+     - 0.182
+     - 1.780
+     - 0.479
+     - 0.118
    * - bank 1
-     - 0.372
-     - 0.121
-     - 1.855
-     - 0.419
-     - 0.119
+     - 0.249
+     - 0.139
+     - 1.696
+     - 0.519
+     - 0.118
    * - bank 2
-     - 0.381
-     - 0.142
-     - 1.755
-     - 0.434
-     - 0.119
+     - 0.436
+     - 0.087
+     - 1.684
+     - 0.335
+     - 0.118
    * - bank 3
-     - 0.246
-     - 0.154
-     - 1.889
-     - 0.293
-     - 0.119
+     - 0.170
+     - 0.153
+     - 1.815
+     - 0.199
+     - 0.118
    * - bank 4
-     - 0.463
-     - 0.122
-     - 1.764
-     - 0.451
-     - 0.119
+     - 0.388
+     - 0.137
+     - 1.733
+     - 0.404
+     - 0.118
    * - bank 5
-     - 0.470
-     - 0.140
-     - 1.652
-     - 0.416
-     - 0.119
+     - 0.293
+     - 0.189
+     - 1.743
+     - 0.316
+     - 0.118
    * - coefficient table
-     - 0.175
-     - 0.200
-     - 1.683
-     - 0.319
-     - 0.342
+     - 0.493
+     - 0.085
+     - 1.815
+     - 0.588
+     - 0.144
    * - transmit buffer
-     - 0.278
-     - 0.094
-     - 1.452
-     - 0.598
+     - 0.231
+     - 0.124
+     - 1.306
+     - 0.309
      -
 
-- Stage 3 decides the read on every memory. The banks keep 1.363 to
-  1.683 ns there and more than 3.5 ns on every other stage.
+- Stage 3 decides the read on every memory. The banks keep 1.463 to
+  1.774 ns there and more than 2.0 ns on every other stage.
 - The farthest bank from the crossbar's ``lane_word`` registers is bank 4 in
-  the south inner row (1,480 um) and the nearest is bank 3 (528 um), not banks
-  0 and 1 as the specification first expected, because the crossbar settles
-  north-east of the core centre. Bank 4 loses 0.483 ns against bank 3 on
-  stage 4 (4.522 against 5.005 ns) and is 0.320 ns better on stage 3 (1.683
-  against 1.363 ns). Distance therefore costs a few tenths of a nanosecond on a
-  stage with over 4 ns to spare, and stage 3 depends on the SRAM clock's lead
-  instead.
-- The worst bank is bank 3 (1.363 ns on stage 3), whose SRAM clock leads its
-  capture registers by 0.797 ns, the least of the six banks (below).
-- The least hold slack is on stage 2, at the SRAM inputs (0.094 ns on the
-  transmit buffer, 0.121 ns on bank 1), which is the price of the early SRAM
+  the south inner row (1,498 um) and the nearest is bank 3 (396 um). Bank 4
+  loses 0.754 ns against bank 3 on stage 4 (4.528 against 5.282 ns) and is
+  0.184 ns better on stage 3 (1.647 against 1.463 ns). Distance therefore costs
+  under a nanosecond on a stage with over 4 ns to spare, and stage 3 depends on
+  the SRAM clock's lead instead.
+- Stage 1 keeps less slack than in release 1.1 on banks 0 and 4 (2.526 and
+  2.047 ns, against more than 3.5 ns on every bank). Its paths were not
+  traced further, since the stage still has over 2 ns to spare.
+- The worst bank is bank 3 (1.463 ns on stage 3), with bank 0 next (1.468
+  ns). Their SRAM clocks lead the capture registers by 0.908 and 0.857 ns,
+  the least of the six banks (below).
+- The least hold slack is on stage 2, at the SRAM inputs (0.085 ns on the
+  coefficient table, 0.087 ns on bank 2), which is the price of the early SRAM
   clocks.
 
 The clock tree stage clocks every SRAM ahead of its capture registers by
 ``SRAM_CLOCK_LEAD`` (0.9 ns), measured on placement parasitics. The routed lead
 differs from macro to macro.
 
-.. list-table:: SRAM clock lead, signoff-5 (ns)
+.. list-table:: SRAM clock lead, signoff-10 (ns)
    :header-rows: 1
 
    * - memory
@@ -582,69 +594,69 @@ differs from macro to macro.
      - stage 3 setup without the lead
      - stage 2 hold without the lead
    * - bank 0
-     - 1.666
-     - 2.587
-     - 0.921
-     - 0.368
-     - 0.633
-     - -0.198
+     - 1.580
+     - 2.437
+     - 0.857
+     - 0.343
+     - 0.611
+     - -0.161
    * - bank 1
-     - 1.651
-     - 2.458
-     - 0.807
-     - 0.305
-     - 0.627
-     - -0.183
-   * - bank 2
-     - 1.364
-     - 2.490
-     - 1.126
-     - 0.434
-     - 0.557
-     - -0.292
-   * - bank 3
-     - 1.592
-     - 2.389
-     - 0.797
-     - 0.284
-     - 0.566
-     - -0.130
-   * - bank 4
-     - 1.299
-     - 2.327
-     - 1.027
-     - 0.418
-     - 0.656
-     - -0.296
-   * - bank 5
-     - 1.281
-     - 2.390
-     - 1.109
+     - 1.496
+     - 2.525
+     - 1.029
      - 0.451
-     - 0.483
-     - -0.311
+     - 0.610
+     - -0.312
+   * - bank 2
+     - 1.225
+     - 2.361
+     - 1.136
+     - 0.459
+     - 0.638
+     - -0.372
+   * - bank 3
+     - 1.468
+     - 2.376
+     - 0.908
+     - 0.368
+     - 0.555
+     - -0.215
+   * - bank 4
+     - 1.201
+     - 2.292
+     - 1.090
+     - 0.448
+     - 0.556
+     - -0.312
+   * - bank 5
+     - 1.197
+     - 2.259
+     - 1.061
+     - 0.421
+     - 0.585
+     - -0.232
    * - coefficient table
-     - 1.378
-     - 2.493
-     - 1.114
-     - 0.465
-     - 0.517
-     - -0.264
+     - 1.539
+     - 2.399
+     - 0.859
+     - 0.354
+     - 0.620
+     - -0.269
    * - transmit buffer
-     - 1.744
-     - 2.481
-     - 0.737
-     - 0.298
-     - 2.021
-     - -0.204
+     - 1.564
+     - 2.443
+     - 0.879
+     - 0.387
+     - 1.986
+     - -0.263
 
 The capture clock is the mean arrival at the registers on the DOUT nets. The
 last two columns are estimates, the routed slack less the lead, with no new
-repair. The early clocks buy 0.80 to 1.13 ns on stage 3 of the banks at the
+repair. The early clocks buy 0.86 to 1.14 ns on stage 3 of the banks at the
 slow corner. Clocked with their capture registers, the banks and the
-coefficient table would keep only 0.48 to 0.66 ns on their reads, and every
-SRAM input would miss hold at the fast corner by 0.13 to 0.31 ns. Stage 2 pays
-the lead in setup, where it has more than 5.1 ns.
+coefficient table would keep only 0.56 to 0.64 ns on their reads, and every
+SRAM input would miss hold at the fast corner by 0.16 to 0.37 ns. Stage 2 pays
+the lead in setup, where it has more than 4.9 ns.
 
 The same tables can be printed for any run with ``make bank-slack RUN=name``,
 and ``make handoff`` writes them for the handed-over database.

@@ -532,14 +532,15 @@ Sizes
 The requirements name about 30,000 cells, and a plain flat Yosys mapping of
 this RTL gives 31,217 standard cells (``flow/plain_synth.tcl``). We plan with
 the flow's own count at ``LANES = 2``: 47,462 cells after synthesis (release
-1.2, the flow's synthesis of commit 5c8a0a7 in CI). Synthesis is flat, so no
+1.2, run signoff-10). Synthesis is flat, so no
 register that holds a constant or copies another stays at a module boundary.
 The RTL no longer has such registers either (release 1.1 kept 721 of them,
 run record lanes). The gap to the plain mapping is the flow's own:
 
 - ABC's area script ends with ``buffer -c``, and the flow adds pass-through
   buffers, 10,859 in all. The floorplan removes them again, which leaves
-  36,603 cells.
+  36,603 cells (``flow/synth_summary.py``; sign-off counts 36,601 logic
+  cells).
 - The remaining 5,386 cells come from ABC's area script, which builds
   multiplexers from NAND and OAI gates, and from the Kogge-Stone carry map. On
   release 1.1's hierarchical netlist the run record lanes measured 9,251 and

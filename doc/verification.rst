@@ -647,12 +647,12 @@ Not covered
 Surviving mutants
 -----------------
 
-Sign-off's mutation check passes with the twelve runs at both levels, on the
-RTL with the serial tracker and the ``scan_out`` gates. Each level draws its
-own mutants, so the numbers differ between them. The table gives the check's
-result before and after the bank write check of the ``test_mode`` run went
-in, each from ``signoff run CONFIG --only lock,design,bench,mutants`` with its
-own output folder on the same day.
+Sign-off's mutation check passes with the twelve runs at both levels. Each
+level draws its own mutants from the RTL, so the numbers differ between the
+levels and change with the RTL. The table gives the check's result in release
+1.1 before and after the bank write check of the ``test_mode`` run went in
+(``signoff run CONFIG --only lock,design,bench,mutants``), and in the release
+1.2 run signoff-10.
 
 .. list-table::
    :header-rows: 1
@@ -660,18 +660,29 @@ own output folder on the same day.
    * - level
      - over all modules (26 needed)
      - control logic (14 needed)
-   * - ``asrc_core``, before
+   * - ``asrc_core``, 1.1 before
      - 27 of 30 (survivors 16, 18, 23)
      - 15 of 20
-   * - ``asrc_core``, after
+   * - ``asrc_core``, 1.1 after
      - 28 of 30 (survivors 18, 23)
      - 15 of 20
-   * - ``asrc_chip``, before
+   * - ``asrc_core``, 1.2 (signoff-10)
+     - 28 of 30 (survivors 19, 24)
+     - 15 of 20 (survivors 92, 95, 103, 109, 110)
+   * - ``asrc_chip``, 1.1 before
      - 26 of 30 (survivors 11, 15, 16, 22)
      - 16 of 20
-   * - ``asrc_chip``, after
+   * - ``asrc_chip``, 1.1 after
      - 27 of 30 (survivors 11, 15, 22)
      - 16 of 20
+   * - ``asrc_chip``, 1.2 (signoff-10)
+     - 26 of 30 (survivors 12, 19, 23, 31)
+     - 17 of 20 (survivors 92, 95, 109)
+
+In release 1.2 the same faults survive under new numbers, and two are new
+(core 109, chip 31). The bench is held fixed in this release, so the test that
+would catch each new one is named below and not added. In the table the
+release 1.2 number comes first and release 1.1's follows in parentheses.
 
 The route sweep catches the chip's mutant 19 (entry 59's write comparator
 matching slot 43), the SRAM access check catches mutant 21 at both levels (a
@@ -696,7 +707,7 @@ each:
    * - mutant
      - why it survives
      - check that answers it
-   * - core 18, ``rx_crossing`` accept stuck at 1 in ``word_valid`` (port 3)
+   * - core 19 (18), ``rx_crossing`` accept stuck at 1 in ``word_valid`` (port 3)
      - a word presented during the port's soft-reset pulse is written at the
        current frame index n. The first frame after the reset gets index
        n + 1, and the depth set at the reseed excludes every index below that,
@@ -708,7 +719,7 @@ each:
        ``dense_soft_reset`` on it (``Assertion failed in
        asrc_chip_tb.dut.u_core.g_soft_reset_check[3]`` at 361.6 us), and
        passes the other ten runs.
-   * - chip 15, ``clock_gate`` clock inverted at port 5's depth gate
+   * - chip 19 (15), ``clock_gate`` clock inverted at port 5's depth gate
      - port 5's depth register then loads at the falling edge of ``clk``, half
        a cycle early, with the same value. The register is only read at the
        window start, long after the tick update and the clear of a soft reset
@@ -721,8 +732,8 @@ each:
        and 5, and ten seeds of ``test_mode``). A copy whose port 5 depth
        gate takes ``~clk`` fails every run at the first rising edge of the
        gated clock (5 ns).
-   * - core 23 and chip 22, ``scan_out_gate`` input B stuck at 1; chip 11,
-       ``scan_out[3]`` stuck at 0 at its pad
+   * - core 24 (23) and chip 23 (22), ``scan_out_gate`` input B stuck at 1;
+       chip 12 (11), ``scan_out[3]`` stuck at 0 at its pad
      - in the RTL the gate's chain input is a constant 0, so ``scan_out``
        stays low either way. The gates and pads only matter in the netlists.
      - the scan shift simulation (``tests/scan``) on the routed netlist.
@@ -743,34 +754,47 @@ each:
      - the window snapshot proof (``tests/formal``, see Window snapshot
        proof), which shows the mutant equivalent in functional operation. In
        test mode it differs, but the ``test_mode`` run judges no audio slot.
-   * - core 94, ``init_sequencer`` count bit 4 inverted
+   * - core 95 (94), ``init_sequencer`` count bit 4 inverted
      - the counter still visits all 512 addresses once with the same contents
        and finishes at cycle 512
      - none. The order of the initialization writes is free, so the mutant is
        equivalent at the pins.
-   * - core 102, ``config_unit`` read commit stuck at 1 (answer argument)
+   * - core 103 (102), ``config_unit`` read commit stuck at 1 (answer argument)
      - the next packet cannot be accepted before the answer's header has gone
        out, so the argument never changes in time to be seen
      - none at the pins, for the reason given. An assertion inside
        ``config_unit`` that the argument is stable while the answer is sent
        would show it.
-   * - core 108 and 110, ``ratio_tracker`` gates_open and ``mac_lane``
-       total_done without reset; chip 94, ``mac_lane`` result_valid without
-       reset
+   * - core 110 (108), ``ratio_tracker`` gates_open without reset; in release
+       1.1 also core 110, ``mac_lane`` total_done; chip 95 (94), ``mac_lane``
+       result_valid without reset
      - the clocks run during reset, so the register clears on the first edge
        while everything it feeds is still held in reset
      - a random-start run in which ``clk`` starts only at the release of
        ``rst_n``. Every bench case and the four-state check
        (``tests/xprop``) keep ``clk`` running through reset.
-   * - chip 108, ``rx_port`` word taken at a frame start (port 1)
+   * - chip 109 (108), ``rx_port`` word taken at a frame start (port 1)
      - a frame start on the bit that ends a slot needs a frame cut short,
        and port 1 never stops in any case
      - a case that cuts one frame of port 1 short, with FSYNC on the last bit
        of a slot
-   * - chip 111, ``ratio_tracker`` source loss taken outside the tick (port 1)
+   * - chip 111 of release 1.1, ``ratio_tracker`` source loss taken outside
+       the tick (port 1), not drawn in release 1.2
      - port 1 never loses its source in any case. ``stop_restart`` stops
        port 3.
      - ``stop_restart`` run a second time with port 1 stopped
+   * - core 109 (new), ``config_unit`` route read address below 96 stuck
+       true
+     - a route read of output slot 96 and above answers zero, and with the
+       mutant a read of slot 128 + k answers entry k. No case reads a route
+       above slot 95, and the Interface note gives no answer for such a slot.
+     - a ``read route`` of slot 129 in ``config``, once the Interface note
+       states that slots above 95 read zero
+   * - chip 31 (new), ``ratio_tracker`` bit 12 of port 1's phase error stuck
+       at 1
+     - the register only feeds the ``PHASE_ERROR`` status read, and
+       ``config`` reads it for port 3 alone
+     - a ``PHASE_ERROR`` read of every port in ``config``
 
 Window snapshot proof
 ---------------------
@@ -780,8 +804,8 @@ from the tracker at ``window_start`` (frame cycle 960). The tracker changes
 these outputs only in its pass after the tick (cycles 897 to 906) and at the
 clear of a soft reset, which waits for the pass and so falls in cycle 907. We
 prove that a second scheduler whose ``window_start`` is tied high drives the
-same values wherever the design reads them, so mutant 92 is equivalent in
-functional operation.
+same values wherever the design reads them, so mutant 92 (92 in both
+releases) is equivalent in functional operation.
 
 .. list-table::
    :header-rows: 1
@@ -974,9 +998,10 @@ on a bad input:
 Project checks
 --------------
 
-Sign-off does not trace scan chains, simulate in four states, time the two
-levels flat, hold supply currents to their limits or prove a mutant equivalent
-through other units, so five scripts of our own do that, the flow has a
+Sign-off does not trace scan chains, simulate in four states, start the RTL
+from random states, time the two levels flat, hold supply currents to their
+limits or prove a mutant equivalent through other units, so six scripts of our
+own do that, the flow has a
 floorplan check, and a strict antenna run stands in where sign-off's antenna
 check cannot run. Each exits nonzero on a failure, on a missing input and on a
 line it cannot read. Each was run once on a bad input and seen to fail.
@@ -1026,9 +1051,21 @@ line it cannot read. Each was run once on a bad input and seen to fail.
        session, func and shift, slow and fast corners, with the standard
        cells' and the 512x64 SRAM's Liberty from the flow's platform, as the
        flow and sign-off read them
-     - ``make signoff``
+     - ``make signoff``; with ``FLAT_LIBRARY=kit`` (the kit's standard-cell
+       Liberty 0.1.4) in ``make flat-kit``
      - a missing chip netlist: ``FLAT FAIL: missing ...``. It also failed on
-       route-1 itself (setup -1.544 ns)
+       route-1 itself (setup -1.544 ns). ``FLAT_LIBRARY=bogus``: ``FLAT
+       FAIL: FLAT_LIBRARY is platform or kit``
+   * - ``tests/random/run.sh``
+     - the ``workload`` run on the RTL from eight random register states
+       (Verilator ``+verilator+rand+reset+2``, seeds 1 to 8), where a register
+       that sees no clock edge during reset keeps its random value (review
+       finding R13)
+     - CI
+     - a route table whose gate enable lacks ``gates_open``: seeds 5 and 8
+       fail (``BENCH FAIL (1133 slot mismatches, 5 other errors)``),
+       ``RANDOM FAIL``. Sign-off's gate-level runs pass that copy, because
+       its flip-flop models act on a reset that is already low at time 0
    * - ``tests/formal/run.sh``
      - SymbiYosys proof that the read scheduler's window snapshot is redundant
        inside the window (see Window snapshot proof)
@@ -1072,6 +1109,16 @@ standard cells' pins, and counts them in its last line. Sign-off feeds each
 net over its top straps, so no current runs along TopMetal1 in the core's
 analysis. The check fails when no segment carries more than 1 uA, which is
 the case at the chip today (see ``signoff/pending``).
+
+Two measurements of our own are not checks but must not report a wrong
+figure, so each stops on an input it cannot account for.
+``flow/power_groups.py`` (``make power-groups``) splits sign-off's
+per-instance power by class, clock-gate group and unit, and stops when its
+class sums differ from sign-off's report by more than 0.1 uW, when a row is
+unparsed or when an instance is missing from the database (runs power-1). The
+activity monitor (``tests/power/run.sh``) counts each register group's load
+enable in the power window, and stops when a name it reads is missing or the
+window is empty (run activity-1).
 
 Skew and insertion delay at the port registers are measured by sign-off's
 ``clocks`` check for every clock, mode and corner, so no script of ours

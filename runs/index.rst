@@ -4,7 +4,7 @@ Runs
 Every run of the core flow that decided something is listed here, failed ones too. Figures are at the slow corner
 (1.08 V, 125 C) with 5% derates and 0.25 ns setup uncertainty, from the run's own reports. Hold is not timed before
 the clock tree. DRC counts come from the kit's KLayout deck and are blank where no GDS was made. ``runs/signoff.csv`` is written by
-``signoff run signoff/asrc_core.toml --record`` and the chip's (last from signoff-9) and holds the figures that later runs are
+``signoff run signoff/asrc_core.toml --record`` and the chip's (last from signoff-10) and holds the figures that later runs are
 compared with.
 
 .. list-table::
@@ -217,3 +217,12 @@ compared with.
      -
      -
      - 958,375 after the tree
+   * - signoff-10
+     - :doc:`signoff-10`
+     - make signoff of 0a22e21, release 1.2; PASS at both levels, also with --release
+     - +0.070 (sign-off, max RC)
+     - 0
+     - +0.058
+     - 0
+     - 0 at both levels
+     - 864,233 routed, 702,621 at floorplan

@@ -10,19 +10,19 @@ asrc_chip,bench_latency_frames_port4,1.778
 asrc_chip,bench_latency_frames_port5,1.774
 asrc_chip,bench_run_cycles,186920
 asrc_chip,cell_area_um2,272.16
-asrc_chip,core_area_um2,4.34285e+06
-asrc_chip,die_area_um2,7.4289e+06
+asrc_chip,core_area_um2,4.09443e+06
+asrc_chip,die_area_um2,7.10286e+06
 asrc_chip,excepted_endpoints,27
 asrc_chip,exceptions,8
-asrc_chip,hold_slack_ns,1.89695
+asrc_chip,hold_slack_ns,2.08275
 asrc_chip,max_delays_ns,8.138
 asrc_chip,multicycles,-1
 asrc_chip,period_ns,8.138
-asrc_chip,power_mw,101.746
-asrc_chip,setup_slack_ns,0.215955
+asrc_chip,power_mw,70.4579
+asrc_chip,setup_slack_ns,0.251742
 asrc_chip,synth_cells,50
 asrc_chip,timed_endpoints,62
-asrc_chip,wire_length_um,29272.3
+asrc_chip,wire_length_um,28521.7
 asrc_core,bench_compute_cycles,1536
 asrc_core,bench_cycles,48680
 asrc_core,bench_latency_frames_max,1.778
@@ -33,17 +33,17 @@ asrc_core,bench_latency_frames_port3,1.774
 asrc_core,bench_latency_frames_port4,1.778
 asrc_core,bench_latency_frames_port5,1.774
 asrc_core,bench_run_cycles,186920
-asrc_core,cell_area_um2,961122
-asrc_core,core_area_um2,3.62948e+06
-asrc_core,die_area_um2,3.86358e+06
-asrc_core,excepted_endpoints,978
+asrc_core,cell_area_um2,864233
+asrc_core,core_area_um2,3.4027e+06
+asrc_core,die_area_um2,3.62948e+06
+asrc_core,excepted_endpoints,1099
 asrc_core,exceptions,10
-asrc_core,hold_slack_ns,0.077984
+asrc_core,hold_slack_ns,0.058427
 asrc_core,max_delays_ns,20.345
 asrc_core,multicycles,-1
 asrc_core,period_ns,8.138
-asrc_core,power_mw,73.8965
-asrc_core,setup_slack_ns,0.436838
-asrc_core,synth_cells,47968
-asrc_core,timed_endpoints,53071
-asrc_core,wire_length_um,3.09018e+06
+asrc_core,power_mw,42.6117
+asrc_core,setup_slack_ns,0.069835
+asrc_core,synth_cells,47462
+asrc_core,timed_endpoints,47886
+asrc_core,wire_length_um,2.89353e+06

@@ -7,56 +7,75 @@ ports that the chip clocks at core/5. The core runs at 122.88 MHz and holds eigh
 coefficient table and a transmit buffer). Slot 15 of port 0 carries CRC-checked configuration packets both ways. The
 die has two levels: `asrc_chip` (66 pads, seal ring, fill) around the hardened partition `asrc_core`.
 
-<img src="runs/signoff-5.png" width="320" alt="asrc_core routed (runs signoff-5 to signoff-9)">
+<img src="runs/signoff-10.png" width="320" alt="asrc_core routed in run signoff-10">
 
-*asrc_core routed in run signoff-9 (the picture is byte for byte that of signoff-5): banks 0 to 3 in the north rows,
-banks 4 and 5, the coefficient table and the transmit buffer in the south rows, logic in the centre band, metal fill
-in the free areas. The chip around it is in runs/chip-signoff-5.png.*
+*asrc_core routed in run signoff-10 (release 1.2): banks 0 to 3 in the north rows, banks 4 and 5, the coefficient
+table and the transmit buffer in the south rows, logic in the centre band, metal fill in the free areas. The chip
+around it is in runs/chip-signoff-10.png.*
 
-**Release 1.1: both levels are signed off.** `make signoff` from a clean checkout of commit aec262e (run
-signoff-9, 1 h 59 min) gave `SIGNOFF PASS` at `asrc_core` and at `asrc_chip`, `signoff run --release` passed at both
-levels on the same databases, and the project's own checks passed on them. See the section Release 1.1.
-
-**Release 1.2 is under way, and release 1.1 (tag `v1.1`, run signoff-9) stays the signed-off design until it is
-signed off.** The head synthesizes the partition flat and adds 56 clock gates and a narrower bank write bus, with
-the same function, pins, memory map, bench and limits. Its figures so far come from these runs, none of them a
-sign-off of the head:
-
-| figure | head | run |
-|---|---|---|
-| cells after synthesis / without buffers | 47,462 / 36,603 (release 1.1: 47,968 / 43,753) | CI at 5c8a0a7 |
-| flip-flops / clock gates | 6,568 / 89 (release 1.1: 7,289 / 33) | CI at 5c8a0a7 |
-| standard-cell area at floorplan | 702,621 um2, 11.9% below release 1.1's 797,287 um2 | CI at 5c8a0a7, power-1 |
-| core side | 1,844.64 um (release 1.1: 1,905.12 um) | CI at 5c8a0a7 |
-| release 1.1's power split, per group and unit | clock tree and gates 52.6%, ungated `clk` tree and its registers 80.2% | power-1 |
-| enable activity of each register group | runs/activity-1.rst | activity-1 |
-| estimated saving of the 32 low-activity gates | about 19 mW at the typical corner, not a measurement | gate-1 |
-
-The table below is release 1.1's.
+**Release 1.2: both levels are signed off.** `make signoff` from a clean checkout of commit 0a22e21 (run
+signoff-10, 2 h 05 min) gave `SIGNOFF PASS` at `asrc_core` and at `asrc_chip`, `signoff run --release` passed at
+both levels on the same databases, and the project's own checks passed on them. Against release 1.1 it takes 11.9%
+off the standard-cell area at floorplan and 42% off the core's power, with the same function, pins, memory map,
+bench and limits. See the section Release 1.2.
 
 ## Targets and results
 
-All figures from run signoff-9, `make signoff` of commit aec262e (runs/signoff-9.rst).
+All figures from run signoff-10, `make signoff` of commit 0a22e21 (runs/signoff-10.rst).
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, setup | 8.138 ns at 1.08 V, 125 C, 250 ps uncertainty, 5% derate | asrc_core +0.437 ns at sign-off (maximum RC); flat across both levels +0.437 ns | signoff-9 |
-| hold | 50 ps uncertainty, fast corner too | asrc_core +0.078 ns over both modes and all corners; flat +0.033 ns (func) and +0.076 ns (shift) at the fast corner | signoff-9 |
-| transmit outputs | 0 to 8 ns after BCLK falling, into 10 pF | met at the chip pins at every corner | signoff-9 |
-| status outputs | the specification's two core periods at the pin | met at every corner | signoff-9 |
-| scan shift | 25 MHz, four chains | every chain shifts in the routed netlist (1,822 to 1,823 flops), also through the chip's pads, and every `scan_out` is held low outside test mode; the chip times all four `scan_out` pins in shift | signoff-9 |
-| size | about 30,000 cells, eight SRAMs | 47,968 cells after synthesis (43,722 without its buffers); eight SRAMs (runs/lanes.rst takes the gap apart) | signoff-9 |
-| bank read, request to lane | at most 5 cycles, equal on all six banks | 5 cycles on every bank (RTL assertion, bit-exact bench, gate-level runs) | signoff-9 |
-| lane work per frame | at most 1,536 of 2,560 cycles | 1,536 (`COMPUTE_CYCLES` read back) | signoff-9, bench workload |
-| exit run length | at most 50,000 core cycles | 48,680, all 95 channels bit-exact after lock | signoff-9, bench workload |
-| latency | two frames plus the filter's 16-sample delay | measured FSYNC to FSYNC, less the kernel's delay: 1.774 to 1.778 frames over the six ports | signoff-9, bench workload |
-| starting utilization | 53%, square core | 52.3% at floorplan (floorplan check), core 1,905.12 um square | signoff-9 |
-| power | none given | asrc_core 73.90 mW, asrc_chip 101.7 mW, from the long dense case from frame 34, where every tap multiplies real samples | signoff-9 |
-| static IR drop | 3% per rail, shared 1% core and 2% chip | core 0.13% (1.57 mV); chip 0.59% (7.11 mV on VSS), 0.46% (5.51 mV) on VDD | signoff-9 |
-| strap currents | within the LEF's DCCURRENTDENSITY | no layer over its limit at either level | signoff-9 |
-| DRC, LVS, antennas | clean, no waivers | clean at both levels, density windows included; the kit's strict antenna deck passes the chip GDS | signoff-9 |
-| gate level | same read latency on every bank | every bench run passes on the synthesized and routed netlists from random and all-ones starts | signoff-9 |
-| pads | 66, receive west, transmit east | 66 in the RTL and the chip flow (`doc/pad_list.csv`) | signoff-9 |
+| core clock, setup | 8.138 ns at 1.08 V, 125 C, 250 ps uncertainty, 5% derate | asrc_core +0.070 ns at sign-off (maximum RC); flat across both levels +0.080 ns; with the kit's Liberty 0.1.4 flat timing misses by 0.097 ns (Open) | signoff-10 |
+| hold | 50 ps uncertainty, fast corner too | asrc_core +0.058 ns over both modes and all corners; flat +0.039 ns (func) and +0.057 ns (shift) at the fast corner | signoff-10 |
+| transmit outputs | 0 to 8 ns after BCLK falling, into 10 pF | met at the chip pins at every corner | signoff-10 |
+| status outputs | the specification's two core periods at the pin | met at every corner | signoff-10 |
+| scan shift | 25 MHz, four chains | every chain shifts in the routed netlist, also through the chip's pads, and every `scan_out` is held low outside test mode; the chip times all four `scan_out` pins in shift | signoff-10 |
+| size | about 30,000 cells, eight SRAMs | 47,462 cells after synthesis (36,601 logic cells in sign-off's count), 6,568 flip-flops; eight SRAMs (the specification, section Sizes, takes the gap apart) | signoff-10 |
+| bank read, request to lane | at most 5 cycles, equal on all six banks | 5 cycles on every bank (RTL assertion, bit-exact bench, gate-level runs) | signoff-10 |
+| lane work per frame | at most 1,536 of 2,560 cycles | 1,536 (`COMPUTE_CYCLES` read back) | signoff-10, bench workload |
+| exit run length | at most 50,000 core cycles | 48,680, all 95 channels bit-exact after lock | signoff-10, bench workload |
+| latency | two frames plus the filter's 16-sample delay | measured FSYNC to FSYNC, less the kernel's delay: 1.774 to 1.778 frames over the six ports | signoff-10, bench workload |
+| starting utilization | 53%, square core | 53.0% at floorplan (floorplan check), core 1,844.64 um square | signoff-10 |
+| power | none given | asrc_core 42.61 mW (22.73 mW clock tree and gates, 53%), asrc_chip 70.46 mW, from the long dense case from frame 34, where every tap multiplies real samples | signoff-10 |
+| static IR drop | 3% per rail, shared 1% core and 2% chip | core 0.15% (1.74 mV on VDD); chip 0.35% (4.16 mV on VSS), 0.27% (3.24 mV) on VDD | signoff-10 |
+| strap currents | within the LEF's DCCURRENTDENSITY | no layer over its limit at either level | signoff-10 |
+| DRC, LVS, antennas | clean, no waivers | clean at both levels, density windows included; the kit's strict antenna deck passes the chip GDS | signoff-10 |
+| gate level | same read latency on every bank | every bench run passes on the synthesized and routed netlists from random and all-ones starts | signoff-10 |
+| pads | 66, receive west, transmit east | 66 in the RTL and the chip flow (`doc/pad_list.csv`) | signoff-10 |
+
+## Release 1.2
+
+Tag `v1.2`. The run is signoff-10, `make signoff` from a clean checkout of commit 0a22e21; its records are in the
+commit that adds runs/signoff-10.rst. Release 1.2 recovers area and power with the same function, pins, memory map,
+bench and locked limits:
+
+- Flat synthesis with `/` between the levels of an instance name. Every name query of the flow, the checks and the
+  hand-off stops its stage when it matches nothing, and the floorplan sizes its channels from connectivity.
+- A bank write bus of a 24-bit sample and a two-bit half mask (the macro pins see release 1.1's words and masks),
+  and no register that held a constant or a copy.
+- 56 more clock gates: the bank writer, the bank ports' write stage, the route table, the configuration unit, the
+  transmit ports' word and shift registers, the read scheduler and the coefficient reader. Each is open during
+  reset and the cycle after, and the falling-edge transmit registers stay ungated. The clock gates' test enable
+  now stays on `test_mode` through scan insertion, as in the RTL (release 1.1's layout had tied it to `scan_en`).
+- CI runs the exit run on the RTL from eight random register states (review finding R13).
+
+| figure | release 1.1 (signoff-9) | release 1.2 (signoff-10) |
+|---|---|---|
+| standard-cell area at floorplan | 797,287 um2 | 702,621 um2 (-11.9%, target -10%) |
+| asrc_core power, clock tree share | 73.90 mW, 52.6% | 42.61 mW, 53.3% (target 59.1 mW) |
+| flip-flops / clock gates | 7,289 / 33 | 6,568 / 89 |
+| core / partition / die side | 1,905.12 / 1,965.60 / 2,725.60 um | 1,844.64 / 1,905.12 / 2,665.12 um |
+| setup / hold at asrc_core | +0.437 / +0.078 ns | +0.070 / +0.058 ns |
+| mutants, core and chip | 28 and 27 of 30 | 28 and 26 of 30 |
+
+- `asrc_core`: `SIGNOFF PASS asrc_core: 29 passed`; with `--release`, `SIGNOFF PASS asrc_core: 30 passed`.
+- `asrc_chip`: `SIGNOFF PASS asrc_chip: 30 passed`; with `--release`, `SIGNOFF PASS asrc_chip: 31 passed`.
+- Project checks: floorplan check, scan shift on the routed netlist at both levels, four-state reset check, flat
+  timing in both modes at both corners, strap currents at both levels, strict antenna deck on the chip GDS: all
+  pass. The random-start runs and the window snapshot proof pass in CI.
+- Hand-off: `HANDOFF_RUN=signoff-10 make handoff` from an empty HOME on the run's databases (runs/signoff-10.rst,
+  section Hand-off).
+- CI: `.ci/run` passed 14 of 14 at 5c8a0a7 (the design of 0a22e21, which adds documents only).
 
 ## Release 1.1
 
@@ -92,16 +111,14 @@ What the release adds:
 ## Open
 
 These rows stand in `signoff/pending` with their figures. None is a sign-off check.
-- `mutant_survivors`: on the head's RTL (CI at 5c8a0a7) `asrc_core` 28 of 30 (survivors 19 and 24) and 15 of 20 in
-  control logic; `asrc_chip` is measured in the release run. Each survivor stands in the verification plan with the
-  check that answers it. The planned size is now the flow's count (the specification, section Sizes), so the
-  `cells_planned` row is gone.
-- Release 1.2 itself (the section above): not yet signed off.
+- `mutant_survivors`: `asrc_core` 28 of 30 (survivors 19 and 24), `asrc_chip` 26 of 30 (survivors 12, 19, 23 and
+  31), signoff-10. Each survivor stands in the verification plan with the check that answers it; the two new ones
+  (core 109, chip 31) need a case that the locked bench does not have.
+- `flat_kit_liberty`: with the kit's standard-cell Liberty revision 0.1.4 in place of the flow's 0.1.3, flat timing
+  of signoff-10 misses setup by 0.097 ns (func, slow corner, the initialization address to bank 2). Release 1.1
+  passed it with 15 ps.
 
 Noticed, not open:
-- With the kit's standard-cell Liberty revision 0.1.4 in place of the flow's 0.1.3, flat timing of signoff-6 and
-  signoff-9 passes with only 15 ps of setup (func, slow corner, in `u_config`) and 11 ps of hold (func, fast corner)
-  left (runs/signoff-6.rst, section After the run; `make flat-kit FLAT_SIGNOFF=...` repeats it).
 - `PORT_ENABLE` has bits for the receive ports only, so no transmit port can be disabled.
 - The reset synchronizer's test-mode bypass can pass a short reset pulse when `test_mode` switches, so the
   Interface note has `test_mode` change only while `rst_n` is low; the scan shift bench holds the reset across
@@ -116,7 +133,8 @@ Noticed, not open:
 
 The RTL is frozen at commit 3d53dd6 (configuration answer register). Since then an RTL change needs a reason from a
 report, a review or a failing test, named in its commit. The scan output gates and the lane-count check came in
-this way (commit 1dac341, from the review of the first sign-off).
+this way (commit 1dac341, from the review of the first sign-off), and so did release 1.2's narrower bank write
+bus, removed copies and clock gates (run records lanes, power-1, activity-1 and the review of the release 1.2 plan).
 
 ## Status
 
@@ -125,16 +143,17 @@ Closed:
 - Full RTL at LANES = 2 (`rtl/`), one module per file, with wrappers for the SRAMs, synchronizers, clock gates,
   clock muxes and scan output gates. Elaboration stops for any other lane count.
 - Self-checking testbench `tb/asrc_chip_tb.sv` with dense 32-tap kernel runs and a test-mode run, bit-exact
-  against the model on the RTL and on both netlists. Coverage 99.92% of lines and 99.80% of branches (signoff-9).
-- `asrc_core` and `asrc_chip`: `SIGNOFF PASS` from one `make signoff` of a clean checkout (signoff-9 for release
-  1.1, signoff-6 for release 1.0), with `--release` as well.
+  against the model on the RTL and on both netlists. Coverage 99.92% of lines and 99.82% of branches (signoff-10).
+- `asrc_core` and `asrc_chip`: `SIGNOFF PASS` from one `make signoff` of a clean checkout (signoff-10 for release
+  1.2, signoff-9 for release 1.1, signoff-6 for release 1.0), with `--release` as well.
 - Chip: pad ring, bond pads, power grid with ring joins to every core supply pad, routing, seal ring and fill;
   DRC, LVS, antenna, IR drop and strap currents pass.
 - Hand-off: `make handoff` (views, pad list, read-slack tables), `doc/integration.rst`, `doc/floorplan.rst`.
-- Own checks: scan shift simulation at both levels, four-state reset check, flat timing of both levels, floorplan
+- Own checks: scan shift simulation at both levels, four-state reset check, random-start runs of the RTL, flat
+  timing of both levels, floorplan
   check, strap current density (`tests/em`), strict antenna deck on the chip GDS (`tests/antenna`), the window
   snapshot proof (`tests/formal`), each seen to fail on a bad input (`doc/verification.rst`, section Project
-  checks). All pass on signoff-9.
+  checks). All pass on signoff-10.
 
 CI (`make ci`) passed from a fresh clone with an empty HOME at commits 700ac89 (19.5 minutes), cbd6e85
 (23.2 minutes), 87ae3d7 (25.4 minutes, beside a running `make signoff`), the tag v1.0 (2d60c60, 13.0 minutes),
@@ -144,7 +163,7 @@ d4e37f9 (11.8 minutes), aec262e (13 of 13, 11.2 minutes, beside a running `make 
 ## Building and testing
 
 The test command is `make ci`. It runs the model's self-test, the window snapshot proof, regenerates the cases
-and compares them, the four-state reset check, `signoff run` on `asrc_core` (`lock, design, bench, coverage,
+and compares them, the four-state reset check, the exit run on the RTL from eight random starts, `signoff run` on `asrc_core` (`lock, design, bench, coverage,
 mutants`) and on `asrc_chip` (`lock, design, bench`), the core flow through placement (`make ci-place RUN=ci`) with
 the floorplan check, the scan shift simulation on the placed netlist, and the early sign-off of both levels, and
 ends with a `N passed, N failed` line.
@@ -155,6 +174,8 @@ ends with a `N passed, N failed` line.
 | `make final` | the core through the tree, routing, three ECO rounds and fill, its GDS, netlist, LEF and Liberty views |
 | `make chip` | the chip GDS from the core's views (`flow/chip/chip.mk`); `make chip-image` its picture |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, and the project's own checks |
+| `make power-groups`, `make cell-counts` | sign-off's power split by class, clock-gate group and unit, and the cells by kind (run power-1) |
+| `make flat-kit FLAT_SIGNOFF=DIR` | flat timing of a signed-off run with the kit's standard-cell Liberty 0.1.4 |
 | `make current-density` | strap and via currents of both levels against the technology LEF (`tests/em`) |
 | `HANDOFF_RUN=NAME make handoff` | GDS, netlists, SPEF (nominal and maximum RC), LEF, Liberty, SDC and the pad list in `build/handoff`, the manifest naming run NAME |
 | `bash tests/antenna/run.sh GDS TOP` | the strict antenna deck on a GDS |
