@@ -234,6 +234,27 @@ Bank read slack
 (bank 2) at the slow corner with maximum RC, and the least hold is 0.085 ns at the coefficient table's inputs. The
 floorplan note has the tables.
 
+Hand-off
+--------
+
+``HANDOFF_RUN=signoff-10 make handoff`` in a clone of the records commit 1fa5553, whose ``build`` links to this
+run's folder, with an empty HOME (10:50:17 to 10:50:55 UTC). Every view was present and passed its checks. The
+read-slack tables (``bank_read_slack.txt``) equal those of the floorplan note in every figure. The pad list
+(``doc/pad_list.csv``) is unchanged, since it lists pads by order and not by position. From the manifest:
+
+.. code-block:: text
+
+   checkout   1fa5553, 0 tracked files modified
+   run        signoff-10
+   Sources changed since asrc_core was built (stamp hashes):
+     none
+   Sources changed since asrc_chip was built (stamp hashes):
+     none
+   Tracked files modified in the checkout:
+     none
+   2b6ee155384b2475d15a99e0ac582bec15cb3ddf5a3a6d00661c19d436db1030  asrc_chip.gds
+   e17cefc0e62fe6dde363f013ca92720bb1ab0d0eebc3667aa91b4e6a6c9d4d49  asrc_core.gds
+
 Not checked in this run
 -----------------------
 

@@ -75,7 +75,8 @@ bench and locked limits:
   pass. The random-start runs and the window snapshot proof pass in CI.
 - Hand-off: `HANDOFF_RUN=signoff-10 make handoff` from an empty HOME on the run's databases (runs/signoff-10.rst,
   section Hand-off).
-- CI: `.ci/run` passed 14 of 14 at 5c8a0a7 (the design of 0a22e21, which adds documents only).
+- CI: `.ci/run` passed 14 of 14 at 5c8a0a7 (the design of 0a22e21, which adds documents only) and at 1fa5553
+  (5.8 minutes).
 
 ## Release 1.1
 
@@ -120,6 +121,14 @@ These rows stand in `signoff/pending` with their figures. None is a sign-off che
 
 Noticed, not open:
 - `PORT_ENABLE` has bits for the receive ports only, so no transmit port can be disabled.
+- The engine's three-cycle read-tracking assertion compares `request_valid` delayed by three flops of its own with
+  `$past(request_valid, 3)`, so it cannot fail (as in release 1.1); the five-cycle read assertion is the real check.
+- Every gated unit keeps its own `gates_open` register and the same gate instance lines (10 copies, flagged by
+  `duplicates`); a shared module would need an RTL change after sign-off, so they stay.
+- The transmit buffer's low byte is always written as zero, yet `txbuf_port` still captures it; about 15 control
+  flops in each `mac_lane` copy the other lane's, and the two lane gates share one enable. Not changed in 1.2.
+- The tree builder's dummy loads (`clkload` cells that drive nothing) took 2.6 mW in release 1.1 (run power-1).
+  Building the tree without them was not tried.
 - The reset synchronizer's test-mode bypass can pass a short reset pulse when `test_mode` switches, so the
   Interface note has `test_mode` change only while `rst_n` is low; the scan shift bench holds the reset across
   its own switch.
