@@ -75,8 +75,8 @@ bench and locked limits:
   pass. The random-start runs and the window snapshot proof pass in CI.
 - Hand-off: `HANDOFF_RUN=signoff-10 make handoff` from an empty HOME on the run's databases (runs/signoff-10.rst,
   section Hand-off).
-- CI: `.ci/run` passed 14 of 14 at 5c8a0a7 (the design of 0a22e21, which adds documents only) and at 1fa5553
-  (5.8 minutes).
+- CI: `.ci/run` passed 14 of 14 at 5c8a0a7 (the design of 0a22e21, which adds documents only) at 1fa5553
+  (5.8 minutes), and on the tag v1.2 from a fresh clone with an empty HOME (14 of 14, 8.0 minutes).
 
 ## Release 1.1
 
@@ -166,8 +166,8 @@ Closed:
 
 CI (`make ci`) passed from a fresh clone with an empty HOME at commits 700ac89 (19.5 minutes), cbd6e85
 (23.2 minutes), 87ae3d7 (25.4 minutes, beside a running `make signoff`), the tag v1.0 (2d60c60, 13.0 minutes),
-d4e37f9 (11.8 minutes), aec262e (13 of 13, 11.2 minutes, beside a running `make signoff`) and the tag v1.1 (b5ab06d,
-13 of 13, 11.0 minutes).
+d4e37f9 (11.8 minutes), aec262e (13 of 13, 11.2 minutes, beside a running `make signoff`), the tag v1.1 (b5ab06d,
+13 of 13, 11.0 minutes) and the tag v1.2 (88535cd, 14 of 14, 8.0 minutes).
 
 ## Building and testing
 
