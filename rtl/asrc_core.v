@@ -65,14 +65,28 @@ module asrc_core (
     endgenerate
 
     // CORE RESET
+    // The synchronized reset releases the transmit BCLK registers, and one edge later the rest of the core. The
+    // first BCLK pulse after a release is then two cycles long, as every later one.
+    wire pad_rst_n;
     wire core_rst_n;
+    reg  core_release;
 
     reset_sync u_reset_sync (
         .clk(clk),
         .rst_n(rst_n),
         .test_mode(test_mode),
-        .rst_n_out(core_rst_n)
+        .rst_n_out(pad_rst_n)
     );
+
+    always @(posedge clk or negedge pad_rst_n) begin
+        if (!pad_rst_n)
+            core_release <= 1'b0;
+        else
+            core_release <= 1'b1;
+    end
+
+    // In test mode the pin drives the core directly, as in the synchronizer.
+    assign core_rst_n = test_mode ? rst_n : core_release;
 
     // RECEIVE CLOCKS
     wire [5:0] rx_bclk;
@@ -474,6 +488,7 @@ module asrc_core (
     ) u_engine (
         .clk(clk),
         .rst_n(core_rst_n),
+        .pad_rst_n(pad_rst_n),
         .test_mode(test_mode),
         .cycle(cycle),
         .tick(tick),

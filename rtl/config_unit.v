@@ -99,10 +99,13 @@ module config_unit (
     reg [3:0]  irq_status;
     reg [5:0]  soft_mask;
     reg [4:0]  soft_count;
+    reg [5:0]  soft_pulse;
 
     assign gain = gain_register;
     assign lock_level = {unlock_shift, lock_shift};
-    assign soft_reset = (soft_count != 5'd0 && !test_mode) ? soft_mask : 6'd0;
+    // Each soft reset leaves a flip-flop of its own, because it also clears a receive BCLK domain asynchronously
+    // and decode logic could glitch. test_mode only gates it, as a constant.
+    assign soft_reset = test_mode ? 6'd0 : soft_pulse;
 
     // HOST WORD REGISTER
     // Every parser input is taken one cycle late, so their order is kept. The slot word is held by its
@@ -140,7 +143,7 @@ module config_unit (
     reg [15:0] packet_argument;
     reg [31:0] packet_crc;
     reg [1:0]  words_left;
-    reg        tick_without_word;
+    reg [1:0]  ticks_without_word;
     reg [31:0] data_first;
     reg [31:0] data_second;
 
@@ -152,9 +155,10 @@ module config_unit (
 
     assign packet_crc_next = crc_word((parse_state == PARSE_IDLE) ? CRC_START : packet_crc, host_word);
 
-    // A packet in progress is lost with port 0's reset or source, or after a second tick without a word.
+    // A packet in progress is lost with port 0's reset or source, or at the third tick without a word. Two
+    // ticks are 2,560 cycles apart, less than the gap between two words of a slow port 0.
     assign drop_packet = (parse_state != PARSE_IDLE) &
-                         (host_reset | host_lost | (host_tick & tick_without_word & ~host_valid));
+                         (host_reset | host_lost | (host_tick & (ticks_without_word == 2'd2) & ~host_valid));
 
     assign accept = (parse_state == PARSE_ACCEPT) & host_frame_start & ~drop_packet;
     assign known_opcode = (packet_opcode >= WRITE_ROUTE) & (packet_opcode <= READ_COEF);
@@ -178,6 +182,16 @@ module config_unit (
     assign commit_coef_write = commit & (pending_opcode == WRITE_COEF) & (pending_argument < 16'd512);
     assign commit_coef_read = commit & (pending_opcode == READ_COEF) & (pending_argument < 16'd512);
     assign commit_read = commit & (pending_opcode >= READ_REGISTER) & (pending_opcode <= READ_COEF);
+
+    // SOFT RESET PULSE
+    wire       soft_write;
+    wire [5:0] soft_mask_next;
+    wire [4:0] soft_count_next;
+
+    assign soft_write = commit_register_write & (pending_argument == SOFT_RESET_ADDRESS);
+    assign soft_mask_next = soft_write ? data_second[5:0] : soft_mask;
+    assign soft_count_next = soft_write ? 5'd16 :
+                             (commit_register_write | (soft_count == 5'd0)) ? soft_count : soft_count - 5'd1;
 
     assign route_write = commit & (pending_opcode == WRITE_ROUTE) & (pending_argument < 16'd96);
     assign route_address = pending_argument[6:0];
@@ -363,18 +377,18 @@ module config_unit (
             packet_argument <= 16'd0;
             packet_crc <= CRC_START;
             words_left <= 2'd0;
-            tick_without_word <= 1'b0;
+            ticks_without_word <= 2'd0;
             data_first <= 32'd0;
             data_second <= 32'd0;
         end else begin
             if (host_valid)
-                tick_without_word <= 1'b0;
+                ticks_without_word <= 2'd0;
             else if (host_tick & (parse_state != PARSE_IDLE))
-                tick_without_word <= 1'b1;
+                ticks_without_word <= ticks_without_word + 2'd1;
 
             if (drop_packet) begin
                 parse_state <= PARSE_IDLE;
-                tick_without_word <= 1'b0;
+                ticks_without_word <= 2'd0;
             end else begin
                 case (parse_state)
                     PARSE_IDLE: begin
@@ -438,6 +452,7 @@ module config_unit (
             irq_mask <= 4'hF;
             soft_mask <= 6'd0;
             soft_count <= 5'd0;
+            soft_pulse <= 6'd0;
         end else begin
             if (coef_done) begin
                 coef_write_active <= 1'b0;
@@ -457,16 +472,14 @@ module config_unit (
                         unlock_shift <= data_second[12:8];
                     end
                     PORT_ENABLE_ADDRESS: port_enable <= data_second[5:0];
-                    SOFT_RESET_ADDRESS: begin
-                        soft_mask <= data_second[5:0];
-                        soft_count <= 5'd16;
-                    end
                     default: begin
                     end
                 endcase
-            end else if (soft_count != 5'd0) begin
-                soft_count <= soft_count - 5'd1;
             end
+
+            soft_mask <= soft_mask_next;
+            soft_count <= soft_count_next;
+            soft_pulse <= (soft_count_next != 5'd0) ? soft_mask_next : 6'd0;
 
             irq_mask <= irq_mask_next;
         end

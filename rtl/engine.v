@@ -4,6 +4,7 @@ module engine #(
 ) (
     input  wire            clk,
     input  wire            rst_n,
+    input  wire            pad_rst_n,
     input  wire            test_mode,
     output wire [15:0]     cycle,
     output wire            tick,
@@ -360,6 +361,7 @@ module engine #(
     tx_port u_tx0 (
         .clk       (clk),
         .rst_n     (rst_n),
+        .pad_rst_n (pad_rst_n),
         .test_mode (test_mode),
         .bit_phase (bit_phase),
         .bit_count (bit_count),
@@ -373,6 +375,7 @@ module engine #(
     tx_port u_tx1 (
         .clk       (clk),
         .rst_n     (rst_n),
+        .pad_rst_n (pad_rst_n),
         .test_mode (test_mode),
         .bit_phase (bit_phase),
         .bit_count (bit_count),
@@ -386,6 +389,7 @@ module engine #(
     tx_port u_tx2 (
         .clk       (clk),
         .rst_n     (rst_n),
+        .pad_rst_n (pad_rst_n),
         .test_mode (test_mode),
         .bit_phase (bit_phase),
         .bit_count (bit_count),
@@ -399,6 +403,7 @@ module engine #(
     tx_port u_tx3 (
         .clk       (clk),
         .rst_n     (rst_n),
+        .pad_rst_n (pad_rst_n),
         .test_mode (test_mode),
         .bit_phase (bit_phase),
         .bit_count (bit_count),
@@ -412,6 +417,7 @@ module engine #(
     tx_port u_tx4 (
         .clk       (clk),
         .rst_n     (rst_n),
+        .pad_rst_n (pad_rst_n),
         .test_mode (test_mode),
         .bit_phase (bit_phase),
         .bit_count (bit_count),
@@ -425,6 +431,7 @@ module engine #(
     tx_port u_tx5 (
         .clk       (clk),
         .rst_n     (rst_n),
+        .pad_rst_n (pad_rst_n),
         .test_mode (test_mode),
         .bit_phase (bit_phase),
         .bit_count (bit_count),
@@ -441,12 +448,17 @@ module engine #(
     // Each bank read is tracked to its DOUT capture three cycles after its request register and must reach
     // a lane's sample register two cycles later, and nothing arrives that was not requested.
     // A random start can begin with the synchronized reset already released, so the check waits for a
-    // clock edge with reset low, after which every pipeline register holds a known value.
-    bit reset_acted = 1'b0;
+    // clock edge with reset low, after which every pipeline register holds a known value. A reset shorter
+    // than the pipeline clears the stages of requests made before it, which $past still sees, so the check
+    // also waits until five edges in a row have seen reset high.
+    bit       reset_acted = 1'b0;
+    bit [4:0] reset_history = 5'd0;
 
-    always @(posedge clk)
+    always @(posedge clk) begin
         if (!rst_n)
             reset_acted <= 1'b1;
+        reset_history <= {reset_history[3:0], rst_n};
+    end
 
     // Each lane's read bit and bank go through the crossbar's four stages beside its control, and the last
     // stage loads only while the lane clock runs, as the lane's sample register does.
@@ -498,8 +510,10 @@ module engine #(
                         arrival = 1'b1;
             end
 
-            assert property (@(posedge clk) disable iff (!rst_n || !reset_acted) read_done[bank] == $past(request_valid[bank], 3));
-            assert property (@(posedge clk) disable iff (!rst_n || !reset_acted) arrival == $past(request_valid[bank], 5));
+            assert property (@(posedge clk) disable iff (!rst_n || !reset_acted || !(&reset_history))
+                             read_done[bank] == $past(request_valid[bank], 3));
+            assert property (@(posedge clk) disable iff (!rst_n || !reset_acted || !(&reset_history))
+                             arrival == $past(request_valid[bank], 5));
         end
     endgenerate
 `endif

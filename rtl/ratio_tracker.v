@@ -220,6 +220,7 @@ module ratio_tracker (
     reg [33:0] correct_error;
     reg [33:0] correct_predicted;
     reg [5:0]  correct_reference;
+    reg [5:0]  correct_count;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -230,6 +231,7 @@ module ratio_tracker (
             correct_error <= 34'd0;
             correct_predicted <= 34'd0;
             correct_reference <= 6'd0;
+            correct_count <= 6'd0;
         end else begin
             correct_valid <= sum_valid;
             correct_port <= sum_port;
@@ -238,6 +240,7 @@ module ratio_tracker (
             correct_error <= sum_error;
             correct_predicted <= sum_predicted;
             correct_reference <= sum_reference;
+            correct_count <= sum_count;
         end
     end
 
@@ -311,6 +314,7 @@ module ratio_tracker (
     reg [33:0] advance_partial;      // R + S + (e >>> kp), W - D for a seed
     reg [23:0] advance_integral;
     reg [5:0]  advance_reference;
+    reg [5:0]  advance_count;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -321,6 +325,7 @@ module ratio_tracker (
             advance_partial <= 34'd0;
             advance_integral <= 24'd0;
             advance_reference <= 6'd0;
+            advance_count <= 6'd0;
         end else begin
             advance_valid <= correct_valid;
             advance_port <= correct_port;
@@ -329,13 +334,20 @@ module ratio_tracker (
             advance_partial <= correct_predicted + (correct_seed ? correct_error : error_kp);
             advance_integral <= correct_seed ? 24'd0 : integral_new;
             advance_reference <= correct_reference;
+            advance_count <= correct_count;
         end
     end
 
     // PHASE ADVANCE
+    // The integral term can carry R ahead of W - D. The newest tap is held just behind sample n, whose words
+    // are still arriving. A seed is always further behind, so it needs no test of its own.
+    wire [33:0] phase_sum;
+    wire [5:0]  phase_lead;
     wire [33:0] phase_new;
 
-    assign phase_new = advance_partial + {{10{advance_integral[23]}}, advance_integral};
+    assign phase_sum = advance_partial + {{10{advance_integral[23]}}, advance_integral};
+    assign phase_lead = phase_sum[33:28] - advance_count;
+    assign phase_new = phase_lead[5] ? phase_sum : {advance_count - 6'd1, 28'hFFF_FFFF};
 
     reg       depth_valid;
     reg [2:0] depth_port;

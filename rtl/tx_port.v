@@ -2,6 +2,7 @@
 module tx_port (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        pad_rst_n,      // released one edge before rst_n
     input  wire        test_mode,
     input  wire [2:0]  bit_phase,
     input  wire [8:0]  bit_count,
@@ -18,9 +19,11 @@ module tx_port (
     // BIT CLOCK
     // High in the cycles with bit phase 0 and 1, so it is set when the current phase is 4 or 0.
     // Every pad keeps its own register, so synthesis must not merge the six ports' equal copies.
+    // It leaves reset one edge before the time base does, so it is set at the edge that begins cycle 0
+    // from the reset value of the bit phase.
     (* keep *)
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n)
+    always @(posedge clk or negedge pad_rst_n) begin
+        if (!pad_rst_n)
             bclk <= 1'b0;
         else
             bclk <= (bit_phase == 3'd4) | (bit_phase == 3'd0);

@@ -116,9 +116,9 @@ reason = "the reset pin asserts asynchronously and is released through a reset_s
 
 [[crossing]]
 scheme = "reset"
-from = ["u_config.soft_count", "u_config.soft_mask"]
+from = ["u_config.soft_pulse"]
 modes = ["func"]
-reason = "a soft reset pulse from clk resets one receive port's BCLK domain through that domain's reset_sync"
+reason = "a soft reset pulse from one flip-flop per port in clk resets that receive port's BCLK domain through the domain's reset_sync"
 
 [[crossing]]
 scheme = "qualified"
