@@ -222,7 +222,8 @@ Resets
   as it falls, and every output is low while it is low.
 - Its release is synchronized in each domain, by ``reset_sync`` for ``clk``
   and by a two-stage synchronizer in each receive BCLK domain. The core counts
-  cycles from the second ``clk`` edge after the release. A receive domain leaves
+  cycles from the third ``clk`` edge after the release, one edge after the
+  transmit BCLK registers leave reset. A receive domain leaves
   reset two edges of its own BCLK after the release, so its source must run.
 - A soft reset clears one receive port without touching the rest (the
   interface note, section Resets).
@@ -418,27 +419,24 @@ Power-up
 
 1. Hold ``test_mode`` and ``scan_en`` low. Bring up the supplies and ``clk``
    with ``rst_n`` low. ``rst_n`` clears the chip as soon as it falls.
-2. Release ``rst_n``. The core counts cycles from the second ``clk`` edge after
+2. Release ``rst_n``. The core counts cycles from the third ``clk`` edge after
    the release, and the transmit ports start at once with frames of zeros.
 3. For the first 512 cycles (4.2 us) the chip clears its memories and loads the
    default kernel, a two-tap linear interpolator. Receive data is ignored until
    then.
 4. The first frame start of each port after that arms its tracker, and the next
    tick seeds it. The port locks at the fourth tick after the seed. With all
-   enabled sources running from the start, ``lock`` rises within 13,700 cycles
-   (about 112 us) of the release, and the lock-change flag raises ``irq``.
+   enabled sources running from the start, ``lock`` rises by the 13,732nd
+   rising edge of ``clk`` after the release (about 112 us), and the lock-change
+   flag raises ``irq``.
 5. Until a port locks, its channels output zero. Taps older than the seed read
    zero, so a 32-tap kernel settles 32 frames after the seed.
 
 Open items
 ------------
 
-The design is not signed off yet. Each miss stands in ``signoff/pending`` with
-its figure and cause. These items are known:
+These items are known:
 
-- The long testbench runs use the default kernel, and a dense kernel is loaded
-  only a few words at a time in the configuration run. Loading a full kernel
-  takes more frames than the testbench has time for.
 - The kit's slow-corner Liberty limits the load of ``sg13g2_IOPadOut30mA`` to
   2.63 pF, below the 10 pF board load of the output pads. Their delay tables
   reach 30 pF, so sign-off holds the pad pins to those tables instead.

@@ -71,10 +71,12 @@ off and ``rst_n`` reaches every register directly.
 
 With ``test_mode`` high and ``scan_en`` low, the receive ports sample FSYNC and
 SDIN on the rising edge of ``clk`` and the configuration channel works as in
-functional operation. Every clock gate is open, so the trackers stay at their
+functional operation, except that at most one packet may be accepted between
+two ticks. Port 0's frames are then 512 cycles long, so the host sends idle
+words between packets. Every clock gate is open, so the trackers stay at their
 reset values, and ``lock`` and the audio slots are not specified. The core's
-cycle count starts two cycles earlier, because ``rst_n`` bypasses its
-synchronizer.
+cycle count starts three cycles earlier, because ``rst_n`` bypasses its
+synchronizer and the register after it.
 
 ``irq`` and ``lock`` are levels for a host that reads them through its own
 synchronizers. A change is valid at the pin, into 10 pF, no later than two
@@ -109,9 +111,9 @@ Core time base
 --------------
 
 All core timing counts clock cycles of ``clk`` from the release of reset.
-``rst_n`` passes a two-stage synchronizer. The cycle that begins at the m-th
-rising edge of ``clk`` after ``rst_n`` rises has the cycle number
-``g = m - 2``. Cycle numbers are kept modulo 2^16 where they are stored.
+``rst_n`` passes a two-stage synchronizer and one more register. The cycle that
+begins at the m-th rising edge of ``clk`` after ``rst_n`` rises has the cycle
+number ``g = m - 3``. Cycle numbers are kept modulo 2^16 where they are stored.
 
 The core frame is 2,560 cycles. Core frame ``k`` holds the cycles
 ``2560 * k`` to ``2560 * k + 2559``, and ``cyc = g mod 2560`` is the position in
@@ -404,6 +406,8 @@ counted after the tick. For each port:
        e = signed34(W - D - (R + S))
        I = sat24(I + (e >>> ki))
        R = (R + S + (e >>> kp) + I) mod 2^34
+       if signed_diff(R >> 28, n) >= 0:            # sample n is still arriving
+           R = ((n << 28) - 1) mod 2^34
        depth = min(32, depth + signed_diff(R >> 28, R_old >> 28))
        S = ceil(2560 * 2^36 / period)                  # for the next tick
        if |e| >= 2^(28 - unlock_shift):
@@ -416,6 +420,10 @@ counted after the tick. For each port:
 
 The error compares the write position with the phase that the step alone would
 give at this tick (``R + S``), so a port whose step is exact sees ``e = 0``.
+The integral term can hold ``R`` ahead of ``W - D``, so the newest tap is held
+at sample ``n - 1`` when ``R`` would reach sample ``n``. A seed gives
+``R = W - D``, which is always behind. A source may restart at any phase, and
+every value of ``GAIN`` and ``LOCK_LEVEL`` is legal.
 ``signed34`` takes the value modulo 2^34 into [-2^33, 2^33). ``signed_diff(a,
 b)`` is ``(a - b) mod 64`` taken into [-32, 32). ``sat24`` clamps to
 [-2^23, 2^23 - 1]. For a shift above 28 a limit ``2^(28 - shift)`` lies below
@@ -440,7 +448,9 @@ since the port was last seeded are therefore filtered.
 
 **Lock pin.** ``lock`` is high while every enabled port is locked. It changes
 only at the start of the cycle with ``cyc = 929``, once every tracker has finished
-its tick update.
+its tick update. A soft reset clears the port's ``locked`` after that tick's
+update, so ``lock`` follows at ``cyc = 929`` of the next frame, and the
+lock-change flag is not set for it.
 
 Filter
 ------
@@ -479,7 +489,8 @@ All six transmit ports share one frame. ``tx*_bclk`` is high in the cycles with
 each bit period ``b = cyc / 5``. ``tx*_sdout`` and ``tx*_fsync`` change at the
 falling edge of ``clk`` in the cycle with ``cyc mod 5 = 2`` and carry the bit
 of the next bit period, so at the pins they change 4 to 5 ns after BCLK falls.
-``tx*_fsync`` is high for bit period 0 of each frame.
+``tx*_fsync`` is high for bit period 0 of each frame. The first BCLK pulse after
+reset is in cycles 0 and 1, and ``tx*_fsync`` stays low in transmit frame 0.
 
 Output slot ``o = 16 * Q + s`` of transmit frame ``k + 1`` carries
 
@@ -490,7 +501,8 @@ Output slot ``o = 16 * Q + s`` of transmit frame ``k + 1`` carries
    the configuration response word, for o = 15
 
 where ``y`` is from the window of frame ``k`` and ``route`` is the routing table
-when the slot is fetched. The routing table holds 96 entries of 7 bits, and
+when the slot is fetched. Slot ``s`` of port ``Q`` is fetched in cycle
+``160 * s - 24 + Q``, and slot 0 in cycle ``2536 + Q`` of the frame before. The routing table holds 96 entries of 7 bits, and
 ``route[o] = o`` after reset. Before the first window after reset, every slot
 carries zero.
 
@@ -568,8 +580,10 @@ unknown opcode). The word after the data is the check word. When it matches, the
 packet is accepted. When it does not, the packet is dropped, the CRC error flag
 is set and the parser returns to idle, so the next word is again looked at as a
 possible header. A packet in progress is also dropped, with the lost-word flag,
-when port 0 is reset or loses its source, or when two ticks pass without a new
-word. Data words may hold any value, the marker too.
+when port 0 is reset or loses its source, or at the third tick without a new
+word. A word presented in a tick's cycle counts as before the tick. Two ticks
+would be shorter than the longest gap between two words of a port 0 at
+-500 ppm. Data words may hold any value, the marker too.
 
 **When a command takes effect.** A packet is accepted within 64 cycles after
 the time stamp of the port 0 frame start that follows its check word. Writes
@@ -582,7 +596,8 @@ in slot 15 of the transmit frame in which that tick falls (slot 15 is sent in
 cycles 2400 to 2559 of the frame), one word per frame. Slot 15 carries zero
 while no answer is being sent. An answer's header repeats the opcode and
 argument of the read. A read that arrives while an answer is still being sent is
-dropped with the command error flag. An unknown opcode with a good
+dropped with the command error flag. An answer has been sent once its last word
+is taken for slot 15, in cycle 2,380 of its last frame. An unknown opcode with a good
 check word also sets the command error flag.
 
 Registers
@@ -648,13 +663,16 @@ Registers
      - read
    * - 0x20 + P
      - ``PHASE_ERROR_P``
-     - 31:0 ``e >>> 2`` of port P at the last tick
+     - 31:0 ``e >>> 2`` of port P at the last tick, kept at a source loss, 0
+       after a soft reset
      - 0
      - read
 
-Reads of other addresses return zero. ``irq`` is high while
+Bits and addresses that the table does not name read as zero, and writes to
+them and to read-only registers are ignored. ``irq`` is high while
 ``IRQ_STATUS & IRQ_MASK`` is not zero. The lock-change flag is set at a tick at
-which any port's ``locked`` changes. A write of ``kf`` takes effect at its
+which any port's ``locked`` changes. A flag set at the tick of a write that
+clears it stays set. A write of ``kf`` takes effect at its
 tick like any other write. ``kp``, ``ki``, ``lock_shift`` and ``unlock_shift``
 are copied into the trackers at the end of each tick update, so a write of
 ``GAIN`` or ``LOCK_LEVEL`` changes them from the next tick's update on.
@@ -710,7 +728,8 @@ Where requests meet
        and fetches in frame ``k + 1`` use different halves.
    * - the routing table
      - a route write and a fetch of the same slot
-     - the write takes effect at its tick; fetches before it use the old entry
+     - the write takes effect at its tick; fetches before it use the old entry,
+       so a route written at a tick is used from slot 6 of that transmit frame
    * - a tracker
      - a frame start and a tick in the same cycle
      - the tick sees the state before the frame start

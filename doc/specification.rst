@@ -238,12 +238,19 @@ Read margin
 
 The newest tap must not be a sample that is still arriving. Sample n − 1 of a
 port is complete when its frame start n arrives, and a tracked port has
-T − ts_last < 2,600 cycles at each tick. So W < n + 2,600 / 2,560 = n + 1.016
-and R = W − 1.125 < n − 0.109. The newest tap is sample n − 1 or older, with
-about 0.11 frame (280 cycles) to spare. A frame start that comes late either
-trips the timeout at the tick before it arrives, or comes soon enough that the
-corrected R still stays behind the newest complete sample. The check is made
-at ticks only, because R changes only there.
+T − ts_last < 2,600 cycles at each tick. So W < n + 2,600 / 2,560 = n + 1.016,
+and a seed gives R = W − 1.125 < n − 0.109, with about 0.11 frame (280 cycles)
+to spare.
+
+Tracking does not keep R at W − D. The loop and the integral term can hold R
+ahead of it by up to the unlock threshold, a quarter frame at the reset
+``LOCK_LEVEL`` and a whole frame with ``unlock_shift`` 0, for instance after a
+source restarts at another phase while ``ki`` is 0. We therefore bound R at
+every tick update: when its integer part would reach n, R is set to
+(n << 28) − 1, the last phase of sample n − 1. The newest tap is then sample
+n − 1 or older at every tick, for every register value and source phase. The
+bound acts only on such a transient, and the loop pulls R back behind it. R
+changes only at ticks, so the rule holds in every window.
 
 Fixed latency
 -------------
@@ -424,14 +431,18 @@ Resets
 
 - ``rst_n`` asserts asynchronously and is released synchronously in each
   domain, by ``reset_sync`` for the core and by a two-stage synchronizer in
-  each receive BCLK domain. The core counts cycles from the second ``clk`` edge
-  after release.
+  each receive BCLK domain. The synchronized reset releases the transmit BCLK
+  registers, and one register later the rest of the core, so the first BCLK
+  pulse is as long as every later one. The core counts cycles from the third
+  ``clk`` edge after release.
 - For 512 cycles after release ``init_sequencer`` writes zeros into the six
   banks and the transmit buffer and a default kernel (a two-tap linear
   interpolator on taps 0 and 1) into the coefficient table, all in parallel.
   Receive events before the end of initialization are dropped, so nothing
   depends on power-up memory contents, in silicon or in simulation.
-- A soft reset of receive port P is a self-timed pulse of 16 core cycles. It
+- A soft reset of receive port P is a self-timed pulse of 16 core cycles from
+  a flip-flop of its own, because it clears the port's BCLK domain
+  asynchronously and a pulse from decode logic could glitch. It
   holds the port's BCLK domain, its core-side events and its tracker in reset.
   The port accepts no data while in reset, its channels output zero until it
   locks again, and the other ports, tables and registers are not touched. For

@@ -114,7 +114,7 @@ insertion delay of its subtree.
    * - ``config_unit``
      - ``u_parser_gate``
      - parser state, opcode, argument, CRC, word count, data words
-     - 121
+     - 122
      - ``host_valid``, ``host_tick``, ``host_frame_start``, ``host_reset``,
        ``host_lost``
    * - ``config_unit``
@@ -124,9 +124,9 @@ insertion delay of its subtree.
      - ``tick``, ``host_frame_start``
    * - ``config_unit``
      - ``u_register_gate``
-     - gain, lock levels, ``port_enable``, ``irq_mask``, soft reset mask and
-       count, coefficient access flags
-     - 45
+     - gain, lock levels, ``port_enable``, ``irq_mask``, soft reset mask,
+       count and pulse, coefficient access flags
+     - 51
      - ``commit``, ``coef_done``, ``soft_count`` not 0
    * - ``config_unit``
      - ``u_answer_gate``
