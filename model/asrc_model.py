@@ -13,6 +13,7 @@ PULSE_CYCLES = 16
 ACCEPT_CYCLES = 64
 LOSS_CYCLES = 2600
 CYCLE_MASK = 0xFFFF
+CYCLE0_EDGE = 3                         # m of the edge that starts cycle 0
 
 # Slot words reach the core a few cycles after their bit 0 edge, and the exact
 # cycle is not specified, so every rule that compares a word's arrival with
@@ -251,14 +252,16 @@ class CoreClock:
         return self.first_edge + index * CLK_PERIOD
 
     def cycle_start(self, g):
-        return self.edge_time(g + self.first_after_release + 1)
+        return self.edge_time(g + self.first_after_release + CYCLE0_EDGE - 1)
 
+    # ts = g(e) + 1 for the first edge e after the time
     def time_stamp(self, time):
         if time < self.first_edge:
             following = 0
         else:
             following = (time - self.first_edge) // CLK_PERIOD + 1
-        return following - self.first_after_release
+        m = following - self.first_after_release + 1
+        return m - CYCLE0_EDGE + 1
 
 
 class BitClock:
@@ -472,7 +475,7 @@ class AsrcModel:
             BitClock(param[PARAM_PERIOD + p], param[PARAM_PHASE + p], param[PARAM_STOP + p],
                      param[PARAM_RESTART + p], param[PARAM_RESTART_MODE + p])
             for p in range(PORTS)]
-        self.end_cycle = param[PARAM_CYCLES] - 2
+        self.end_cycle = param[PARAM_CYCLES] - CYCLE0_EDGE
         self.nfi = param[PARAM_NFI]
 
         # state after reset

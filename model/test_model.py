@@ -181,8 +181,9 @@ def check_port_enable(check):
 def check_clock(check):
     clock = asrc.CoreClock(1017, 100000)
     check.equal('first edge after release', clock.first_after_release, 13)
-    check.equal('start of cycle 0', clock.cycle_start(0), 1017 + 14 * 8138)
-    check.equal('time stamp of an edge in cycle -1', clock.time_stamp(110000), 1)
+    check.equal('start of cycle 0', clock.cycle_start(0), 1017 + 15 * 8138)
+    check.equal('time stamp of an edge in cycle -2', clock.time_stamp(110000), 0)
+    check.equal('time stamp of an edge in cycle 0', clock.time_stamp(1017 + 15 * 8138 + 4069), 2)
     bits = asrc.BitClock(40690, 1000, 0, 0, 0)
     check.equal('bit clock edges', bits.edges_after(1000, 2), [41690, 82380])
 

@@ -9,6 +9,7 @@ module asrc_chip_tb;
   localparam int EXPECT_WORDS = 97 * MAX_FRAMES;
   localparam int SHOWN_MISMATCHES = 10;
   localparam int SHOWN_ERRORS = 20;
+  localparam int CYCLE0_EDGE = 3;         // m of the clk edge that starts core cycle 0
 
   logic [31:0] param [0:PARAM_WORDS-1];
   logic [31:0] stim [0:STIM_WORDS-1];
@@ -482,13 +483,13 @@ module asrc_chip_tb;
     clock_seen <= 1'b1;
     if (rst_n) begin
       clock_edges <= clock_edges + 1;
-      if (clock_edges == 1)
+      if (clock_edges == CYCLE0_EDGE - 1)
         cycle0_ps <= now_ps();
     end
   end
 
   function automatic bit judging();
-    return loaded && rst_n && segment > 0 && clock_edges >= 7;
+    return loaded && rst_n && segment > 0 && clock_edges >= CYCLE0_EDGE;
   endfunction
 
   // In test mode the core time base is taken from the first transmit FSYNC, which opens frame 1.
@@ -497,21 +498,41 @@ module asrc_chip_tb;
   endfunction
 
   // TRANSMIT CLOCKS
-  // Sample mid-cycle, where every BCLK shows the level of its whole cycle.
+  // Sample mid-cycle, where every BCLK shows the level of its whole cycle. Outside test mode the count runs from
+  // every release, so the cycles before cycle 0 and a short first pulse are checked too.
   always @(negedge clk) begin
-    if (timed()) begin
-      longint cycle;
-      logic high;
-      cycle = (now_ps() - cycle0_ps) / clock_period_ps;
-      high = cycle % 5 < 2;
-      for (int q = 0; q < 6; q++) begin
-        if (tx_bclk[q] !== high) begin
-          pin_errors++;
-          report_error($sformatf("tx%0d_bclk is %b in cycle %0d, expected %b", q, tx_bclk[q], cycle, high));
-        end
+    if (loaded && clock_seen && !test_run) begin
+      if (!rst_n)
+        check_reset_outputs();
+      else
+        check_bclk(clock_edges - CYCLE0_EDGE);
+    end else if (test_run && timed())
+      check_bclk((now_ps() - cycle0_ps) / clock_period_ps);
+  end
+
+  always @(posedge clk) begin
+    if (loaded && clock_seen && !test_run && !rst_n)
+      check_reset_outputs();
+  end
+
+  function automatic void check_bclk(input longint cycle);
+    logic high;
+    high = cycle >= 0 && cycle % 5 < 2;
+    for (int q = 0; q < 6; q++) begin
+      if (tx_bclk[q] !== high) begin
+        pin_errors++;
+        report_error($sformatf("tx%0d_bclk is %b in cycle %0d, expected %b", q, tx_bclk[q], cycle, high));
       end
     end
-  end
+  endfunction
+
+  function automatic void check_reset_outputs();
+    if (tx_bclk !== 6'b0 || tx_fsync !== 6'b0 || tx_sdout !== 6'b0) begin
+      pin_errors++;
+      report_error($sformatf("with rst_n low tx_bclk is %b, tx_fsync %b, tx_sdout %b, expected all low",
+                             tx_bclk, tx_fsync, tx_sdout));
+    end
+  endfunction
 
   // SCAN OUTPUTS
   // Outside test mode every scan_out pin is low from the first clk edge on, in reset too. Only the first
