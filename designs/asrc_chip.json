@@ -88,6 +88,10 @@
       "+case=workload",
       "+case=config",
       "+case=reset_core",
+      "+case=reset_pulse1",
+      "+case=reset_pulse2",
+      "+case=reset_pulse3",
+      "+case=reset_power_up",
       "+case=soft_reset",
       "+case=stop_restart",
       "+case=skew",

@@ -25,8 +25,8 @@ verilator --binary --timing --timescale 1ns/1ps \
 # Extra plusargs come from BENCH_ARGS, for example +verilator+rand+reset+2
 # +verilator+seed+5 for a random start like the gate-level runs.
 cases=("$@")
-[ ${#cases[@]} -eq 0 ] && cases=(workload config reset_core soft_reset stop_restart skew gains
-  dense dense_soft_reset dense_stop_restart dense_workload test_mode)
+[ ${#cases[@]} -eq 0 ] && cases=(workload config reset_core reset_pulse1 reset_pulse2 reset_pulse3 reset_power_up
+  soft_reset stop_restart skew gains dense dense_soft_reset dense_stop_restart dense_workload test_mode)
 failed=0
 cd "$root"
 for name in "${cases[@]}"; do

@@ -621,6 +621,93 @@ def case_reset_core(out_dir, lanes):
     return finish_case('reset_core', param, stim, lanes, lock + 2, last_frame, out_dir, notes)
 
 
+# SHORT RESETS
+# rst_n falls 1 ns before a rising edge of clk and rises 1 ns after the last one it spans. Each case resets in
+# the window of a frame after every port has locked, while the lanes read the banks, and compares the run after
+# the release.
+WINDOW_START = 960
+SHORT_MARGIN = 1001
+
+
+def case_reset_pulse1(out_dir, lanes):
+    return short_reset_case(out_dir, lanes, 'reset_pulse1', 1, 1000, [40682, 40700, 40672, 40706, 40688, 40694], 12)
+
+
+def case_reset_pulse2(out_dir, lanes):
+    return short_reset_case(out_dir, lanes, 'reset_pulse2', 2, 1701, [40696, 40674, 40708, 40680, 40690, 40702], 13)
+
+
+def case_reset_pulse3(out_dir, lanes):
+    return short_reset_case(out_dir, lanes, 'reset_pulse3', 3, 2400, [40676, 40704, 40686, 40670, 40710, 40692], 14)
+
+
+def short_reset_case(out_dir, lanes, name, edges, window_cycle, periods, seed):
+    window = (WINDOW_START, WINDOW_START + asrc.CHANNELS * asrc.TAPS // lanes - 1)
+    starts = [600, 680, 760, 840, 560, 720]
+    param = base_param(periods)
+    early = core_clock(param)
+
+    # The ports keep running through the reset, so their place in the first run follows from the second.
+    # The reset goes into the first frame whose window reads with every port locked.
+    for lock_frame in range(3, 9):
+        first = early.cycle_start(lock_frame * asrc.FRAME_CYCLES + window_cycle + 1)
+        param[asrc.PARAM_RESET_ASSERT] = first - SHORT_MARGIN
+        param[asrc.PARAM_RESET_RELEASE] = first + (edges - 1) * asrc.CLK_PERIOD + SHORT_MARGIN
+        clock = core_clock(param)
+        for port in range(asrc.PORTS):
+            param[asrc.PARAM_PHASE + port] = phase_for_frame(periods[port], edge_for_stamp(clock, starts[port]))
+        before = list(param)
+        before[asrc.PARAM_RESET_ASSERT] = 0
+        before[asrc.PARAM_RESET_RELEASE] = 0
+        before[asrc.PARAM_CYCLES] = asrc.FRAME_CYCLES * (lock_frame + 1)
+        probe_stim, _ = new_stimulus(before, seed)
+        probe = run_model(before, probe_stim, lanes)
+        if any(all(state['locked'] for state in record['ports']) for record in probe.ticks):
+            break
+    else:
+        raise CaseError('%s: ports not locked before the reset' % name)
+
+    last_frame = 8
+    param[asrc.PARAM_CYCLES] = asrc.FRAME_CYCLES * (last_frame + 1) + 40
+    stim, _ = new_stimulus(param, seed)
+    model = run_model(param, stim, lanes)
+    lock = all_locked_frame(model)
+    last_frame = lock + 2
+    spanned = [g for g in range(lock_frame * asrc.FRAME_CYCLES, (lock_frame + 1) * asrc.FRAME_CYCLES)
+               if param[asrc.PARAM_RESET_ASSERT] < early.cycle_start(g) < param[asrc.PARAM_RESET_RELEASE]]
+    require(len(spanned) == edges, '%s: rst_n spans %d edges' % (name, len(spanned)))
+    cycles = [g % asrc.FRAME_CYCLES for g in spanned]
+    require(window[0] <= min(cycles) and max(cycles) <= window[1], '%s: reset outside the window' % name)
+    notes = ['first run locked at frame %d, rst_n low from %d ps to %d ps across the edges of cyc %s of frame %d'
+             % (all_locked_frame(probe), param[asrc.PARAM_RESET_ASSERT], param[asrc.PARAM_RESET_RELEASE],
+                ' '.join(map(str, cycles)), lock_frame),
+             'locked again at frame %d after the release' % lock]
+    return finish_case(name, param, stim, lanes, 1, last_frame, out_dir, notes)
+
+
+# The clock starts late, after every receive BCLK has risen with rst_n low, so that only the clk domain sees a
+# short reset.
+def case_reset_power_up(out_dir, lanes):
+    edges = 2
+    periods = [40688, 40676, 40702, 40694, 40670, 40708]
+    param = base_param(periods)
+    param[asrc.PARAM_CLK_FIRST] = RELEASE - SHORT_MARGIN - (edges - 1) * asrc.CLK_PERIOD
+    clock = core_clock(param)
+    require(clock.first_after_release == edges, 'reset_power_up: rst_n spans %d edges' % clock.first_after_release)
+    starts = [560, 880, 640, 800, 720, 600]
+    for port in range(asrc.PORTS):
+        param[asrc.PARAM_PHASE + port] = phase_for_frame(periods[port], edge_for_stamp(clock, starts[port]), 0)
+    require(max(periods) < param[asrc.PARAM_CLK_FIRST],
+            'reset_power_up: a receive BCLK first rises after the clock starts')
+    last_frame = 8
+    param[asrc.PARAM_CYCLES] = asrc.FRAME_CYCLES * (last_frame + 1) + 40
+    stim, _ = new_stimulus(param, 15)
+    lock = all_locked_frame(run_model(param, stim, lanes))
+    notes = ['clk starts at %d ps, rst_n rises at %d ps after %d edges'
+             % (param[asrc.PARAM_CLK_FIRST], RELEASE, edges)]
+    return finish_case('reset_power_up', param, stim, lanes, 1, lock + 2, out_dir, notes)
+
+
 # SOFT_RESET
 def case_soft_reset(out_dir, lanes, name='soft_reset', kernel=None):
     periods = [40690, 40686, 40700, 40678, 40706, 40672]
@@ -1019,6 +1106,10 @@ CASES = {
     'dense_workload': case_dense_workload,
     'config': case_config,
     'reset_core': case_reset_core,
+    'reset_pulse1': case_reset_pulse1,
+    'reset_pulse2': case_reset_pulse2,
+    'reset_pulse3': case_reset_pulse3,
+    'reset_power_up': case_reset_power_up,
     'soft_reset': case_soft_reset,
     'stop_restart': case_stop_restart,
     'skew': case_skew,
