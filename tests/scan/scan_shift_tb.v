@@ -27,9 +27,11 @@ reg [31:0] state;
 
 `ifdef CHIP_LEVEL
 `define CORE_RESET dut.u_core.core_rst_n
+`define PAD_RESET dut.u_core.pad_rst_n
 asrc_chip dut (
 `else
 `define CORE_RESET dut.core_rst_n
+`define PAD_RESET dut.pad_rst_n
 asrc_core dut (
 `endif
     .clk(clk), .rst_n(1'b1),
@@ -128,10 +130,11 @@ initial begin
     clock_enable = 1'b0;
     #40;
 
-    // Hold the core reset high across the test_mode switch. The bypass mux of the reset synchronizer has a static
-    // hazard when its select falls, and a zero-delay simulation passes it as a zero-width reset that clears every
-    // chain.
+    // Hold the core reset high across the test_mode switch. The bypass muxes of the reset synchronizer and of the
+    // register after it have a static hazard when their select falls, and a zero-delay simulation passes it as a
+    // zero-width reset that clears every chain.
     force `CORE_RESET = 1'b1;
+    force `PAD_RESET = 1'b1;
     test_mode = 1'b0;
     #40;
     if (scan_out !== 4'b0000) begin
@@ -141,6 +144,7 @@ initial begin
     test_mode = 1'b1;
     #40;
     release `CORE_RESET;
+    release `PAD_RESET;
     if (scan_out !== 4'b1111) begin
         $display("gate: scan_out %b with test_mode high again, expected 1111", scan_out);
         gate_errors = gate_errors + 1;
