@@ -12,6 +12,7 @@ INIT_CYCLES = 512
 PULSE_CYCLES = 16
 ACCEPT_CYCLES = 64
 LOSS_CYCLES = 2600
+LOST_TICKS = 3
 CYCLE_MASK = 0xFFFF
 
 # Slot words reach the core a few cycles after their bit 0 edge, and the exact
@@ -363,6 +364,10 @@ class Tracker:
         self.integral = saturate(self.integral + (error >> ki), 24)
         old = self.read_phase
         self.read_phase = (predicted + (error >> kp) + self.integral) & PHASE_MASK
+        # The integral can hold R ahead of W - D while the port stays locked, so R is held below the
+        # sample that is still arriving.
+        if index_diff(self.read_phase >> 28, n) >= 0:
+            self.read_phase = ((n << 28) - 1) & PHASE_MASK
         self.depth = min(DEPTH_MAX, self.depth + index_diff(self.read_phase >> 28, old >> 28))
         self.step = ceil_div(FRAME_CYCLES << 36, self.period)
         # Compared as |e| * 2^shift against 2^28, because a shift above 28 puts the limit below one unit.
@@ -395,12 +400,16 @@ class ConfigParser:
         self.expected = 0
         self.ticks_waiting = 0
         self.last_word_cycle = None
+        self.timeout_tick = None
         self.pending = None
 
     def word(self, value, cycle):
         if self.pending is not None:
             raise AmbiguousCase('cycle %d: configuration word before the frame start that accepts the last packet'
                                 % cycle)
+        if cycle == self.timeout_tick or (self.words and self.ticks_waiting == LOST_TICKS - 1
+                                          and self.model.next_tick(cycle + 1) - cycle <= WORD_SPREAD):
+            raise AmbiguousCase('cycle %d: configuration word meets the tick that drops its packet' % cycle)
         self.ticks_waiting = 0
         self.last_word_cycle = cycle
         if not self.words:
@@ -436,11 +445,13 @@ class ConfigParser:
         if not self.words:
             return
         self.ticks_waiting += 1
-        if self.ticks_waiting < 2:
+        if self.ticks_waiting < LOST_TICKS:
             return
-        if self.last_word_cycle is not None and T - FRAME_CYCLES - self.last_word_cycle <= WORD_SPREAD:
+        first_tick = T - (LOST_TICKS - 1) * FRAME_CYCLES
+        if self.last_word_cycle is not None and first_tick - self.last_word_cycle <= WORD_SPREAD:
             raise AmbiguousCase('cycle %d: lost-word timeout counts a tick that met a word' % T)
-        self.drop(T, 'two ticks without a word')
+        self.timeout_tick = T
+        self.drop(T, 'three ticks without a word')
 
     def drop(self, cycle, reason):
         if self.pending is not None:

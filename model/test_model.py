@@ -91,6 +91,57 @@ def check_tracker(check):
     check.equal('locked after loss', tracker.locked, 0)
 
 
+def check_read_bound(check):
+    # An early frame start and a read phase pushed a frame ahead put the updated phase past sample n.
+    gains = (4, 9, 6, 2)
+    tracker = asrc.Tracker()
+    tracker.frame_start(596, 4)
+    tracker.tick(896, 5, gains)
+    tracker.frame_start(896 + 2560 - 2500, 4)
+    tracker.read_phase = 0x3FE00078 + (1 << 28) + (1 << 24)
+    check.equal('early frame start tracks', tracker.tick(896 + 2560, 6, gains), 'track')
+    check.equal('error of the early frame start', tracker.error, -54525072)
+    check.equal('read phase held below sample 6', tracker.read_phase, (6 << 28) - 1)
+    check.equal('depth from the held phase', tracker.depth, -1)
+
+    tracker = asrc.Tracker()
+    tracker.frame_start(596, 4)
+    tracker.tick(896, 5, gains)
+    tracker.frame_start(896 + 2560 - 2500, 4)
+    tracker.tick(896 + 2560, 6, gains)
+    check.equal('read phase behind the bound is kept', tracker.read_phase, 0x50C2E0B0)
+
+
+def parser_words(events):
+    model = asrc.AsrcModel([0] * asrc.PARAM_WORDS, [])
+    try:
+        for kind, cycle, value in events:
+            if kind == 'word':
+                model.parser.word(value, cycle)
+            else:
+                model.parser.tick(cycle)
+    except asrc.AmbiguousCase:
+        return 'ambiguous'
+    return [p['status'] for p in model.packets], model.registers[asrc.REG_IRQ_STATUS]
+
+
+def check_lost_word(check):
+    header = asrc.host_packet(asrc.OP_WRITE_COEF, 5, [1, 2])[0]
+    ticks = [('tick', 896 + 2560 * k, None) for k in range(5)]
+    check.equal('two ticks without a word keep the packet',
+                parser_words([('word', 100, header)] + ticks[:2]), ([], 0))
+    check.equal('third tick without a word drops the packet',
+                parser_words([('word', 100, header)] + ticks[:3]), (['lost: three ticks without a word'], 4))
+    check.equal('a word resets the count',
+                parser_words([('word', 100, header)] + ticks[:2] + [('word', 5000, 1)] + ticks[2:4]), ([], 0))
+    check.equal('a word in the cycle of a tick counts as a word',
+                parser_words([('word', 100, header)] + ticks[:2] + [('word', 3456, 1)] + ticks[2:4]), ([], 0))
+    check.equal('dropping tick that counts a word near the first tick',
+                parser_words([('word', 890, header)] + ticks[:3]), 'ambiguous')
+    check.equal('word just before the dropping tick',
+                parser_words([('word', 100, header)] + ticks[:2] + [('word', 6010, 1)]), 'ambiguous')
+
+
 def tracked_with_error(error, lock_shift, unlock_shift):
     tracker = asrc.Tracker()
     tracker.frame_start(596, 4)
@@ -219,6 +270,8 @@ def main():
     check_banks(check)
     check_tracker(check)
     check_limits(check)
+    check_read_bound(check)
+    check_lost_word(check)
     check_loop_settings(check)
     check_port_enable(check)
     check_clock(check)

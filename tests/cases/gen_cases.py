@@ -721,7 +721,7 @@ def case_stop_restart(out_dir, lanes, name='stop_restart', kernel=None):
     stopped, paused = 3, 4
 
     # port 0: the header of a route write is its last word before a tick, and a 300-cycle pause in the
-    # next frame holds the data word back past the following tick. Frame starts 24 cycles before the tick
+    # next frame holds the data word back past the following tick, which must not drop the packet. Frame starts 24 cycles before the tick
     # keep that second tick inside the 2,600-cycle source-loss limit.
     header_frame = 9
     period = periods[0]
@@ -730,8 +730,8 @@ def case_stop_restart(out_dir, lanes, name='stop_restart', kernel=None):
     param[asrc.PARAM_STOP] = edge + 100 * period + period // 2 + 2
     param[asrc.PARAM_RESTART] = (param[asrc.PARAM_STOP] + 300 * asrc.CLK_PERIOD) // 2 * 2
     param[asrc.PARAM_RESTART_MODE] = 1
-    lost_packet = asrc.host_packet(asrc.OP_WRITE_ROUTE, 34, [20])
-    require(lost_packet[-1] >> 24 != asrc.HOST_MARKER, 'stop_restart: check word holds the marker')
+    paused_packet = asrc.host_packet(asrc.OP_WRITE_ROUTE, 34, [20])
+    require(paused_packet[-1] >> 24 != asrc.HOST_MARKER, 'stop_restart: check word holds the marker')
 
     # port 3: BCLK stops inside slot 4 of frame 6 and restarts a new frame about 20.9 frames later, after
     # the PORT_ENABLE writes below
@@ -752,7 +752,7 @@ def case_stop_restart(out_dir, lanes, name='stop_restart', kernel=None):
     last_frame = 36
     param[asrc.PARAM_CYCLES] = asrc.FRAME_CYCLES * (last_frame + 1) + 40
     stim, nfi = new_stimulus(param, 5)
-    place_config_words(stim, nfi, lost_packet, header_frame)
+    place_config_words(stim, nfi, paused_packet, header_frame)
 
     # PORT_ENABLE: port 3 is disabled, enabled and disabled again while it has no source, locks again while
     # disabled after an IRQ_STATUS clear, and is enabled once more. After its pause, port 0's frame starts
@@ -776,11 +776,11 @@ def case_stop_restart(out_dir, lanes, name='stop_restart', kernel=None):
     model = run_model(param, stim, lanes, kernel)
 
     notes = []
-    dropped = [p for p in model.packets if p['words'][0] == lost_packet[0]]
-    require([p['status'] for p in dropped] == ['lost: two ticks without a word'],
-            'stop_restart: port 0 packet not dropped after two ticks')
-    notes.append('port 0 pauses for 300 cycles after the header of a route write, the packet is dropped at tick %d'
-                 % dropped[0]['accept_cycle'])
+    held = [p for p in model.packets if p['words'][0] == paused_packet[0]]
+    require([p['status'] for p in held] == ['accepted'],
+            'stop_restart: port 0 packet not accepted after two ticks without a word')
+    notes.append('port 0 pauses for 300 cycles after the header of a route write, two ticks pass without a word '
+                 'and the packet is committed at tick %d' % held[0]['commit_tick'])
     lost = [t for t in model.ticks if t['actions'][stopped] == 'lost']
     require(lost, 'stop_restart: port %d never lost' % stopped)
     lost_tick = lost[0]
@@ -809,7 +809,7 @@ def case_stop_restart(out_dir, lanes, name='stop_restart', kernel=None):
     # PORT_ENABLE at the pins: lock follows the enabled ports from each write's tick, while irq follows the
     # lock-change flag, which port 3 sets when it locks again although it is disabled
     sequence = [disable, enable_read, enable, disable, clear, enable]
-    found = [p for p in model.packets if p['status'] == 'accepted']
+    found = [p for p in model.packets if p['status'] == 'accepted' and p['words'] != paused_packet]
     require([p['words'] for p in found] == sequence, 'stop_restart: PORT_ENABLE packets not all accepted')
     frames = [p['commit_tick'] // asrc.FRAME_CYCLES for p in found]
     disabled, _, enabled, disabled_again, cleared, enabled_locked = frames
