@@ -955,6 +955,85 @@ def case_gains(out_dir, lanes):
     return finish_case('gains', param, stim, lanes, 1, last_frame, out_dir, notes)
 
 
+# CONFIG_DRIFT
+# Port 0 runs at the slowest period, so its slot 15 word comes 1.26 cycles later against the tick in every
+# frame. Coefficient writes are sent back to back while the word crosses the tick. The bit clock is placed
+# so that a word one cycle before a tick is followed by one a cycle after the next tick, the longest gap
+# between two words, and that pair falls inside a packet.
+DRIFT_LAG = 6                           # words of the packets before the one that meets the long gap
+
+
+def slot_word_offsets(param, port, frames):
+    clock = core_clock(param)
+    bits = asrc.BitClock(param[asrc.PARAM_PERIOD + port], param[asrc.PARAM_PHASE + port], 0, 0, 0)
+    offsets = []
+    for frame in range(frames):
+        cycle = clock.time_stamp(bits.time_of(asrc.FRAME_BITS * frame + asrc.FRAME_BITS - 1))
+        tick = asrc.TICK_CYCLE + asrc.FRAME_CYCLES * ((cycle - asrc.TICK_CYCLE + asrc.FRAME_CYCLES // 2)
+                                                     // asrc.FRAME_CYCLES)
+        offsets.append(cycle - tick)
+    return offsets
+
+
+def case_config_drift(out_dir, lanes):
+    periods = [SLOWEST, 40690, 40698, 40684, 40702, 40678]
+    param = base_param(periods)
+    clock = core_clock(param)
+    offsets = [0, 1700, 2300, 400, 1200, 2000]
+    for port in range(1, asrc.PORTS):
+        param[asrc.PARAM_PHASE + port] = phase_for_frame(periods[port], edge_for_stamp(clock, 512 + offsets[port]), 0)
+
+    # port 0: the long gap across the tick at its slot 15 word of frame `gap`, at the first phase at which
+    # every packet is accepted clear of a tick
+    gap = 12
+    writes = [asrc.host_packet(asrc.OP_WRITE_COEF, 10 * 8 + group, coef_data([0x0101 * (group + 1) + j * 0x0420
+                                                                            for j in range(4)]))
+              for group in range(1, 4)]
+    reads = [asrc.host_packet(asrc.OP_READ_REG, asrc.REG_IRQ_STATUS)]
+    reads += [asrc.host_packet(asrc.OP_READ_COEF, 10 * 8 + group) for group in range(1, 4)]
+    first_frame = gap - DRIFT_LAG
+    words = [word for packet in writes for word in packet]
+
+    # Port 0's frame starts come after the tick from here on, so a read commits a frame later than the
+    # packet schedule assumes, and every answer gets its own idle frames.
+    for packet in reads:
+        words += packet + [IDLE] * (4 if (packet[0] >> 20) & 0xF == asrc.OP_READ_COEF else 3)
+    last_frame = first_frame + len(words) + 4
+    param[asrc.PARAM_CYCLES] = asrc.FRAME_CYCLES * (last_frame + 1) + 40
+    base = edge_for_stamp(clock, asrc.TICK_CYCLE - 40)
+    model = None
+    tried = None
+    for shift in range(0, 40 * asrc.CLK_PERIOD, 2):
+        param[asrc.PARAM_PHASE] = phase_for_frame(periods[0], base + shift, 0)
+        drift = slot_word_offsets(param, 0, last_frame)
+        if drift[gap] != -1 or drift[gap + 1] != 1 or drift == tried:
+            continue
+        tried = drift
+        stim, nfi = new_stimulus(param, 12)
+        place_config_words(stim, nfi, words, first_frame)
+        try:
+            model = run_model(param, stim, lanes)
+            break
+        except CaseError:
+            continue
+    require(model is not None, 'config_drift: no phase of port 0 gives the long gap with every packet accepted')
+
+    notes = []
+    write_end = first_frame + sum(map(len, writes))
+    notes.append('port 0 slot 15 word against the tick in frames %d to %d: %s'
+                 % (first_frame, write_end - 1, ' '.join('%+d' % d for d in drift[first_frame:write_end])))
+    for packet in writes:
+        found = accepted(model, packet[0])
+        require(len(found) == 1, 'config_drift: coefficient write %08x not accepted' % packet[0])
+    answers = [accepted(model, packet[0])[0]['answer'] for packet in reads]
+    require(answers[0][1] == asrc.FLAG_LOCK, 'config_drift: IRQ_STATUS reads %x' % answers[0][1])
+    for packet, answer in zip(writes, answers[1:]):
+        require(answer[1:3] == packet[1:3], 'config_drift: coefficient word %03x reads back wrong' % (packet[0] & 0xFFFF))
+    notes.append('coefficient writes in input frames %d to %d, all accepted, IRQ_STATUS %x, words read back'
+                 % (first_frame, write_end - 1, answers[0][1]))
+    return finish_case('config_drift', param, stim, lanes, all_locked_frame(model) + 1, last_frame, out_dir, notes)
+
+
 # TEST MODE
 # The receive ports sample on clk, one bit a cycle, with their frame starts 2,560 cycles apart. In test
 # mode the trackers are not specified, so only the configuration channel is judged: reads are answered,
@@ -1027,6 +1106,7 @@ CASES = {
     'dense_soft_reset': case_dense_soft_reset,
     'dense_stop_restart': case_dense_stop_restart,
     'test_mode': case_test_mode,
+    'config_drift': case_config_drift,
 }
 
 
