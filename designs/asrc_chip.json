@@ -96,7 +96,9 @@
       "+case=dense_soft_reset",
       "+case=dense_stop_restart",
       "+case=dense_workload",
-      "+case=test_mode"
+      "+case=test_mode",
+      "+case=config_drift",
+      "+case=read_margin"
     ]
   },
   "spec": "doc/interface.rst",

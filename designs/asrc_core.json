@@ -30,7 +30,8 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": ["+case=workload", "+case=config", "+case=reset_core", "+case=soft_reset", "+case=stop_restart", "+case=skew",
-                 "+case=gains", "+case=dense", "+case=dense_soft_reset", "+case=dense_stop_restart", "+case=dense_workload", "+case=test_mode"]
+                 "+case=gains", "+case=dense", "+case=dense_soft_reset", "+case=dense_stop_restart", "+case=dense_workload", "+case=test_mode",
+                 "+case=config_drift", "+case=read_margin"]
   },
   "spec": "doc/interface.rst",
   "model": "model/asrc_model.py",

@@ -26,7 +26,7 @@ verilator --binary --timing --timescale 1ns/1ps \
 # +verilator+seed+5 for a random start like the gate-level runs.
 cases=("$@")
 [ ${#cases[@]} -eq 0 ] && cases=(workload config reset_core soft_reset stop_restart skew gains
-  dense dense_soft_reset dense_stop_restart dense_workload test_mode)
+  dense dense_soft_reset dense_stop_restart dense_workload test_mode config_drift read_margin)
 failed=0
 cd "$root"
 for name in "${cases[@]}"; do

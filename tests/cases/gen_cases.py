@@ -1034,6 +1034,63 @@ def case_config_drift(out_dir, lanes):
     return finish_case('config_drift', param, stim, lanes, all_locked_frame(model) + 1, last_frame, out_dir, notes)
 
 
+# READ_MARGIN
+# GAIN 0x404 (ki 0) lets the integral of port 1 saturate when its source restarts 300 cycles early, and
+# GAIN 0x494 then leaves the integral high, so the loop pulls the read phase ahead of W - D. Port 1's frame
+# starts come 2,500 cycles before the tick after the restart, where W - D is within 0.15 frame of sample n,
+# so the read phase reaches the bound while the port stays locked.
+def case_read_margin(out_dir, lanes):
+    periods = [40690, 40702, 40680, 40698, 40684, 40696]
+    target = 1
+    lead = 2200
+    early = 300
+    restart_frame = 6
+    param = base_param(periods)
+    clock = core_clock(param)
+    starts = [asrc.TICK_CYCLE - 180, asrc.TICK_CYCLE + asrc.FRAME_CYCLES - lead, 620, 680, 760, 840]
+    for port in range(asrc.PORTS):
+        param[asrc.PARAM_PHASE + port] = phase_for_frame(periods[port], edge_for_stamp(clock, starts[port]), 0)
+
+    # source of port 1 stops in slot 3 and starts a new frame 2,260 cycles after its last frame start
+    period = periods[target]
+    edge = param[asrc.PARAM_PHASE + target] + restart_frame * asrc.FRAME_BITS * period
+    param[asrc.PARAM_STOP + target] = edge + 100 * period + period // 2 + 2
+    param[asrc.PARAM_RESTART + target] = edge_for_stamp(clock, clock.time_stamp(edge) + asrc.FRAME_CYCLES - early)
+    param[asrc.PARAM_RESTART_MODE + target] = 0
+
+    low_integral = asrc.host_packet(asrc.OP_WRITE_REG, asrc.REG_GAIN, [0x404])
+    reset_gain = asrc.host_packet(asrc.OP_WRITE_REG, asrc.REG_GAIN, [0x494])
+    words = low_integral + reset_gain
+    last_frame = 19
+    param[asrc.PARAM_CYCLES] = asrc.FRAME_CYCLES * (last_frame + 1) + 40
+    stim, nfi = new_stimulus(param, 13)
+    place_config_words(stim, nfi, words, restart_frame - len(low_integral))
+    model = run_model(param, stim, lanes)
+
+    notes = []
+    commits = [p['commit_tick'] // asrc.FRAME_CYCLES for p in model.packets if p['status'] == 'accepted']
+    require(len(commits) == 2, 'read_margin: GAIN writes not both accepted')
+    lock = all_locked_frame(model)
+    require(lock <= commits[0], 'read_margin: ports not locked at the GAIN write')
+    ticks = {record['frame']: record for record in model.ticks}
+    for frame in range(lock, last_frame + 1):
+        require(all(state['locked'] for state in ticks[frame]['ports']), 'read_margin: a port unlocks at frame %d'
+                % frame)
+    integral = [ticks[k]['ports'][target]['I'] for k in range(commits[0], commits[1] + 1)]
+    require(max(integral) == (1 << 23) - 1, 'read_margin: port 1 integral does not saturate')
+    bound = [k for k in range(commits[1], last_frame + 1)
+             if ticks[k]['ports'][target]['R'] == ((ticks[k]['n'][target] << 28) - 1) & asrc.PHASE_MASK]
+    compare_first = lock + 1
+    require(bound and bound[0] + 2 <= last_frame, 'read_margin: read phase of port 1 never reaches the bound')
+    notes.append('GAIN 404 from tick %d, 494 from tick %d, port 1 integral up to %d'
+                 % (commits[0], commits[1], max(integral)))
+    notes.append('port 1 restarts 300 cycles early in frame %d, read phase at the bound in windows %s'
+                 % (restart_frame, ' '.join(map(str, bound))))
+    notes.append('port 1 phase error at the ticks from %d: %s'
+                 % (commits[1], ' '.join('%d' % ticks[k]['ports'][target]['e'] for k in range(commits[1], last_frame + 1))))
+    return finish_case('read_margin', param, stim, lanes, compare_first, last_frame, out_dir, notes)
+
+
 # TEST MODE
 # The receive ports sample on clk, one bit a cycle, with their frame starts 2,560 cycles apart. In test
 # mode the trackers are not specified, so only the configuration channel is judged: reads are answered,
@@ -1107,6 +1164,7 @@ CASES = {
     'dense_stop_restart': case_dense_stop_restart,
     'test_mode': case_test_mode,
     'config_drift': case_config_drift,
+    'read_margin': case_read_margin,
 }
 
 
