@@ -721,8 +721,8 @@ def case_stop_restart(out_dir, lanes, name='stop_restart', kernel=None):
     stopped, paused = 3, 4
 
     # port 0: the header of a route write is its last word before a tick, and a 300-cycle pause in the
-    # next frame holds the data word back past the following tick, which must not drop the packet. Frame starts 24 cycles before the tick
-    # keep that second tick inside the 2,600-cycle source-loss limit.
+    # next frame holds the data word back past the following tick, which must not drop the packet. Frame
+    # starts 24 cycles before the tick keep that second tick inside the 2,600-cycle source-loss limit.
     header_frame = 9
     period = periods[0]
     edge = edge_for_stamp(clock, (header_frame + 1) * asrc.FRAME_CYCLES + asrc.TICK_CYCLE - 24)
@@ -1028,7 +1028,8 @@ def case_config_drift(out_dir, lanes):
     answers = [accepted(model, packet[0])[0]['answer'] for packet in reads]
     require(answers[0][1] == asrc.FLAG_LOCK, 'config_drift: IRQ_STATUS reads %x' % answers[0][1])
     for packet, answer in zip(writes, answers[1:]):
-        require(answer[1:3] == packet[1:3], 'config_drift: coefficient word %03x reads back wrong' % (packet[0] & 0xFFFF))
+        require(answer[1:3] == packet[1:3],
+                'config_drift: coefficient word %03x reads back wrong' % (packet[0] & 0xFFFF))
     notes.append('coefficient writes in input frames %d to %d, all accepted, IRQ_STATUS %x, words read back'
                  % (first_frame, write_end - 1, answers[0][1]))
     return finish_case('config_drift', param, stim, lanes, all_locked_frame(model) + 1, last_frame, out_dir, notes)
@@ -1084,10 +1085,10 @@ def case_read_margin(out_dir, lanes):
     require(bound and bound[0] + 2 <= last_frame, 'read_margin: read phase of port 1 never reaches the bound')
     notes.append('GAIN 404 from tick %d, 494 from tick %d, port 1 integral up to %d'
                  % (commits[0], commits[1], max(integral)))
-    notes.append('port 1 restarts 300 cycles early in frame %d, read phase at the bound in windows %s'
-                 % (restart_frame, ' '.join(map(str, bound))))
-    notes.append('port 1 phase error at the ticks from %d: %s'
-                 % (commits[1], ' '.join('%d' % ticks[k]['ports'][target]['e'] for k in range(commits[1], last_frame + 1))))
+    notes.append('port 1 restarts %d cycles early in frame %d, read phase at the bound in windows %s'
+                 % (early, restart_frame, ' '.join(map(str, bound))))
+    errors = [ticks[k]['ports'][target]['e'] for k in range(commits[1], last_frame + 1)]
+    notes.append('port 1 phase error at the ticks from %d: %s' % (commits[1], ' '.join(map(str, errors))))
     return finish_case('read_margin', param, stim, lanes, compare_first, last_frame, out_dir, notes)
 
 
