@@ -808,8 +808,8 @@ def case_stop_restart(out_dir, lanes, name='stop_restart', kernel=None):
     stopped, paused = 3, 4
 
     # port 0: the header of a route write is its last word before a tick, and a 300-cycle pause in the
-    # next frame holds the data word back past the following tick. Frame starts 24 cycles before the tick
-    # keep that second tick inside the 2,600-cycle source-loss limit.
+    # next frame holds the data word back past the following tick, which must not drop the packet. Frame
+    # starts 24 cycles before the tick keep that second tick inside the 2,600-cycle source-loss limit.
     header_frame = 9
     period = periods[0]
     edge = edge_for_stamp(clock, (header_frame + 1) * asrc.FRAME_CYCLES + asrc.TICK_CYCLE - 24)
@@ -817,8 +817,8 @@ def case_stop_restart(out_dir, lanes, name='stop_restart', kernel=None):
     param[asrc.PARAM_STOP] = edge + 100 * period + period // 2 + 2
     param[asrc.PARAM_RESTART] = (param[asrc.PARAM_STOP] + 300 * asrc.CLK_PERIOD) // 2 * 2
     param[asrc.PARAM_RESTART_MODE] = 1
-    lost_packet = asrc.host_packet(asrc.OP_WRITE_ROUTE, 34, [20])
-    require(lost_packet[-1] >> 24 != asrc.HOST_MARKER, 'stop_restart: check word holds the marker')
+    paused_packet = asrc.host_packet(asrc.OP_WRITE_ROUTE, 34, [20])
+    require(paused_packet[-1] >> 24 != asrc.HOST_MARKER, 'stop_restart: check word holds the marker')
 
     # port 3: BCLK stops inside slot 4 of frame 6 and restarts a new frame about 20.9 frames later, after
     # the PORT_ENABLE writes below
@@ -839,7 +839,7 @@ def case_stop_restart(out_dir, lanes, name='stop_restart', kernel=None):
     last_frame = 36
     param[asrc.PARAM_CYCLES] = asrc.FRAME_CYCLES * (last_frame + 1) + 40
     stim, nfi = new_stimulus(param, 5)
-    place_config_words(stim, nfi, lost_packet, header_frame)
+    place_config_words(stim, nfi, paused_packet, header_frame)
 
     # PORT_ENABLE: port 3 is disabled, enabled and disabled again while it has no source, locks again while
     # disabled after an IRQ_STATUS clear, and is enabled once more. After its pause, port 0's frame starts
@@ -863,11 +863,11 @@ def case_stop_restart(out_dir, lanes, name='stop_restart', kernel=None):
     model = run_model(param, stim, lanes, kernel)
 
     notes = []
-    dropped = [p for p in model.packets if p['words'][0] == lost_packet[0]]
-    require([p['status'] for p in dropped] == ['lost: two ticks without a word'],
-            'stop_restart: port 0 packet not dropped after two ticks')
-    notes.append('port 0 pauses for 300 cycles after the header of a route write, the packet is dropped at tick %d'
-                 % dropped[0]['accept_cycle'])
+    held = [p for p in model.packets if p['words'][0] == paused_packet[0]]
+    require([p['status'] for p in held] == ['accepted'],
+            'stop_restart: port 0 packet not accepted after two ticks without a word')
+    notes.append('port 0 pauses for 300 cycles after the header of a route write, two ticks pass without a word '
+                 'and the packet is committed at tick %d' % held[0]['commit_tick'])
     lost = [t for t in model.ticks if t['actions'][stopped] == 'lost']
     require(lost, 'stop_restart: port %d never lost' % stopped)
     lost_tick = lost[0]
@@ -896,7 +896,7 @@ def case_stop_restart(out_dir, lanes, name='stop_restart', kernel=None):
     # PORT_ENABLE at the pins: lock follows the enabled ports from each write's tick, while irq follows the
     # lock-change flag, which port 3 sets when it locks again although it is disabled
     sequence = [disable, enable_read, enable, disable, clear, enable]
-    found = [p for p in model.packets if p['status'] == 'accepted']
+    found = [p for p in model.packets if p['status'] == 'accepted' and p['words'] != paused_packet]
     require([p['words'] for p in found] == sequence, 'stop_restart: PORT_ENABLE packets not all accepted')
     frames = [p['commit_tick'] // asrc.FRAME_CYCLES for p in found]
     disabled, _, enabled, disabled_again, cleared, enabled_locked = frames
@@ -1042,6 +1042,143 @@ def case_gains(out_dir, lanes):
     return finish_case('gains', param, stim, lanes, 1, last_frame, out_dir, notes)
 
 
+# CONFIG_DRIFT
+# Port 0 runs at the slowest period, so its slot 15 word comes 1.26 cycles later against the tick in every
+# frame. Coefficient writes are sent back to back while the word crosses the tick. The bit clock is placed
+# so that a word one cycle before a tick is followed by one a cycle after the next tick, the longest gap
+# between two words, and that pair falls inside a packet.
+DRIFT_LAG = 6                           # words of the packets before the one that meets the long gap
+
+
+def slot_word_offsets(param, port, frames):
+    clock = core_clock(param)
+    bits = asrc.BitClock(param[asrc.PARAM_PERIOD + port], param[asrc.PARAM_PHASE + port], 0, 0, 0)
+    offsets = []
+    for frame in range(frames):
+        cycle = clock.time_stamp(bits.time_of(asrc.FRAME_BITS * frame + asrc.FRAME_BITS - 1))
+        tick = asrc.TICK_CYCLE + asrc.FRAME_CYCLES * ((cycle - asrc.TICK_CYCLE + asrc.FRAME_CYCLES // 2)
+                                                     // asrc.FRAME_CYCLES)
+        offsets.append(cycle - tick)
+    return offsets
+
+
+def case_config_drift(out_dir, lanes):
+    periods = [SLOWEST, 40690, 40698, 40684, 40702, 40678]
+    param = base_param(periods)
+    clock = core_clock(param)
+    offsets = [0, 1700, 2300, 400, 1200, 2000]
+    for port in range(1, asrc.PORTS):
+        param[asrc.PARAM_PHASE + port] = phase_for_frame(periods[port], edge_for_stamp(clock, 512 + offsets[port]), 0)
+
+    # port 0: the long gap across the tick at its slot 15 word of frame `gap`, at the first phase at which
+    # every packet is accepted clear of a tick
+    gap = 12
+    writes = [asrc.host_packet(asrc.OP_WRITE_COEF, 10 * 8 + group, coef_data([0x0101 * (group + 1) + j * 0x0420
+                                                                            for j in range(4)]))
+              for group in range(1, 4)]
+    reads = [asrc.host_packet(asrc.OP_READ_REG, asrc.REG_IRQ_STATUS)]
+    reads += [asrc.host_packet(asrc.OP_READ_COEF, 10 * 8 + group) for group in range(1, 4)]
+    first_frame = gap - DRIFT_LAG
+    words = [word for packet in writes for word in packet]
+
+    # Port 0's frame starts come after the tick from here on, so a read commits a frame later than the
+    # packet schedule assumes, and every answer gets its own idle frames.
+    for packet in reads:
+        words += packet + [IDLE] * (4 if (packet[0] >> 20) & 0xF == asrc.OP_READ_COEF else 3)
+    last_frame = first_frame + len(words) + 4
+    param[asrc.PARAM_CYCLES] = asrc.FRAME_CYCLES * (last_frame + 1) + 40
+    base = edge_for_stamp(clock, asrc.TICK_CYCLE - 40)
+    model = None
+    tried = None
+    for shift in range(0, 40 * asrc.CLK_PERIOD, 2):
+        param[asrc.PARAM_PHASE] = phase_for_frame(periods[0], base + shift, 0)
+        drift = slot_word_offsets(param, 0, last_frame)
+        if drift[gap] != -1 or drift[gap + 1] != 1 or drift == tried:
+            continue
+        tried = drift
+        stim, nfi = new_stimulus(param, 12)
+        place_config_words(stim, nfi, words, first_frame)
+        try:
+            model = run_model(param, stim, lanes)
+            break
+        except CaseError:
+            continue
+    require(model is not None, 'config_drift: no phase of port 0 gives the long gap with every packet accepted')
+
+    notes = []
+    write_end = first_frame + sum(map(len, writes))
+    notes.append('port 0 slot 15 word against the tick in frames %d to %d: %s'
+                 % (first_frame, write_end - 1, ' '.join('%+d' % d for d in drift[first_frame:write_end])))
+    for packet in writes:
+        found = accepted(model, packet[0])
+        require(len(found) == 1, 'config_drift: coefficient write %08x not accepted' % packet[0])
+    answers = [accepted(model, packet[0])[0]['answer'] for packet in reads]
+    require(answers[0][1] == asrc.FLAG_LOCK, 'config_drift: IRQ_STATUS reads %x' % answers[0][1])
+    for packet, answer in zip(writes, answers[1:]):
+        require(answer[1:3] == packet[1:3],
+                'config_drift: coefficient word %03x reads back wrong' % (packet[0] & 0xFFFF))
+    notes.append('coefficient writes in input frames %d to %d, all accepted, IRQ_STATUS %x, words read back'
+                 % (first_frame, write_end - 1, answers[0][1]))
+    return finish_case('config_drift', param, stim, lanes, all_locked_frame(model) + 1, last_frame, out_dir, notes)
+
+
+# READ_MARGIN
+# GAIN 0x404 (ki 0) lets the integral of port 1 saturate when its source restarts 300 cycles early, and
+# GAIN 0x494 then leaves the integral high, so the loop pulls the read phase ahead of W - D. Port 1's frame
+# starts come 2,500 cycles before the tick after the restart, where W - D is within 0.15 frame of sample n,
+# so the read phase reaches the bound while the port stays locked.
+def case_read_margin(out_dir, lanes):
+    periods = [40690, 40702, 40680, 40698, 40684, 40696]
+    target = 1
+    lead = 2200
+    early = 300
+    restart_frame = 6
+    param = base_param(periods)
+    clock = core_clock(param)
+    starts = [asrc.TICK_CYCLE - 180, asrc.TICK_CYCLE + asrc.FRAME_CYCLES - lead, 620, 680, 760, 840]
+    for port in range(asrc.PORTS):
+        param[asrc.PARAM_PHASE + port] = phase_for_frame(periods[port], edge_for_stamp(clock, starts[port]), 0)
+
+    # source of port 1 stops in slot 3 and starts a new frame 2,260 cycles after its last frame start
+    period = periods[target]
+    edge = param[asrc.PARAM_PHASE + target] + restart_frame * asrc.FRAME_BITS * period
+    param[asrc.PARAM_STOP + target] = edge + 100 * period + period // 2 + 2
+    param[asrc.PARAM_RESTART + target] = edge_for_stamp(clock, clock.time_stamp(edge) + asrc.FRAME_CYCLES - early)
+    param[asrc.PARAM_RESTART_MODE + target] = 0
+
+    low_integral = asrc.host_packet(asrc.OP_WRITE_REG, asrc.REG_GAIN, [0x404])
+    reset_gain = asrc.host_packet(asrc.OP_WRITE_REG, asrc.REG_GAIN, [0x494])
+    words = low_integral + reset_gain
+    last_frame = 19
+    param[asrc.PARAM_CYCLES] = asrc.FRAME_CYCLES * (last_frame + 1) + 40
+    stim, nfi = new_stimulus(param, 13)
+    place_config_words(stim, nfi, words, restart_frame - len(low_integral))
+    model = run_model(param, stim, lanes)
+
+    notes = []
+    commits = [p['commit_tick'] // asrc.FRAME_CYCLES for p in model.packets if p['status'] == 'accepted']
+    require(len(commits) == 2, 'read_margin: GAIN writes not both accepted')
+    lock = all_locked_frame(model)
+    require(lock <= commits[0], 'read_margin: ports not locked at the GAIN write')
+    ticks = {record['frame']: record for record in model.ticks}
+    for frame in range(lock, last_frame + 1):
+        require(all(state['locked'] for state in ticks[frame]['ports']), 'read_margin: a port unlocks at frame %d'
+                % frame)
+    integral = [ticks[k]['ports'][target]['I'] for k in range(commits[0], commits[1] + 1)]
+    require(max(integral) == (1 << 23) - 1, 'read_margin: port 1 integral does not saturate')
+    bound = [k for k in range(commits[1], last_frame + 1)
+             if ticks[k]['ports'][target]['R'] == ((ticks[k]['n'][target] << 28) - 1) & asrc.PHASE_MASK]
+    compare_first = lock + 1
+    require(bound and bound[0] + 2 <= last_frame, 'read_margin: read phase of port 1 never reaches the bound')
+    notes.append('GAIN 404 from tick %d, 494 from tick %d, port 1 integral up to %d'
+                 % (commits[0], commits[1], max(integral)))
+    notes.append('port 1 restarts %d cycles early in frame %d, read phase at the bound in windows %s'
+                 % (early, restart_frame, ' '.join(map(str, bound))))
+    errors = [ticks[k]['ports'][target]['e'] for k in range(commits[1], last_frame + 1)]
+    notes.append('port 1 phase error at the ticks from %d: %s' % (commits[1], ' '.join(map(str, errors))))
+    return finish_case('read_margin', param, stim, lanes, compare_first, last_frame, out_dir, notes)
+
+
 # TEST MODE
 # The receive ports sample on clk, one bit a cycle, with their frame starts 2,560 cycles apart. In test
 # mode the trackers are not specified, so only the configuration channel is judged: reads are answered,
@@ -1118,6 +1255,8 @@ CASES = {
     'dense_soft_reset': case_dense_soft_reset,
     'dense_stop_restart': case_dense_stop_restart,
     'test_mode': case_test_mode,
+    'config_drift': case_config_drift,
+    'read_margin': case_read_margin,
 }
 
 
