@@ -807,16 +807,18 @@ def case_stop_restart(out_dir, lanes, name='stop_restart', kernel=None):
         param[asrc.PARAM_PHASE + port] = phase_for_frame(periods[port], edge_for_stamp(clock, starts[port]), 0)
     stopped, paused = 3, 4
 
-    # port 0: the header of a route write is its last word before a tick, and a 300-cycle pause in the
-    # next frame holds the data word back past the following tick, which must not drop the packet. Frame
-    # starts 24 cycles before the tick keep that second tick inside the 2,600-cycle source-loss limit.
+    # port 0: the header of a route write is its last word before a tick. The next frame stops after 100
+    # bits, and a new frame starts 300 cycles after the following tick, so three ticks pass without a word
+    # and the packet is dropped. Frame starts 24 cycles before the tick keep the second tick inside the
+    # 2,600-cycle source-loss limit, and the new frame start is counted before the third.
     header_frame = 9
     period = periods[0]
     edge = edge_for_stamp(clock, (header_frame + 1) * asrc.FRAME_CYCLES + asrc.TICK_CYCLE - 24)
     param[asrc.PARAM_PHASE] = phase_for_frame(period, edge, header_frame + 1)
     param[asrc.PARAM_STOP] = edge + 100 * period + period // 2 + 2
-    param[asrc.PARAM_RESTART] = (param[asrc.PARAM_STOP] + 300 * asrc.CLK_PERIOD) // 2 * 2
-    param[asrc.PARAM_RESTART_MODE] = 1
+    restart = edge_for_stamp(clock, (header_frame + 2) * asrc.FRAME_CYCLES + asrc.TICK_CYCLE + 300)
+    param[asrc.PARAM_RESTART] = restart // 2 * 2
+    param[asrc.PARAM_RESTART_MODE] = 0
     paused_packet = asrc.host_packet(asrc.OP_WRITE_ROUTE, 34, [20])
     require(paused_packet[-1] >> 24 != asrc.HOST_MARKER, 'stop_restart: check word holds the marker')
 
@@ -864,10 +866,12 @@ def case_stop_restart(out_dir, lanes, name='stop_restart', kernel=None):
 
     notes = []
     held = [p for p in model.packets if p['words'][0] == paused_packet[0]]
-    require([p['status'] for p in held] == ['accepted'],
-            'stop_restart: port 0 packet not accepted after two ticks without a word')
-    notes.append('port 0 pauses for 300 cycles after the header of a route write, two ticks pass without a word '
-                 'and the packet is committed at tick %d' % held[0]['commit_tick'])
+    require([p['status'] for p in held] == ['lost: three ticks without a word'],
+            'stop_restart: port 0 packet not dropped at the third tick without a word')
+    require(all(t['actions'][0] == 'track' for t in model.ticks if t['frame'] >= 6),
+            'stop_restart: port 0 loses its source')
+    notes.append('port 0 cuts the frame after the header of a route write and starts a new one 300 cycles after '
+                 'the next tick; the packet is dropped at cycle %d' % held[0]['accept_cycle'])
     lost = [t for t in model.ticks if t['actions'][stopped] == 'lost']
     require(lost, 'stop_restart: port %d never lost' % stopped)
     lost_tick = lost[0]
