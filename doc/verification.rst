@@ -8,7 +8,7 @@ words, and compares every slot of the compared frames with the words that the
 reference model produced for the same stimulus. The bench is written from the
 Interface note alone and never looks inside the design, so the same bench
 serves the RTL and both netlists. Sign-off builds it once with Verilator and
-runs the twelve cases below on each. The 512x64 SRAMs are simulated with our
+runs the eighteen cases below on each. The 512x64 SRAMs are simulated with our
 own model of the kit's macro, which can preload the coefficient table and
 refuses an access that reads and writes at once (see Kernel preload).
 
@@ -62,8 +62,11 @@ contents, so nothing is judged before reset has acted.
        with the expect word of frame k
      - error
    * - transmit BCLK
-     - sampled mid-cycle, all six ``tx*_bclk`` are high in the cycles with
-       g mod 5 of 0 and 1 and low in the others
+     - at both ``clk`` edges while ``rst_n`` is low, every ``tx*_bclk``,
+       ``tx*_fsync`` and ``tx*_sdout`` is low. From each release, sampled
+       mid-cycle, every ``tx*_bclk`` is low before cycle 0 and then high in
+       the cycles with g mod 5 of 0 and 1 and low in the others, so a short
+       first pulse fails
      - error
    * - frame timing
      - FSYNC of frame k comes on every port at the BCLK rise that starts
@@ -195,6 +198,17 @@ counts below are core cycles after the last release.
        before a packet whose data word holds the marker
      - parsing, CRC, answers, routing, a write to every routing entry, the
        effect of written coefficients, and ``irq`` rising and falling
+   * - ``config_drift``
+     - 117,800
+     - 6 to 45
+     - port 0 at -491 ppm sends three coefficient writes back to back in
+       frames 6 to 17 while its slot-15 word drifts across the tick, from 8
+       cycles before it to 6 after, so one word comes a cycle before a tick
+       and the next a cycle after the following tick. ``IRQ_STATUS`` and the
+       three words are read back.
+     - no packet of a slow port 0 is lost at the time-out: ``IRQ_STATUS``
+       reads 0x1 and every word is written. The release 1.2 RTL, which dropped
+       at the second tick, read 0x5 and kept the old second word.
    * - ``reset_core``
      - 33,320
      - 7 to 12
@@ -203,6 +217,20 @@ counts below are core cycles after the last release.
        first cycle after initialization.
      - a core reset alone in mid-traffic and an access in the first cycle
        after it ends
+   * - ``reset_pulse1``, ``reset_pulse2``, ``reset_pulse3``
+     - 17,960
+     - 1 to 6
+     - ``rst_n`` low across one, two and three rising edges of ``clk`` inside
+       the window of frame 5, the first with every port locked (at ``cyc``
+       1,001, 1,702 and 2,401)
+     - a reset of any length restarts the chip as after power-up, with no RTL
+       assertion failing. On the release 1.2 RTL the five-cycle bank read check
+       failed after the one- and two-edge resets.
+   * - ``reset_power_up``
+     - 17,960
+     - 1 to 6
+     - ``clk`` starts under reset, two edges before ``rst_n`` rises
+     - a power-up reset of two edges
    * - ``soft_reset``
      - 66,600
      - 6 to 25
@@ -219,9 +247,10 @@ counts below are core cycles after the last release.
      - 6 to 35
      - port 3's BCLK stops in slot 4 of frame 6 and restarts with a new frame
        20.9 frames later. Port 4 pauses for 0.9 frame in frame 7 and resumes
-       its bit stream. Port 0 pauses for 300 cycles right after the header of
-       a route write, so two ticks pass without a word and the packet must be
-       dropped without a source loss. While port 3 has no source,
+       its bit stream. Port 0 cuts the frame after the header of a route
+       write and starts a new frame 300 cycles after the next tick, so the
+       third tick passes without a word and the packet must be dropped
+       without a source loss. While port 3 has no source,
        ``PORT_ENABLE`` is written with 0x37, read back, written with 0x3F and
        with 0x37 again (ticks 16, 18, 21 and 24), and ``IRQ_STATUS`` is
        cleared at tick 27. Port 3 locks again at frame 32 while disabled and
@@ -248,6 +277,16 @@ counts below are core cycles after the last release.
      - kp, ki and the lock limits used from the tick after their write:
        output slots change from frame 10, port 3 unlocks at frame 14 with
        ``lock`` low and ``irq`` high, and locks again at frame 20
+   * - ``read_margin``
+     - 51,240
+     - 6 to 19
+     - ``GAIN`` written 0x404 (from tick 6) and port 1's source restarted 300
+       cycles early in frame 6, which drives its integral term to 2^23 - 1.
+       ``GAIN`` is then written 0x494 (from tick 9).
+     - the read bound: port 1's read phase is held at the bound in windows 16
+       to 19 while it stays locked. Without the bound its newest tap is the
+       arriving sample in windows 16 to 22, and the release 1.2 RTL differs
+       from the model in all 16 slots of port 1 in frames 17 to 19.
    * - ``dense``
      - 186,920
      - 7 to 72
@@ -292,7 +331,7 @@ ports, so no transmit port can be disabled and every run sends on all six. An
 RTL copy whose ``lock`` ignores ``PORT_ENABLE`` fails ``stop_restart`` with 13
 ``irq`` and ``lock`` mismatches, in frames 16 to 20 and 24 to 31.
 
-The twelve runs add up to 1,690,080 cycles. The four dense runs share one
+The eighteen runs add up to 1,930,960 cycles. The four dense runs share one
 kernel, a windowed sinc with a random offset on every tap, so that every tap
 of every phase is nonzero and no phase is symmetric. Its gain at DC lies
 between 0.65 and 0.86. The cases are generated for the RTL's two lanes. The
@@ -902,6 +941,11 @@ average of about 5.
      - 0.16
      - ``gains``
      - 0.42
+
+The eighteen runs of release 1.3 pass on its RTL. Beside a layout run at eight
+threads they took 43.2 s together (``config`` 21.3 s, each new run 0.5 to 2.2 s),
+so on a quiet machine they stay near 15 s, against sign-off's 40 s. The table and
+the rest of this paragraph are from the twelve runs of release 1.1.
 
 The twelve runs take 12.8 s together, against sign-off's 40 s, and the route
 sweep makes ``config`` more than half of that. The ``PORT_ENABLE`` writes
