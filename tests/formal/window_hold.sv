@@ -296,6 +296,7 @@ module window_hold (
         assert (!u_tracker.divide_start | (frame_cycle[4:0] == 5'd1));
         assert (u_config.soft_count <= 5'd16);
         assert ((u_config.soft_count == 5'd0) | (frame_cycle + {7'd0, u_config.soft_count} == 12'd913));
+        assert (u_config.soft_pulse == ((u_config.soft_count != 5'd0) ? u_config.soft_mask : 6'd0));
     end
 
     genvar port;
