@@ -84,9 +84,20 @@
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+case=workload", "+case=config", "+case=config_drift", "+case=reset_core", "+case=reset_pulse1", "+case=reset_pulse2",
-                 "+case=reset_pulse3", "+case=reset_power_up", "+case=soft_reset", "+case=stop_restart", "+case=skew", "+case=gains",
-                 "+case=read_margin", "+case=dense", "+case=dense_soft_reset", "+case=dense_stop_restart", "+case=dense_workload", "+case=test_mode"]
+    "plusargs": [
+      "+case=workload",
+      "+case=config",
+      "+case=reset_core",
+      "+case=soft_reset",
+      "+case=stop_restart",
+      "+case=skew",
+      "+case=gains",
+      "+case=dense",
+      "+case=dense_soft_reset",
+      "+case=dense_stop_restart",
+      "+case=dense_workload",
+      "+case=test_mode"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/asrc_model.py",

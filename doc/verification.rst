@@ -8,7 +8,9 @@ words, and compares every slot of the compared frames with the words that the
 reference model produced for the same stimulus. The bench is written from the
 Interface note alone and never looks inside the design, so the same bench
 serves the RTL and both netlists. Sign-off builds it once with Verilator and
-runs the eighteen cases below on each. The 512x64 SRAMs are simulated with our
+runs twelve of the eighteen cases below on each, its limit. The other six
+(``config_drift``, ``reset_pulse1`` to ``reset_pulse3``, ``reset_power_up`` and
+``read_margin``) run on the RTL in CI. The 512x64 SRAMs are simulated with our
 own model of the kit's macro, which can preload the coefficient table and
 refuses an access that reads and writes at once (see Kernel preload).
 

@@ -30,6 +30,9 @@ step cases bash -c 'rm -rf build/ci/cases && mkdir -p build/ci/cases &&
 
 # FUNCTION
 step reset_x bash tests/xprop/run.sh
+# Sign-off's bench takes twelve runs at most, so the other cases of tb/run_bench.sh run here, on the RTL.
+step bench_more env BENCH_BUILD=build/ci/bench bash tb/run_bench.sh config_drift reset_pulse1 reset_pulse2 reset_pulse3 \
+    reset_power_up read_margin
 step random_starts bash tests/random/run.sh
 step core_function signoff run signoff/asrc_core.toml --only lock,design,bench,coverage,mutants --out build/ci/core_function
 step chip_function signoff run signoff/asrc_chip.toml --only lock,design,bench --out build/ci/chip_function
