@@ -490,7 +490,8 @@ each bit period ``b = cyc / 5``. ``tx*_sdout`` and ``tx*_fsync`` change at the
 falling edge of ``clk`` in the cycle with ``cyc mod 5 = 2`` and carry the bit
 of the next bit period, so at the pins they change 4 to 5 ns after BCLK falls.
 ``tx*_fsync`` is high for bit period 0 of each frame. The first BCLK pulse after
-reset is in cycles 0 and 1, and ``tx*_fsync`` stays low in transmit frame 0.
+reset is in cycles 0 and 1 outside test mode, and ``tx*_fsync`` stays low in
+transmit frame 0.
 
 Output slot ``o = 16 * Q + s`` of transmit frame ``k + 1`` carries
 
@@ -581,7 +582,7 @@ packet is accepted. When it does not, the packet is dropped, the CRC error flag
 is set and the parser returns to idle, so the next word is again looked at as a
 possible header. A packet in progress is also dropped, with the lost-word flag,
 when port 0 is reset or loses its source, or at the third tick without a new
-word. A word presented in a tick's cycle counts as before the tick. Two ticks
+word. A tick in whose cycle a word is presented does not count. Two ticks
 would be shorter than the longest gap between two words of a port 0 at
 -500 ppm. Data words may hold any value, the marker too.
 

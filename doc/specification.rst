@@ -243,8 +243,9 @@ and a seed gives R = W − 1.125 < n − 0.109, with about 0.11 frame (280 cycle
 to spare.
 
 Tracking does not keep R at W − D. The loop and the integral term can hold R
-ahead of it by up to the unlock threshold, a quarter frame at the reset
-``LOCK_LEVEL`` and a whole frame with ``unlock_shift`` 0, for instance after a
+ahead of it by up to the unlock threshold plus the saturated integral term
+(1/32 frame), so about a quarter frame at the reset ``LOCK_LEVEL`` and over a
+whole frame with ``unlock_shift`` 0, for instance after a
 source restarts at another phase while ``ki`` is 0. We therefore bound R at
 every tick update: when its integer part would reach n, R is set to
 (n << 28) − 1, the last phase of sample n − 1. The newest tap is then sample

@@ -454,10 +454,15 @@ module engine #(
     bit       reset_acted = 1'b0;
     bit [4:0] reset_history = 5'd0;
 
-    always @(posedge clk) begin
-        if (!rst_n)
+    // The history clears at once, because in test mode the pin is the reset and its pulse can fall between
+    // two edges.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
             reset_acted <= 1'b1;
-        reset_history <= {reset_history[3:0], rst_n};
+            reset_history <= 5'd0;
+        end else begin
+            reset_history <= {reset_history[3:0], 1'b1};
+        end
     end
 
     // Each lane's read bit and bank go through the crossbar's four stages beside its control, and the last

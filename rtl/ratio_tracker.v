@@ -79,7 +79,7 @@ module ratio_tracker (
     wire [119:0] queue_load;
 
     // PASS SEQUENCE
-    // The pass reads one port per cycle from the cycle after the tick and writes its last result five
+    // The pass reads one port per cycle from the cycle after the tick and writes its last result six
     // cycles after the read. update_done marks the 32nd cycle after the tick (cyc 928), so the lock pin
     // that the config unit loads there changes at the start of cyc 929.
     reg       read_active;
@@ -339,15 +339,43 @@ module ratio_tracker (
     end
 
     // PHASE ADVANCE
+    reg        bound_valid;
+    reg [2:0]  bound_port;
+    reg        bound_seed;
+    reg        bound_update;
+    reg [33:0] bound_phase;          // R + S + (e >>> kp) + I, W - D for a seed
+    reg [5:0]  bound_reference;
+    reg [5:0]  bound_count;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            bound_valid <= 1'b0;
+            bound_port <= 3'd0;
+            bound_seed <= 1'b0;
+            bound_update <= 1'b0;
+            bound_phase <= 34'd0;
+            bound_reference <= 6'd0;
+            bound_count <= 6'd0;
+        end else begin
+            bound_valid <= advance_valid;
+            bound_port <= advance_port;
+            bound_seed <= advance_seed;
+            bound_update <= advance_update;
+            bound_phase <= advance_partial + {{10{advance_integral[23]}}, advance_integral};
+            bound_reference <= advance_reference;
+            bound_count <= advance_count;
+        end
+    end
+
+    // READ BOUND
     // The integral term can carry R ahead of W - D. The newest tap is held just behind sample n, whose words
-    // are still arriving. A seed is always further behind, so it needs no test of its own.
-    wire [33:0] phase_sum;
+    // are still arriving. A seed is always further behind, so it needs no test of its own. The bound has a
+    // stage of its own, because after the 34-bit sum it would not fit the cycle.
     wire [5:0]  phase_lead;
     wire [33:0] phase_new;
 
-    assign phase_sum = advance_partial + {{10{advance_integral[23]}}, advance_integral};
-    assign phase_lead = phase_sum[33:28] - advance_count;
-    assign phase_new = phase_lead[5] ? phase_sum : {advance_count - 6'd1, 28'hFFF_FFFF};
+    assign phase_lead = bound_phase[33:28] - bound_count;
+    assign phase_new = phase_lead[5] ? bound_phase : {bound_count - 6'd1, 28'hFFF_FFFF};
 
     reg       depth_valid;
     reg [2:0] depth_port;
@@ -365,12 +393,12 @@ module ratio_tracker (
             depth_top <= 6'd0;
             depth_reference <= 6'd0;
         end else begin
-            depth_valid <= advance_valid;
-            depth_port <= advance_port;
-            depth_seed <= advance_seed;
-            depth_update <= advance_update;
+            depth_valid <= bound_valid;
+            depth_port <= bound_port;
+            depth_seed <= bound_seed;
+            depth_update <= bound_update;
             depth_top <= phase_new[33:28];
-            depth_reference <= advance_reference;
+            depth_reference <= bound_reference;
         end
     end
 
@@ -385,7 +413,7 @@ module ratio_tracker (
     assign depth_sum = {depth_base[6], depth_base} + {{2{depth_step[5]}}, depth_step};
     assign depth_new = ($signed(depth_sum) > $signed(8'd32)) ? 7'd32 : depth_sum[6:0];
 
-    assign pass_busy = read_active | sum_valid | correct_valid | advance_valid | depth_valid;
+    assign pass_busy = read_active | sum_valid | correct_valid | advance_valid | bound_valid | depth_valid;
 
     // WRITE VALUES
     // A port's soft reset is applied only while every stage is idle and no division finishes, and the
@@ -405,7 +433,7 @@ module ratio_tracker (
     assign write_lock = correct_valid & next_lock;
     assign write_integral = (correct_valid & correct_track) ? integral_new : 24'd0;
     assign write_error = (correct_valid & correct_track) ? correct_error[33:2] : 32'd0;
-    assign write_phase = advance_valid ? phase_new : 34'd0;
+    assign write_phase = bound_valid ? phase_new : 34'd0;
     assign write_depth = depth_valid ? depth_new : 7'd0;
 
     // STEP DIVIDER
@@ -505,7 +533,7 @@ module ratio_tracker (
             wire        track;
             wire        clear;
             wire        correct_here;
-            wire        advance_here;
+            wire        bound_here;
             wire        depth_here;
             wire        divide_here;
             wire        state_load;
@@ -537,13 +565,13 @@ module ratio_tracker (
             assign clear = (port_reset[p] | reset_held) & ~pass_busy & ~divide_done;
 
             assign correct_here = correct_valid & (correct_port == p);
-            assign advance_here = advance_valid & advance_update & (advance_port == p);
+            assign bound_here = bound_valid & bound_update & (bound_port == p);
             assign depth_here = depth_valid & depth_update & (depth_port == p);
             assign divide_here = divide_active & divide_done & (divide_port == p) & step_due;
 
             assign state_load = correct_here | clear;
             assign term_load = (correct_here & (correct_seed | correct_track)) | clear;
-            assign phase_load = advance_here | clear;
+            assign phase_load = bound_here | clear;
             assign depth_load = depth_here | clear;
             assign step_load = (correct_here & correct_seed) | divide_here | clear;
 

@@ -289,7 +289,8 @@ module window_hold (
         assert (u_tracker.sum_valid == ((frame_cycle >= 12'd898) & (frame_cycle <= 12'd903)));
         assert (u_tracker.correct_valid == ((frame_cycle >= 12'd899) & (frame_cycle <= 12'd904)));
         assert (u_tracker.advance_valid == ((frame_cycle >= 12'd900) & (frame_cycle <= 12'd905)));
-        assert (u_tracker.depth_valid == ((frame_cycle >= 12'd901) & (frame_cycle <= 12'd906)));
+        assert (u_tracker.bound_valid == ((frame_cycle >= 12'd901) & (frame_cycle <= 12'd906)));
+        assert (u_tracker.depth_valid == ((frame_cycle >= 12'd902) & (frame_cycle <= 12'd907)));
         assert (!u_tracker.gates_open | (frame_cycle == 12'd0));
         assert (!u_tracker.u_divider.busy | (frame_cycle[4:0] + u_tracker.u_divider.count == 5'd31));
         assert (!u_tracker.u_divider.done | (frame_cycle[4:0] == 5'd0));
@@ -307,7 +308,7 @@ module window_hold (
             assign held = u_tracker.port[port].reset_held;
 
             always @* begin
-                assert (!held | ((frame_cycle >= 12'd898) & (frame_cycle <= 12'd907)));
+                assert (!held | ((frame_cycle >= 12'd898) & (frame_cycle <= 12'd908)));
             end
         end
     endgenerate
