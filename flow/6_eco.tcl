@@ -40,12 +40,24 @@ foreach inst [$block getInsts] {
 
 # REPAIR
 # Margins of 20% keep the repaired nets inside the limits once they are routed again.
+if {$eco_mode eq "func"} {
+  source [file join [file dirname [info script]] eco_loads.tcl]
+  set loaded [loaded_drivers $reports/${label}_loads.rpt $::env(ECO_LOAD_MARGIN)]
+  set slow_gates [slow_clock_gates $::env(ECO_CLOCK_SLEW)]
+}
 remove_fillers
 global_route -start_incremental
 if {$eco_mode eq "func"} {
+  lappend summary [buffer_slow_clock_gates $reports/${label}_clock_gates.rpt $slow_gates $::env(ECO_CLOCK_SLEW)]
+
+  # A buffer that repair_design adds in an ECO session has no wire parasitics (EST-0027). In signoff-11 it put an
+  # sg13g2_buf_1 on a 1 mm net of 15 loads, 338 fF at sign-off, which also missed setup by 0.28 ns. It therefore
+  # works on placement estimates, and the extraction is read again for the nets that it did not create.
+  estimate_parasitics -placement
   repair_design -slew_margin 20 -cap_margin 20
-  source [file join [file dirname [info script]] eco_loads.tcl]
-  lappend summary [strengthen_loaded_drivers $reports/${label}_loads.rpt $::env(ECO_LOAD_MARGIN)]
+  read_spef -corner slow ${input}_slow.spef
+  read_spef -corner fast $input.spef
+  lappend summary [strengthen_loaded_drivers $reports/${label}_loads.rpt $::env(ECO_LOAD_MARGIN) $loaded]
   lappend summary [buffer_slow_clock_pins $reports/${label}_clock_pins.rpt $::env(ECO_CLOCK_SLEW)]
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffering
 }

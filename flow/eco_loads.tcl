@@ -61,8 +61,9 @@ proc next_drive {master_name} {
   return [lindex $best 1]
 }
 
-proc strengthen_loaded_drivers {file margin} {
-  set db [ord::get_db]
+# The drivers are chosen on the extraction, before global_route -start_incremental, which leaves some routed nets
+# with estimated loads: in signoff-11 a buffer at 338 fF was read at 23 fF there and kept its size.
+proc loaded_drivers {file margin} {
   set rows [concat [limit_report -max_capacitance ${file}.cap] [limit_report -max_slew ${file}.slew]]
   set drivers {}
   foreach row $rows {
@@ -72,14 +73,24 @@ proc strengthen_loaded_drivers {file margin} {
     }
     set driver [driver_of $pin]
     if {$driver ne "NULL" && [[[$driver getInst] getMaster] getType] eq "CORE"} {
-      dict set drivers [[$driver getInst] getName] $driver
+      dict set drivers [[$driver getInst] getName] [[$driver getMTerm] getName]
     }
   }
+  return $drivers
+}
+
+proc strengthen_loaded_drivers {file margin drivers} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
   set sized 0
   set buffered 0
   set report [open $file w]
-  dict for {name driver} $drivers {
-    set inst [$driver getInst]
+  dict for {name pin_name} $drivers {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "loaded driver $name is gone from the database"
+    }
+    set driver [$inst findITerm $pin_name]
     set master [[$inst getMaster] getName]
     set stronger [next_drive $master]
     if {$stronger ne ""} {
@@ -128,4 +139,45 @@ proc buffer_slow_clock_pins {file limit_ns} {
   }
   close $report
   return "register clock pins over $limit_ns ns of slew at the slow corner: $count given a clock buffer"
+}
+
+# CLOCK GATES WITH A SLOW OUTPUT
+# sg13g2_slgcp_1 comes in one size, and the tree's first buffer can sit far from the gate. In signoff-11 the
+# configuration parser's gate drove 138 fF of wire at 0.87 ns of slew, which put 20 of its registers 1.26 ns after
+# the mean clock arrival in shift mode (port skew at most 1.2 ns). A clock buffer beside each such gate drives the
+# wire instead. The gates are chosen on the extraction, like the loaded drivers.
+proc slow_clock_gates {limit_ns} {
+  set gates {}
+  foreach pin [get_pins -hierarchical */GCLK] {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $limit_ns} {
+      set loads [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
+      dict set gates [[sta::sta_to_db_inst [$pin instance]] getName] [list $slew $loads]
+    }
+  }
+  return $gates
+}
+
+proc buffer_slow_clock_gates {file gates limit_ns} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set report [open $file w]
+  set count 0
+  dict for {name found} $gates {
+    lassign $found slew loads
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "clock gate $name is gone from the database"
+    }
+    if {[llength $loads] == 0} {
+      error "clock gate $name drives nothing"
+    }
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $loads -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name eco_gate_buffer_$count
+    puts $report [format "%s %.3f ns, %d loads" $name $slew [llength $loads]]
+    incr count
+  }
+  close $report
+  return "clock gates over $limit_ns ns of output slew at the slow corner: $count given a clock buffer"
 }
