@@ -4,7 +4,7 @@ Runs
 Every run of the core flow that decided something is listed here, failed ones too. Figures are at the slow corner
 (1.08 V, 125 C) with 5% derates and 0.25 ns setup uncertainty, from the run's own reports. Hold is not timed before
 the clock tree. DRC counts come from the kit's KLayout deck and are blank where no GDS was made. ``runs/signoff.csv`` is written by
-``signoff run signoff/asrc_core.toml --record`` and the chip's (last from signoff-10) and holds the figures that later runs are
+``signoff run signoff/asrc_core.toml --record`` and the chip's (last from signoff-12) and holds the figures that later runs are
 compared with.
 
 .. list-table::
@@ -226,3 +226,21 @@ compared with.
      - 0
      - 0 at both levels
      - 864,233 routed, 702,621 at floorplan
+   * - signoff-11
+     - :doc:`signoff-11`
+     - make signoff of ccd24f7, release 1.3 RTL; stopped in asrc_core's sign-off after three misses
+     - -0.282 (sign-off, max RC)
+     - -0.282
+     - passed
+     - 0
+     - not run
+     - 872,387 routed
+   * - signoff-12
+     - :doc:`signoff-12`
+     - make signoff of 39cb0de in signoff-11's folder (from the first ECO round); FAIL at asrc_core (clock slew, one load), asrc_chip fails levels only
+     - +0.375 (sign-off, max RC)
+     - 0
+     - +0.073
+     - 0
+     - 0 at both levels
+     - 871,727 routed, 53.2% at floorplan

@@ -7,41 +7,70 @@ ports that the chip clocks at core/5. The core runs at 122.88 MHz and holds eigh
 coefficient table and a transmit buffer). Slot 15 of port 0 carries CRC-checked configuration packets both ways. The
 die has two levels: `asrc_chip` (66 pads, seal ring, fill) around the hardened partition `asrc_core`.
 
-<img src="runs/signoff-10.png" width="320" alt="asrc_core routed in run signoff-10">
+<img src="runs/signoff-12.png" width="320" alt="asrc_core routed in run signoff-12">
 
-*asrc_core routed in run signoff-10 (release 1.2): banks 0 to 3 in the north rows, banks 4 and 5, the coefficient
-table and the transmit buffer in the south rows, logic in the centre band, metal fill in the free areas. The chip
-around it is in runs/chip-signoff-10.png.*
+*asrc_core routed in run signoff-12 (release 1.3): banks 0 to 3 in the north rows, banks 4 and 5, the coefficient
+table and the transmit buffer in the south rows, logic in the centre band, metal fill in the free areas. Release
+1.2's chip is in runs/chip-signoff-10.png.*
 
-**Release 1.2: both levels are signed off.** `make signoff` from a clean checkout of commit 0a22e21 (run
-signoff-10, 2 h 05 min) gave `SIGNOFF PASS` at `asrc_core` and at `asrc_chip`, `signoff run --release` passed at
-both levels on the same databases, and the project's own checks passed on them. Against release 1.1 it takes 11.9%
-off the standard-cell area at floorplan and 42% off the core's power, with the same function, pins, memory map,
-bench and limits. See the section Release 1.2.
+**Release 1.3 is not signed off yet.** It mends five defects of release 1.2 (section Release 1.3). Its layout,
+run signoff-12, passes every sign-off check but two at `asrc_core`: the clock slew at 17 registers of the
+configuration parser (260.78 ps against 150 ps at the typical corner) and one net's load in the shift mode's view
+(323.7 fF against 300 fF). `asrc_chip` fails only because the partition does. These stand in `signoff/pending`.
+Release 1.2 (tag `v1.2`, run signoff-10) is the last release that is signed off at both levels.
 
 ## Targets and results
 
-All figures from run signoff-10, `make signoff` of commit 0a22e21 (runs/signoff-10.rst).
+All figures from run signoff-12, `make signoff` of commit 39cb0de (runs/signoff-12.rst), unless a row names
+another run.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, setup | 8.138 ns at 1.08 V, 125 C, 250 ps uncertainty, 5% derate | asrc_core +0.070 ns at sign-off (maximum RC); flat across both levels +0.080 ns; with the kit's Liberty 0.1.4 flat timing misses by 0.097 ns (Open) | signoff-10 |
-| hold | 50 ps uncertainty, fast corner too | asrc_core +0.058 ns over both modes and all corners; flat +0.039 ns (func) and +0.057 ns (shift) at the fast corner | signoff-10 |
-| transmit outputs | 0 to 8 ns after BCLK falling, into 10 pF | met at the chip pins at every corner | signoff-10 |
-| status outputs | the specification's two core periods at the pin | met at every corner | signoff-10 |
-| scan shift | 25 MHz, four chains | every chain shifts in the routed netlist, also through the chip's pads, and every `scan_out` is held low outside test mode; the chip times all four `scan_out` pins in shift | signoff-10 |
-| size | about 30,000 cells, eight SRAMs | 47,462 cells after synthesis (36,601 logic cells in sign-off's count), 6,568 flip-flops; eight SRAMs (the specification, section Sizes, takes the gap apart) | signoff-10 |
-| bank read, request to lane | at most 5 cycles, equal on all six banks | 5 cycles on every bank (RTL assertion, bit-exact bench, gate-level runs) | signoff-10 |
-| lane work per frame | at most 1,536 of 2,560 cycles | 1,536 (`COMPUTE_CYCLES` read back) | signoff-10, bench workload |
-| exit run length | at most 50,000 core cycles | 48,680, all 95 channels bit-exact after lock | signoff-10, bench workload |
-| latency | two frames plus the filter's 16-sample delay | measured FSYNC to FSYNC, less the kernel's delay: 1.774 to 1.778 frames over the six ports | signoff-10, bench workload |
-| starting utilization | 53%, square core | 53.0% at floorplan (floorplan check), core 1,844.64 um square | signoff-10 |
-| power | none given | asrc_core 42.61 mW (22.73 mW clock tree and gates, 53%), asrc_chip 70.46 mW, from the long dense case from frame 34, where every tap multiplies real samples | signoff-10 |
-| static IR drop | 3% per rail, shared 1% core and 2% chip | core 0.15% (1.74 mV on VDD); chip 0.35% (4.16 mV on VSS), 0.27% (3.24 mV) on VDD | signoff-10 |
-| strap currents | within the LEF's DCCURRENTDENSITY | no layer over its limit at either level | signoff-10 |
-| DRC, LVS, antennas | clean, no waivers | clean at both levels, density windows included; the kit's strict antenna deck passes the chip GDS | signoff-10 |
-| gate level | same read latency on every bank | every bench run passes on the synthesized and routed netlists from random and all-ones starts | signoff-10 |
-| pads | 66, receive west, transmit east | 66 in the RTL and the chip flow (`doc/pad_list.csv`) | signoff-10 |
+| core clock, setup | 8.138 ns at 1.08 V, 125 C, 250 ps uncertainty, 5% derate | asrc_core +0.375 ns at sign-off (maximum RC); flat across both levels +0.375 ns; with the kit's Liberty 0.1.4 flat timing misses by 0.033 ns (Open) | signoff-12 |
+| hold | 50 ps uncertainty, fast corner too | asrc_core +0.073 ns over both modes and all corners; flat +0.069 ns (func) and +0.073 ns (shift) at the fast corner | signoff-12 |
+| clock slew at registers | 150 ps at the typical corner (sign-off) | **260.78 ps at 17 registers of the configuration parser (Open)** | signoff-12 |
+| load per pin | 300 fF (sign-off) | **323.7 fF on one net in the shift mode's view (Open)**; 300 fF or less in functional mode | signoff-12 |
+| transmit outputs | 0 to 8 ns after BCLK falling, into 10 pF | met at the chip pins at every corner | signoff-12 |
+| status outputs | the specification's two core periods at the pin | met at every corner | signoff-12 |
+| scan shift | 25 MHz, four chains | every chain shifts in the routed netlist, also through the chip's pads, and every `scan_out` is held low outside test mode | signoff-12 |
+| size | about 30,000 cells, eight SRAMs | 47,706 cells after synthesis (36,938 logic cells in sign-off's count), 6,640 flip-flops; eight SRAMs (the specification, section Sizes, takes the gap apart) | signoff-12 |
+| bank read, request to lane | at most 5 cycles, equal on all six banks | 5 cycles on every bank (RTL assertion, bit-exact bench, gate-level runs) | signoff-12 |
+| lane work per frame | at most 1,536 of 2,560 cycles | 1,536 (`COMPUTE_CYCLES` read back) | signoff-12, bench workload |
+| exit run length | at most 50,000 core cycles | 48,680, all 95 channels bit-exact after lock | signoff-12, bench workload |
+| latency | two frames plus the filter's 16-sample delay | measured FSYNC to FSYNC, less the kernel's delay: 1.774 to 1.778 frames over the six ports | signoff-12, bench workload |
+| starting utilization | 53%, square core | 53.2% at floorplan (floorplan check), core 1,844.64 um square | signoff-12 |
+| power | none given | asrc_core 43.21 mW (22.96 mW clock tree and gates), asrc_chip 71.05 mW, from the long dense case from frame 34 | signoff-12 |
+| static IR drop | 3% per rail, shared 1% core and 2% chip | core 0.14% (1.65 mV on VDD); chip 0.35% (4.21 mV on VSS), 0.27% (3.29 mV) on VDD | signoff-12 |
+| strap currents | within the LEF's DCCURRENTDENSITY | chip: no layer over its limit; **core: not judged, our check stopped on one via segment (Open)** | signoff-12 |
+| DRC, LVS, antennas | clean, no waivers | clean at both levels; the kit's strict antenna deck passes the chip GDS | signoff-12 |
+| gate level | same read latency on every bank | every sign-off bench run passes on the synthesized and routed netlists from random and all-ones starts | signoff-12 |
+| pads | 66, receive west, transmit east | 66 in the RTL and the chip flow (`doc/pad_list.csv`) | signoff-12 |
+
+## Release 1.3
+
+Release 1.3 mends five defects of release 1.2, each with a test that failed on release 1.2 and passes now
+(runs/signoff-12.rst gives the failing lines). It is not tagged, since it is not signed off.
+
+| defect | mend | test |
+|---|---|---|
+| the first transmit BCLK pulse after reset was one cycle long | the synchronized reset releases the BCLK registers, and one more register releases the core an edge later, so cycle g begins at the (g + 3)-th `clk` edge | the bench's BCLK check from each release (every run) |
+| a packet from port 0 at -500 ppm could be dropped as a lost word, because two ticks are shorter than its word gap | the time-out drops at the third tick without a word | `config_drift`; `stop_restart` drops at the third tick |
+| the integral term could hold the read phase ahead of the newest complete sample while the port stayed locked | the tracker holds R at `(n << 28) - 1` when it would reach sample n, in a pipeline stage of its own | `read_margin` |
+| the five-cycle bank read assertion fired after a reset of one to three `clk` edges | the check waits for five edges with reset high, and its history clears at once | `reset_pulse1` to `reset_pulse3`, `reset_power_up` |
+| a soft reset reached the receive domains' asynchronous clear from decode logic | one flip-flop per port drives it, and sign-off's crossing entry names that register alone | sign-off's `crossings`, which fails on release 1.2's database with that entry |
+
+The documents take the new rules (Interface note: Core time base, Parsing, Ratio tracker; Specification: Read
+margin, Resets) and settle outcomes that the Interface note had left open: the test-mode limit of one packet between
+two ticks, `lock` after a soft reset, when an answer has been sent, a flag set at the tick of its clear,
+`PHASE_ERROR` after a loss or soft reset, the fetch cycle of every transmit slot, and unnamed bits and addresses.
+
+Sign-off's bench takes twelve runs at most, so it keeps release 1.2's twelve, and CI runs the six new cases on the
+RTL (`tb/run_bench.sh`, step `bench_more`).
+
+The layout is a new run of the whole flow: signoff-11 built every stage from an empty folder at commit ccd24f7 and
+missed setup, one load and the port skew at `asrc_core` (runs/signoff-11.rst); the ECO rounds were mended (commit
+39cb0de), and signoff-12 ran `make signoff` in the same folder, where the stamps kept every stage before the first
+ECO round. No ECO or metal change was made on the release 1.2 database, so there are no such scripts to keep.
 
 ## Release 1.2
 
@@ -111,18 +140,27 @@ What the release adds:
 
 ## Open
 
-These rows stand in `signoff/pending` with their figures. None is a sign-off check.
-- `mutant_survivors`: `asrc_core` 28 of 30 (survivors 19 and 24), `asrc_chip` 26 of 30 (survivors 12, 19, 23 and
-  31), signoff-10. Each survivor stands in the verification plan with the check that answers it; the two new ones
-  (core 109, chip 31) need a case that the locked bench does not have.
+These rows stand in `signoff/pending` with their figures.
+- `asrc_core:clocks:slew/*`: 260.78 ps of clock slew at the typical corner (at most 150) on 17 registers of the
+  configuration parser, whose gated subtree has leaf buffers up to 330 um from their registers; the last ECO round
+  reroutes those nets after judging them (signoff-12).
+- `asrc_core:electrical:capacitance/shift/slow_1p08V_125C`: 323.7 fF on `fanout16915/X` in the shift mode's view
+  (at most 300); the ECO rounds judge loads in the functional mode only (signoff-12).
+- `asrc_chip:levels`: the chip fails only because the partition's report says FAIL.
+- `strap_current_check`: our strap-current check stops on one VDD via segment of the partition's IR report that lies
+  in no via of the grid, so the partition's strap currents are not judged in signoff-12 (the chip's pass).
+- `mutant_survivors`: `asrc_core` 28 of 30 (survivors 19 and 25), `asrc_chip` 27 of 30 (survivors 12, 19 and 23),
+  signoff-12. Each survivor stands in the verification plan with the check that answers it, or its row gives the
+  case that would catch it.
 - `flat_kit_liberty`: with the kit's standard-cell Liberty revision 0.1.4 in place of the flow's 0.1.3, flat timing
-  of signoff-10 misses setup by 0.097 ns (func, slow corner, the initialization address to bank 2). Release 1.1
-  passed it with 15 ps.
+  misses setup (signoff-10 by 0.097 ns; signoff-12 by 0.033 ns, inside the configuration unit).
 
 Noticed, not open:
 - `PORT_ENABLE` has bits for the receive ports only, so no transmit port can be disabled.
 - The engine's three-cycle read-tracking assertion compares `request_valid` delayed by three flops of its own with
-  `$past(request_valid, 3)`, so it cannot fail (as in release 1.1); the five-cycle read assertion is the real check.
+  `$past(request_valid, 3)`, so it cannot fail; the five-cycle read assertion is the real check.
+- `tests/power/enable_activity.sv`, the activity monitor of run activity-1, no longer builds: 16 of the names it
+  reads were renamed or removed in releases 1.2 and 1.3 (one is the time-out flag). It is in no check or CI step.
 - Every gated unit keeps its own `gates_open` register and the same gate instance lines (10 copies, flagged by
   `duplicates`); a shared module would need an RTL change after sign-off, so they stay.
 - The transmit buffer's low byte is always written as zero, yet `txbuf_port` still captures it; about 15 control
@@ -143,7 +181,7 @@ Noticed, not open:
 The RTL is frozen at commit 3d53dd6 (configuration answer register). Since then an RTL change needs a reason from a
 report, a review or a failing test, named in its commit. The scan output gates and the lane-count check came in
 this way (commit 1dac341, from the review of the first sign-off), and so did release 1.2's narrower bank write
-bus, removed copies and clock gates (run records lanes, power-1, activity-1 and the review of the release 1.2 plan).
+bus, removed copies and clock gates (run records lanes, power-1, activity-1 and the review of the release 1.2 plan). Release 1.3's five mends each came from a failing input, given with its test in runs/signoff-12.rst.
 
 ## Status
 
@@ -152,9 +190,9 @@ Closed:
 - Full RTL at LANES = 2 (`rtl/`), one module per file, with wrappers for the SRAMs, synchronizers, clock gates,
   clock muxes and scan output gates. Elaboration stops for any other lane count.
 - Self-checking testbench `tb/asrc_chip_tb.sv` with dense 32-tap kernel runs and a test-mode run, bit-exact
-  against the model on the RTL and on both netlists. Coverage 99.92% of lines and 99.82% of branches (signoff-10).
+  against the model on the RTL and on both netlists. Coverage 99.92% of lines and 99.83% of branches (signoff-12).
 - `asrc_core` and `asrc_chip`: `SIGNOFF PASS` from one `make signoff` of a clean checkout (signoff-10 for release
-  1.2, signoff-9 for release 1.1, signoff-6 for release 1.0), with `--release` as well.
+  1.2, signoff-9 for release 1.1, signoff-6 for release 1.0), with `--release` as well. Release 1.3 is open (above).
 - Chip: pad ring, bond pads, power grid with ring joins to every core supply pad, routing, seal ring and fill;
   DRC, LVS, antenna, IR drop and strap currents pass.
 - Hand-off: `make handoff` (views, pad list, read-slack tables), `doc/integration.rst`, `doc/floorplan.rst`.
@@ -162,17 +200,19 @@ Closed:
   timing of both levels, floorplan
   check, strap current density (`tests/em`), strict antenna deck on the chip GDS (`tests/antenna`), the window
   snapshot proof (`tests/formal`), each seen to fail on a bad input (`doc/verification.rst`, section Project
-  checks). All pass on signoff-10.
+  checks). All pass on signoff-10; on signoff-12 all but the partition's strap-current check.
 
 CI (`make ci`) passed from a fresh clone with an empty HOME at commits 700ac89 (19.5 minutes), cbd6e85
 (23.2 minutes), 87ae3d7 (25.4 minutes, beside a running `make signoff`), the tag v1.0 (2d60c60, 13.0 minutes),
 d4e37f9 (11.8 minutes), aec262e (13 of 13, 11.2 minutes, beside a running `make signoff`), the tag v1.1 (b5ab06d,
-13 of 13, 11.0 minutes) and the tag v1.2 (88535cd, 14 of 14, 8.0 minutes).
+13 of 13, 11.0 minutes), the tag v1.2 (88535cd, 14 of 14, 8.0 minutes) and 0680894 (release 1.3's design and
+records of signoff-11, 15 of 15, 7.7 minutes).
 
 ## Building and testing
 
 The test command is `make ci`. It runs the model's self-test, the window snapshot proof, regenerates the cases
-and compares them, the four-state reset check, the exit run on the RTL from eight random starts, `signoff run` on `asrc_core` (`lock, design, bench, coverage,
+and compares them, the four-state reset check, the six cases that sign-off's bench leaves out, the exit run on the
+RTL from eight random starts, `signoff run` on `asrc_core` (`lock, design, bench, coverage,
 mutants`) and on `asrc_chip` (`lock, design, bench`), the core flow through placement (`make ci-place RUN=ci`) with
 the floorplan check, the scan shift simulation on the placed netlist, and the early sign-off of both levels, and
 ends with a `N passed, N failed` line.
