@@ -78,11 +78,12 @@ them on the input's extraction:
 - ``clknet_5_0_0_u_config/parser_clk``: its leaf buffer stands at (464, 607) and its loads at y = 255 to 286, 213 fF
   of wire. In the last round two of its four loads moved onto new clock-pin buffers, and the rerouted net left the
   other two at 261 ps (typical). The same leaf layout leaves 17 parser registers over the limit.
-- ``fanout16915`` drives 323.7 fF in the shift mode's view, where the limit applies; it was over in signoff-11 as
-  well.
+- ``fanout16915`` drives 323.7 fF in the shift mode's view; it was over in signoff-11 as well. It is a buffer of
+  the ``scan_en`` tree (``scan_en``, ``input16386``, ``fanout17676``, ``fanout17148``, ``fanout16916``), which case
+  analysis holds at 0 in the functional mode, so the ECO rounds, which judge loads in that mode, never see it.
 
 The next fix is a final check on the last round's own extraction: the clock-pin and load repairs run once more on
-the routed result, and the clock tree builds the parser's gated subtree with its leaf buffers beside their
+the routed result, loads are judged in the shift mode too, and the clock tree builds the parser's gated subtree with its leaf buffers beside their
 registers. Neither was tried in this session.
 
 The five defects and their tests

@@ -145,7 +145,8 @@ These rows stand in `signoff/pending` with their figures.
   configuration parser, whose gated subtree has leaf buffers up to 330 um from their registers; the last ECO round
   reroutes those nets after judging them (signoff-12).
 - `asrc_core:electrical:capacitance/shift/slow_1p08V_125C`: 323.7 fF on `fanout16915/X` in the shift mode's view
-  (at most 300); the ECO rounds judge loads in the functional mode only (signoff-12).
+  (at most 300); the buffer is on the `scan_en` tree, constant in the functional mode, and the ECO rounds judge loads
+  in that mode only (signoff-12).
 - `asrc_chip:levels`: the chip fails only because the partition's report says FAIL.
 - `strap_current_check`: our strap-current check stops on one VDD via segment of the partition's IR report that lies
   in no via of the grid, so the partition's strap currents are not judged in signoff-12 (the chip's pass).
