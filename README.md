@@ -206,8 +206,8 @@ Closed:
 CI (`make ci`) passed from a fresh clone with an empty HOME at commits 700ac89 (19.5 minutes), cbd6e85
 (23.2 minutes), 87ae3d7 (25.4 minutes, beside a running `make signoff`), the tag v1.0 (2d60c60, 13.0 minutes),
 d4e37f9 (11.8 minutes), aec262e (13 of 13, 11.2 minutes, beside a running `make signoff`), the tag v1.1 (b5ab06d,
-13 of 13, 11.0 minutes), the tag v1.2 (88535cd, 14 of 14, 8.0 minutes) and 0680894 (release 1.3's design and
-records of signoff-11, 15 of 15, 7.7 minutes).
+13 of 13, 11.0 minutes), the tag v1.2 (88535cd, 14 of 14, 8.0 minutes) 0680894 (release 1.3's design and
+records of signoff-11, 15 of 15, 7.7 minutes) and 086b28e (records of signoff-12, 15 of 15, 7.7 minutes).
 
 ## Building and testing
 
