@@ -44,15 +44,9 @@ if {$eco_mode eq "func"} {
   source [file join [file dirname [info script]] eco_loads.tcl]
   set loaded [loaded_drivers $reports/${label}_loads.rpt $::env(ECO_LOAD_MARGIN)]
   set slow_gates [slow_clock_gates $::env(ECO_CLOCK_SLEW)]
-} else {
-  source [file join [file dirname [info script]] eco_loads.tcl]
-  set split [split_candidates $reports/${label}_split.rpt.cap $::env(ECO_LOAD_MARGIN)]
 }
 remove_fillers
 global_route -start_incremental
-if {$eco_mode eq "shift"} {
-  lappend summary [split_loaded_nets $reports/${label}_split.rpt $split]
-}
 if {$eco_mode eq "func"} {
   lappend summary [buffer_slow_clock_gates $reports/${label}_clock_gates.rpt $slow_gates $::env(ECO_CLOCK_SLEW)]
 

@@ -114,123 +114,31 @@ proc strengthen_loaded_drivers {file margin drivers} {
 
 # CLOCK PINS WITH A SLOW EDGE
 # The tree can leave a register on a trunk net, far from the trunk's buffer (route-4: one flop in u_config at
-# 186 ps of clock slew at the typical corner, against sign-off's 150 ps). Such a register gets a clock buffer of its
-# own beside it. A leaf net, whose loads are all clock pins, gets one buffer at the centroid of all its loads
-# instead: in signoff-12 the configuration parser's leaf buffers stood up to 330 um from their registers, and pins
-# that the round had not buffered were slow again once the round rerouted their leaf. The timing repair that
-# follows takes up the shift in clock arrival.
-proc location_of {pin} {
-  set inst [sta::sta_to_db_inst [$pin instance]]
-  if {$inst eq "NULL"} {
-    error "no database instance for [get_full_name $pin]"
-  }
-  return [$inst getLocation]
-}
-
+# 186 ps of clock slew at the typical corner, against sign-off's 150 ps). Every register clock pin whose slew at the
+# slow corner exceeds the limit gets a clock buffer of its own beside it. The timing repair that follows takes up
+# the shift in its clock arrival.
 proc buffer_slow_clock_pins {file limit_ns} {
-  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  set slow_nets {}
+  set report [open $file w]
+  set count 0
   foreach pin [get_pins -hierarchical */CLK] {
     set slew [get_property $pin slew_max]
     if {$slew eq "" || $slew <= $limit_ns} {
       continue
     }
-    dict lappend slow_nets [get_full_name [get_nets -of_objects $pin]] [list $pin $slew]
-  }
-  set report [open $file w]
-  set pins_count 0
-  set leaf_count 0
-  dict for {net_name slow} $slow_nets {
-    set loads [get_pins -of_objects [get_nets $net_name] -filter "direction == input"]
-    set leaf [expr {[llength $loads] > 1}]
-    foreach load $loads {
-      if {[get_property $load lib_pin_name] ne "CLK"} {
-        set leaf 0
-      }
+    set name [get_full_name $pin]
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {$inst eq "NULL"} {
+      error "no database instance for $name"
     }
-    if {$leaf} {
-      set sum_x 0
-      set sum_y 0
-      foreach load $loads {
-        lassign [location_of $load] x y
-        incr sum_x $x
-        incr sum_y $y
-      }
-      set count [llength $loads]
-      insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $loads \
-        -location [list [expr {$sum_x / double($count * $dbu)}] [expr {$sum_y / double($count * $dbu)}]] \
-        -buffer_name eco_clock_leaf_$leaf_count
-      puts $report [format "%s: %d loads, %d slow, worst %.3f ns" $net_name $count [llength $slow] \
-        [tcl::mathfunc::max {*}[lmap entry $slow {lindex $entry 1}]]]
-      incr leaf_count
-      continue
-    }
-    foreach entry $slow {
-      lassign $entry pin slew
-      lassign [location_of $pin] x y
-      insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [list $pin] -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-        -buffer_name eco_clock_buffer_$pins_count
-      puts $report [format "%s %.3f ns" [get_full_name $pin] $slew]
-      incr pins_count
-    }
-  }
-  close $report
-  return "register clock pins over $limit_ns ns of slew at the slow corner: $leaf_count leaf nets buffered at their loads, $pins_count pins given a clock buffer"
-}
-
-# LOADS OF THE SHIFT MODE
-# The scan enable tree is constant under the functional mode's case analysis, so its loads are judged only in the
-# shift round (signoff-12: 323.7 fF on a scan_en buffer, against 300). The farther half of such a net's loads moves
-# onto a new buffer at their centroid. The nets are chosen on the extraction, like the loaded drivers.
-proc split_candidates {file margin} {
-  set candidates {}
-  foreach row [limit_report -max_capacitance $file] {
-    lassign $row pin_name limit value
-    if {$limit <= 0 || $value < (1.0 - $margin / 100.0) * $limit} {
-      continue
-    }
-    set pin [get_pins -quiet $pin_name]
-    if {[llength $pin] != 1 || [get_property $pin direction] ne "output"} {
-      continue
-    }
-    lassign [location_of $pin] driver_x driver_y
-    set loads {}
-    foreach load [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
-      lassign [location_of $load] x y
-      lappend loads [list $load [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y]
-    }
-    if {[llength $loads] < 2} {
-      continue
-    }
-    set loads [lsort -integer -index 1 $loads]
-    dict set candidates [get_full_name $pin] [list $value [lrange $loads [expr {[llength $loads] / 2}] end]]
-  }
-  return $candidates
-}
-
-proc split_loaded_nets {file candidates} {
-  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  set report [open $file w]
-  set count 0
-  dict for {name found} $candidates {
-    lassign $found value far
-    set sum_x 0
-    set sum_y 0
-    set pins {}
-    foreach load $far {
-      lassign $load pin distance x y
-      lappend pins $pin
-      incr sum_x $x
-      incr sum_y $y
-    }
-    set n [llength $pins]
-    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins \
-      -location [list [expr {$sum_x / double($n * $dbu)}] [expr {$sum_y / double($n * $dbu)}]] -buffer_name eco_split_buffer_$count
-    puts $report [format "%s %.4f pF: %d far loads moved" $name $value $n]
+    lassign [$inst getLocation] x y
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [list $pin] -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name eco_clock_buffer_$count
+    puts $report [format "%s %.3f ns" $name $slew]
     incr count
   }
   close $report
-  return "drivers within the load margin in shift mode: $count nets split"
+  return "register clock pins over $limit_ns ns of slew at the slow corner: $count given a clock buffer"
 }
 
 # CLOCK GATES WITH A SLOW OUTPUT
