@@ -244,3 +244,12 @@ compared with.
      - 0
      - 0 at both levels
      - 871,727 routed, 53.2% at floorplan
+   * - signoff-13
+     - :doc:`signoff-13`
+     - make signoff of ae09ad4 in signoff-11's folder; stopped in the last ECO round (GRT-0703 in repair_timing)
+     - -0.227 at the last round's start
+     - 
+     - 
+     - 0
+     - not run
+     - 

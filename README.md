@@ -148,9 +148,9 @@ These rows stand in `signoff/pending` with their figures.
   (at most 300); the buffer is on the `scan_en` tree, constant in the functional mode, and the ECO rounds judge loads
   in that mode only (signoff-12).
 - `asrc_chip:levels`: the chip fails only because the partition's report says FAIL.
-- Commit ae09ad4 changes the ECO rounds for the two misses above (a slow clock leaf gets one buffer at its loads'
-  centroid, and the shift round splits nets near their load limit). It was tried on signoff-12's databases
-  without routing; its `make signoff` run (signoff-13) had not finished when this README was written.
+- A change of the ECO rounds for the two misses above (commit ae09ad4: one buffer per slow clock leaf at its
+  loads' centroid, and the shift round splitting nets near their load limit) stopped its last round with GRT-0703
+  in `repair_timing` (runs/signoff-13.rst), so the head takes it back.
 - `strap_current_check`: our strap-current check stops on one VDD via segment of the partition's IR report that lies
   in no via of the grid, so the partition's strap currents are not judged in signoff-12 (the chip's pass).
 - `mutant_survivors`: `asrc_core` 28 of 30 (survivors 19 and 25), `asrc_chip` 27 of 30 (survivors 12, 19 and 23),
