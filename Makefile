@@ -45,6 +45,8 @@ export SHIFT_SDC_FILE := $(abspath constraints/asrc_core.shift.sdc)
 export CTS_CLUSTER_SIZE ?= 8
 export CTS_CLUSTER_DIAMETER ?= 50
 export CTS_BUF_DISTANCE ?= 100
+# A leaf buffer more than this many um from its sinks' centroid moves there (5_cts.tcl, CLOCK LEAVES).
+export CTS_LEAF_DISTANCE ?= 60
 export SRAM_CLOCK_LEAD ?= 0.9
 export SETUP_MARGIN ?= 0.1
 export HOLD_MARGIN ?= 0.05
@@ -117,7 +119,7 @@ $(RUN_DIR)/4_place.stamp: FORCE | $(RUN_DIR)/3_pdn.odb
 $(RUN_DIR)/5_cts.stamp: FORCE | $(RUN_DIR)/4_place.odb
 	$(call stamp,$(RUN_DIR)/4_place.odb $(SDC_FILE) $(SHIFT_SDC_FILE) flow/setup.tcl flow/reports.tcl \
 	  flow/5_cts.tcl flow/5_shift.tcl flow/5_report.tcl,\
-	  $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_BUF_DISTANCE) $(SRAM_CLOCK_LEAD) $(SETUP_MARGIN) $(HOLD_MARGIN))
+	  $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_BUF_DISTANCE) $(CTS_LEAF_DISTANCE) $(SRAM_CLOCK_LEAD) $(SETUP_MARGIN) $(HOLD_MARGIN))
 
 $(RUN_DIR)/6_route.stamp: FORCE | $(RUN_DIR)/5_cts.odb
 	$(call stamp,$(RUN_DIR)/5_cts.odb $(SDC_FILE) flow/setup.tcl flow/reports.tcl flow/route_layers.tcl \

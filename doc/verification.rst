@@ -1124,7 +1124,11 @@ line it cannot read. Each was run once on a bad input and seen to fail.
        width or per cut
      - ``make current-density`` in ``make signoff``
      - route-1's currents scaled by ten (``--scale 10``): Metal1 rails at 374%
-       of the limit, exit 1
+       of the limit, exit 1. A via segment is held to the via that holds one of
+       its ends or its middle, else to the vias that its bounding box touches
+       (the one with the fewest cuts), since the analysis can put a via's nodes
+       off the via. Signoff-12's partition file with that TopVia1 segment moved
+       9 um right: ``no TopVia1 via of VDD at the segment``, exit 1
 
 ``tests/antenna/run.sh`` stands in for sign-off's antenna check at the chip,
 which cannot run there (see ``signoff/pending``). It runs the kit's KLayout

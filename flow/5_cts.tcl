@@ -109,6 +109,112 @@ while {$changed} {
 puts "clock fanout: $split_count buffers added"
 detailed_placement
 
+# CLOCK LEAVES
+# The tree builder can leave a leaf buffer at its branch point, far from the registers that it drives. In signoff-12
+# the configuration parser's tree had its leaf buffers at y = 590 to 620 and their registers at y = 258 to 365, up to
+# 353 um away, and 17 of those registers reached 261 ps of clock slew at the typical corner (at most 150) after the
+# ECO rounds had buffered others pin by pin. Here a buffer whose loads are all sinks (registers, clock gates,
+# inverters) moves to its sinks' centroid when that lies more than CTS_LEAF_DISTANCE from it, so the long wire is
+# on the net that feeds it, where it loads one buffer input. Sinks on a net that also feeds buffers, and lie that far
+# from its driver, are grouped by position, and each group gets a buffer of its own at its centroid.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set leaf_distance [expr {round($::env(CTS_LEAF_DISTANCE) * $dbu)}]
+set moved 0
+set leaf_buffers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set driver_inst [$driver getInst]
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set buffers 0
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[string match sg13g2_buf_* [$master getName]] || [$master isBlock]} {
+      incr buffers
+    } else {
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  if {[llength $sinks] == 0} {
+    continue
+  }
+  if {$buffers == 0} {
+    if {![string match sg13g2_buf_* [[$driver_inst getMaster] getName]]} {
+      continue
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach sink $sinks {
+      incr sum_x [lindex $sink 1]
+      incr sum_y [lindex $sink 2]
+    }
+    set x [expr {$sum_x / [llength $sinks]}]
+    set y [expr {$sum_y / [llength $sinks]}]
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $leaf_distance} {
+      lassign [$driver_inst getLocation] inst_x inst_y
+      $driver_inst setLocation [expr {$inst_x + $x - $driver_x}] [expr {$inst_y + $y - $driver_y}]
+      $driver_inst setPlacementStatus PLACED
+      incr moved
+    }
+    continue
+  }
+  # Far sinks, grouped greedily: each group holds the ungrouped sinks within the distance of its first one.
+  set far {}
+  foreach sink $sinks {
+    if {abs([lindex $sink 1] - $driver_x) + abs([lindex $sink 2] - $driver_y) > $leaf_distance} {
+      lappend far $sink
+    }
+  }
+  while {[llength $far] > 0} {
+    lassign [lindex $far 0] first first_x first_y
+    set group {}
+    set rest {}
+    foreach sink $far {
+      if {abs([lindex $sink 1] - $first_x) + abs([lindex $sink 2] - $first_y) <= $leaf_distance} {
+        lappend group $sink
+      } else {
+        lappend rest $sink
+      }
+    }
+    set far $rest
+    set sum_x 0
+    set sum_y 0
+    foreach sink $group {
+      incr sum_x [lindex $sink 1]
+      incr sum_y [lindex $sink 2]
+    }
+    set name clock_leaf_$leaf_buffers
+    incr leaf_buffers
+    if {[$block findInst ${name}_buffer] ne "NULL" || [$block findNet $name] ne "NULL"} {
+      error "the clock leaf name $name is taken"
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] ${name}_buffer]
+    set branch [odb::dbNet_create $block $name]
+    $branch setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+    foreach sink $group {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $branch
+    }
+    $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+  }
+}
+puts "clock leaves: $moved leaf buffers moved to their sinks, $leaf_buffers buffers added for far sinks on trunks"
+detailed_placement
+
 # PROPAGATED CLOCKS
 # Port budgets count from the registers' mean clock arrival, so the SDC is read again once the tree is built.
 set ::clock_tree_built 1

@@ -39,10 +39,12 @@ foreach inst [$block getInsts] {
 }
 
 # REPAIR
-# Margins of 20% keep the repaired nets inside the limits once they are routed again.
+# Margins of 20% keep the repaired nets inside the limits once they are routed again. Loads are judged in the round's
+# own mode: case analysis holds scan_en at 0 in the functional mode, so only the shift round sees its tree, whose
+# buffer fanout16915 drove 323.7 fF in signoff-12 (at most 300).
+source [file join [file dirname [info script]] eco_loads.tcl]
+set loaded [loaded_drivers $reports/${label}_loads.rpt $::env(ECO_LOAD_MARGIN)]
 if {$eco_mode eq "func"} {
-  source [file join [file dirname [info script]] eco_loads.tcl]
-  set loaded [loaded_drivers $reports/${label}_loads.rpt $::env(ECO_LOAD_MARGIN)]
   set slow_gates [slow_clock_gates $::env(ECO_CLOCK_SLEW)]
 }
 remove_fillers
@@ -60,6 +62,8 @@ if {$eco_mode eq "func"} {
   lappend summary [strengthen_loaded_drivers $reports/${label}_loads.rpt $::env(ECO_LOAD_MARGIN) $loaded]
   lappend summary [buffer_slow_clock_pins $reports/${label}_clock_pins.rpt $::env(ECO_CLOCK_SLEW)]
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffering
+} else {
+  lappend summary [strengthen_loaded_drivers $reports/${label}_loads.rpt $::env(ECO_LOAD_MARGIN) $loaded]
 }
 unset_dont_use [get_lib_cells */sg13g2_dlygate4sd3_1]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)

@@ -45,6 +45,17 @@ class Index:
             for by in range(int(y0 // BUCKET), int(y1 // BUCKET) + 1):
                 self.buckets[(key, bx, by)].append(shape)
 
+    def overlapping(self, key, x0, y0, x1, y1):
+        found = []
+        for bx in range(int(x0 // BUCKET), int(x1 // BUCKET) + 1):
+            for by in range(int(y0 // BUCKET), int(y1 // BUCKET) + 1):
+                for shape in self.buckets.get((key, bx, by), []):
+                    sx0, sy0, sx1, sy1 = shape[:4]
+                    if sx0 - TOLERANCE <= x1 and x0 <= sx1 + TOLERANCE and sy0 - TOLERANCE <= y1 and y0 <= sy1 + TOLERANCE \
+                            and shape not in found:
+                        found.append(shape)
+        return found
+
     def containing(self, key, x, y):
         found = []
         for shape in self.buckets.get((key, int(x // BUCKET), int(y // BUCKET)), []):
@@ -117,9 +128,18 @@ def check(current_path, net, shapes, macros, limits, worst, counts):
                     sys.exit(f"{current_path}:{number}: no cut layer between {layer0} and {layer1}")
                 candidates = shapes.containing((net, layer), x0, y0) or shapes.containing((net, layer), x1, y1) or \
                     shapes.containing((net, layer), (x0 + x1) / 2, (y0 + y1) / 2)
-                if not candidates:
-                    sys.exit(f"{current_path}:{number}: no {layer} via of {net} at the segment {row[:6]}")
-                cuts = max(s[4] for s in candidates)
+                if candidates:
+                    cuts = max(s[4] for s in candidates)
+                else:
+                    # The analysis puts a via's two nodes on each layer's own node grid, which can leave both ends
+                    # and the middle outside the via (signoff-12: a TopVia1 segment 0.2 um left of and 3.8 um below
+                    # its via). Such a segment is held to the vias that its bounding box touches, taking the one
+                    # with the fewest cuts.
+                    candidates = shapes.overlapping((net, layer), min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1))
+                    if not candidates:
+                        sys.exit(f"{current_path}:{number}: no {layer} via of {net} at the segment {row[:6]}")
+                    cuts = min(s[4] for s in candidates)
+                    counts["vias matched by their box"] += 1
                 density = milliamps / cuts
                 unit = "mA/cut"
             if layer not in limits:
@@ -159,7 +179,8 @@ def main():
         ratio, density, unit, where = worst[layer]
         print(f"{layer:<10} {density * args.scale:10.4f} {unit:<7} {limits[layer]:6.2f} {ratio * args.scale:6.1%}  {where}")
     over = sum(1 for layer in worst if worst[layer][0] * args.scale > 1.0)
-    print(f"{counts['checked']} segments checked; not checked: {counts['inside a macro']} inside macros, "
+    print(f"{counts['checked']} segments checked ({counts['vias matched by their box']} via segments held to the "
+          f"vias that their bounding box touches); not checked: {counts['inside a macro']} inside macros, "
           f"{counts['inside a cell']} short Metal1 pieces inside cells' pins; {over} layers over their limit")
     sys.exit(1 if over else 0)
 
