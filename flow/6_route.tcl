@@ -44,7 +44,18 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 unset_dont_use [get_lib_cells */sg13g2_dlygate4sd3_1]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/6_congestion_repair.rpt
+# The incremental router reroutes only the nets that the repair touched. In signoff-14's first attempt it stopped here
+# with GRT-0116 (congestion), where the full route of the same placement had needed five extra iterations to remove
+# its overflow. So every net is then routed again from scratch, and overflow still ends the stage.
+global_route -end_incremental -allow_congestion
+utl::teeStringBegin
+set failed [catch {global_route -congestion_report_file $reports/6_congestion_repair.rpt -verbose} message]
+set route_log [utl::teeStringEnd]
+lappend summary "congestion after repair:" {*}[regexp -all -line -inline {^(?:Metal\d|Total) +\d.*$} $route_log]
+if {$failed} {
+  write_db $run_dir/6_global_route_failed.odb
+  error "global route after repair failed: $message"
+}
 estimate_parasitics -global_routing
 lappend summary {*}[slack_summary "global route, after repair"]
 
