@@ -385,9 +385,10 @@ figures are at the slow corner with 5% derate and ideal clocks.
   buffer whose loads are all sinks to its sinks' centroid when that lies more
   than ``CTS_LEAF_DISTANCE`` (60 um) from it, and gives sinks that hang far from
   the driver of a net that also feeds buffers a buffer of their own at their
-  centroid. On release 1.3's placement this moved 67 leaf buffers and added 80,
-  and the worst register clock slew at the slow corner with placement
-  parasitics fell from 0.335 ns (12 pins over 0.15 ns) to 0.106 ns.
+  centroid. On release 1.3's placement (run signoff-14) this moved 67 leaf
+  buffers and added 80, and the worst register clock slew at the slow corner
+  with placement parasitics fell from 0.335 ns (12 pins over 0.15 ns) to
+  0.106 ns; at sign-off it is 100.1 ps at the typical corner (at most 150).
 - Place-4 meets setup at placement parasitics (WNS +0.065 ns) and misses it by
   0.896 ns at global-route parasitics, on long wires behind ``sg13g2_buf_1``
   chains. Global routing has no overflow (Metal2 43%, Metal3 34%).

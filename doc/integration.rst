@@ -12,11 +12,11 @@ Hand-off views
 --------------
 
 ``make handoff`` collects the views in ``build/handoff`` (variable
-``HANDOFF``). The current views come from run signoff-10 (release 1.2), a ``make signoff``
-from a clean checkout of commit 0a22e21 (``build/flow/main`` and
-``build/chip``), which passed sign-off at both levels, also with
-``--release``. ``make handoff`` was run on it from an empty HOME and passed
-its view checks.
+``HANDOFF``). The current views come from run signoff-14 (release 1.3): the
+flow of commit 22ebce7 and ``make signoff`` of commit 04ae9ea
+(``build/flow/main`` and ``build/chip``), which passed sign-off at both
+levels, also with ``--release``. ``make handoff`` was run on it from an empty
+HOME and passed its view checks.
 
 .. list-table::
    :header-rows: 1
@@ -120,7 +120,7 @@ The partition's SDC files take their port budgets from ``at_mean_arrival`` in
 files stand alone.
 
 ``make handoff`` works on the databases as they stand, and ``HANDOFF_RUN``
-must name the run that built them (``HANDOFF_RUN=signoff-10 make handoff``).
+must name the run that built them (``HANDOFF_RUN=signoff-14 make handoff``).
 ``MANIFEST`` gives that name for every view taken from a database, and
 ``checkout`` for the files copied from the repository.
 
@@ -304,15 +304,15 @@ their drops add.
    * - level
      - path
      - share
-     - signoff-10
+     - signoff-14
    * - ``asrc_core``
      - supply pins to the cell rails and macro pins
      - 1%
-     - 0.15% (1.74 mV on VDD) at 42.61 mW, dense case from frame 34
+     - 0.14% (1.71 mV on VDD) at 43.90 mW, dense case from frame 34
    * - ``asrc_chip``
      - supply pads to the partition's supply pins
      - 2%
-     - 0.35% (4.16 mV on VSS) at 70.46 mW
+     - 0.36% (4.28 mV on VSS) at 71.75 mW
 
 The partition's supply pins are its TopMetal1 straps, which run north to south
 from y = 30.02 um to 1,875.10 um of its 1,905.12 um height.

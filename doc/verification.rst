@@ -692,8 +692,8 @@ Sign-off's mutation check passes with the twelve runs at both levels. Each
 level draws its own mutants from the RTL, so the numbers differ between the
 levels and change with the RTL. The table gives the check's result in release
 1.1 before and after the bank write check of the ``test_mode`` run went in
-(``signoff run CONFIG --only lock,design,bench,mutants``), and in the release
-1.2 run signoff-10.
+(``signoff run CONFIG --only lock,design,bench,mutants``), in the release
+1.2 run signoff-10 and in the release 1.3 run signoff-14.
 
 .. list-table::
    :header-rows: 1
@@ -719,6 +719,17 @@ levels and change with the RTL. The table gives the check's result in release
    * - ``asrc_chip``, 1.2 (signoff-10)
      - 26 of 30 (survivors 12, 19, 23, 31)
      - 17 of 20 (survivors 92, 95, 109)
+   * - ``asrc_core``, 1.3 (signoff-14)
+     - 28 of 30 (survivors 19, 25)
+     - 16 of 20 (survivors 92, 95, 104, 110)
+   * - ``asrc_chip``, 1.3 (signoff-14)
+     - 27 of 30 (survivors 12, 19, 23)
+     - 16 of 20 (survivors 92, 95, 105, 110)
+
+In release 1.3 the core's survivors are release 1.2's faults under new
+numbers (24 is now 25, 103 is 104, 109 is 110), and so are the chip's (109 is
+now 110), except that chip 31 no longer survives and chip 105 is new (row
+below). The rows below give release 1.2's numbers.
 
 In release 1.2 the same faults survive under new numbers, and two are new
 (core 109, chip 31). The bench is held fixed in this release, so the test that
@@ -831,6 +842,14 @@ each:
        above slot 95, and the Interface note gives no answer for such a slot.
      - a ``read route`` of slot 129 in ``config``, once the Interface note
        states that slots above 95 read zero
+   * - chip 105 of release 1.3, ``ratio_tracker`` ``bound_update`` stuck at
+       1 in ``bound_valid & bound_update`` (port 1)
+     - the bound stage then writes the phase register of a port that the pass
+       does not update, which is an idle port; an idle port is muted, and its
+       phase is seeded again before any window reads it
+     - none at the pins, for the reason given. An RTL assertion that a port's
+       phase register loads only when the pass updates that port, or at its
+       clear, would show it.
    * - chip 31 (new), ``ratio_tracker`` bit 12 of port 1's phase error stuck
        at 1
      - the register only feeds the ``PHASE_ERROR`` status read, and

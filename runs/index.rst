@@ -4,7 +4,7 @@ Runs
 Every run of the core flow that decided something is listed here, failed ones too. Figures are at the slow corner
 (1.08 V, 125 C) with 5% derates and 0.25 ns setup uncertainty, from the run's own reports. Hold is not timed before
 the clock tree. DRC counts come from the kit's KLayout deck and are blank where no GDS was made. ``runs/signoff.csv`` is written by
-``signoff run signoff/asrc_core.toml --record`` and the chip's (last from signoff-12) and holds the figures that later runs are
+``signoff run signoff/asrc_core.toml --record`` and the chip's (last from signoff-14) and holds the figures that later runs are
 compared with.
 
 .. list-table::
@@ -253,3 +253,12 @@ compared with.
      - 0
      - not run
      - 
+   * - signoff-14
+     - :doc:`signoff-14`
+     - flow of 22ebce7 (leaf buffers at their sinks, shift-round loads, full global route after repair) and sign-off of 04ae9ea; its first attempt (5d4ce43) stopped at global route after repair with GRT-0116; SIGNOFF PASS at both levels
+     - +0.182 (sign-off, max RC)
+     - 0
+     - +0.075
+     - 0
+     - 0 at both levels
+     - 874,064 routed, 53.2% at floorplan

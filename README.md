@@ -7,49 +7,47 @@ ports that the chip clocks at core/5. The core runs at 122.88 MHz and holds eigh
 coefficient table and a transmit buffer). Slot 15 of port 0 carries CRC-checked configuration packets both ways. The
 die has two levels: `asrc_chip` (66 pads, seal ring, fill) around the hardened partition `asrc_core`.
 
-<img src="runs/signoff-12.png" width="320" alt="asrc_core routed in run signoff-12">
+<img src="runs/signoff-14.png" width="320" alt="asrc_core routed in run signoff-14">
 
-*asrc_core routed in run signoff-12 (release 1.3): banks 0 to 3 in the north rows, banks 4 and 5, the coefficient
+*asrc_core routed in run signoff-14 (release 1.3): banks 0 to 3 in the north rows, banks 4 and 5, the coefficient
 table and the transmit buffer in the south rows, logic in the centre band, metal fill in the free areas. Release
 1.2's chip is in runs/chip-signoff-10.png.*
 
-**Release 1.3 is not signed off yet.** It mends five defects of release 1.2 (section Release 1.3). Its layout,
-run signoff-12, passes every sign-off check but two at `asrc_core`: the clock slew at 17 registers of the
-configuration parser (260.78 ps against 150 ps at the typical corner) and one net's load in the shift mode's view
-(323.7 fF against 300 fF). `asrc_chip` fails only because the partition does. These stand in `signoff/pending`.
-Release 1.2 (tag `v1.2`, run signoff-10) is the last release that is signed off at both levels.
+**Release 1.3 is signed off at both levels** (run signoff-14: `SIGNOFF PASS asrc_core: 29 passed`, `SIGNOFF PASS
+asrc_chip: 30 passed`). It mends five defects of release 1.2 (section Release 1.3). The repository carries no git
+tags, so each release below is named by its commit and run.
 
 ## Targets and results
 
-All figures from run signoff-12, `make signoff` of commit 39cb0de (runs/signoff-12.rst), unless a row names
-another run.
+All figures from run signoff-14, the flow of commit 22ebce7 and `make signoff` of commit 04ae9ea
+(runs/signoff-14.rst), unless a row names another run.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, setup | 8.138 ns at 1.08 V, 125 C, 250 ps uncertainty, 5% derate | asrc_core +0.375 ns at sign-off (maximum RC); flat across both levels +0.375 ns; with the kit's Liberty 0.1.4 flat timing misses by 0.033 ns (Open) | signoff-12 |
-| hold | 50 ps uncertainty, fast corner too | asrc_core +0.073 ns over both modes and all corners; flat +0.069 ns (func) and +0.073 ns (shift) at the fast corner | signoff-12 |
-| clock slew at registers | 150 ps at the typical corner (sign-off) | **260.78 ps at 17 registers of the configuration parser (Open)** | signoff-12 |
-| load per pin | 300 fF (sign-off) | **323.7 fF on one net in the shift mode's view (Open)**; 300 fF or less in functional mode | signoff-12 |
-| transmit outputs | 0 to 8 ns after BCLK falling, into 10 pF | met at the chip pins at every corner | signoff-12 |
-| status outputs | the specification's two core periods at the pin | met at every corner | signoff-12 |
-| scan shift | 25 MHz, four chains | every chain shifts in the routed netlist, also through the chip's pads, and every `scan_out` is held low outside test mode | signoff-12 |
-| size | about 30,000 cells, eight SRAMs | 47,706 cells after synthesis (36,938 logic cells in sign-off's count), 6,640 flip-flops; eight SRAMs (the specification, section Sizes, takes the gap apart) | signoff-12 |
-| bank read, request to lane | at most 5 cycles, equal on all six banks | 5 cycles on every bank (RTL assertion, bit-exact bench, gate-level runs) | signoff-12 |
-| lane work per frame | at most 1,536 of 2,560 cycles | 1,536 (`COMPUTE_CYCLES` read back) | signoff-12, bench workload |
-| exit run length | at most 50,000 core cycles | 48,680, all 95 channels bit-exact after lock | signoff-12, bench workload |
-| latency | two frames plus the filter's 16-sample delay | measured FSYNC to FSYNC, less the kernel's delay: 1.774 to 1.778 frames over the six ports | signoff-12, bench workload |
-| starting utilization | 53%, square core | 53.2% at floorplan (floorplan check), core 1,844.64 um square | signoff-12 |
-| power | none given | asrc_core 43.21 mW (22.96 mW clock tree and gates), asrc_chip 71.05 mW, from the long dense case from frame 34 | signoff-12 |
-| static IR drop | 3% per rail, shared 1% core and 2% chip | core 0.14% (1.65 mV on VDD); chip 0.35% (4.21 mV on VSS), 0.27% (3.29 mV) on VDD | signoff-12 |
-| strap currents | within the LEF's DCCURRENTDENSITY | chip: no layer over its limit; **core: not judged, our check stopped on one via segment (Open)** | signoff-12 |
-| DRC, LVS, antennas | clean, no waivers | clean at both levels; the kit's strict antenna deck passes the chip GDS | signoff-12 |
-| gate level | same read latency on every bank | every sign-off bench run passes on the synthesized and routed netlists from random and all-ones starts | signoff-12 |
-| pads | 66, receive west, transmit east | 66 in the RTL and the chip flow (`doc/pad_list.csv`) | signoff-12 |
+| core clock, setup | 8.138 ns at 1.08 V, 125 C, 250 ps uncertainty, 5% derate | asrc_core +0.182 ns at sign-off (maximum RC); flat across both levels +0.182 ns; with the kit's Liberty 0.1.4 flat timing misses by 0.200 ns (Open) | signoff-14 |
+| hold | 50 ps uncertainty, fast corner too | asrc_core +0.075 ns over both modes and all corners; flat +0.041 ns (func) and +0.076 ns (shift) at the fast corner | signoff-14 |
+| clock slew at registers | 150 ps at the typical corner (sign-off) | 100.1 ps at most, on `u_config/unlock_shift[2]`; port skew in shift mode 0.912 ns (at most 1.2) | signoff-14 |
+| load per pin | 300 fF (sign-off) | 254.4 fF at most in both modes (`fanout18725`) | signoff-14 |
+| transmit outputs | 0 to 8 ns after BCLK falling, into 10 pF | met at the chip pins at every corner | signoff-14 |
+| status outputs | the specification's two core periods at the pin | met at every corner | signoff-14 |
+| scan shift | 25 MHz, four chains | every chain shifts in the routed netlist, also through the chip's pads, and every `scan_out` is held low outside test mode | signoff-14 |
+| size | about 30,000 cells, eight SRAMs | 47,706 cells after synthesis (36,938 logic cells in sign-off's count), 6,640 flip-flops; eight SRAMs (the specification, section Sizes, takes the gap apart) | signoff-14 |
+| bank read, request to lane | at most 5 cycles, equal on all six banks | 5 cycles on every bank (RTL assertion, bit-exact bench, gate-level runs) | signoff-14 |
+| lane work per frame | at most 1,536 of 2,560 cycles | 1,536 (`COMPUTE_CYCLES` read back) | signoff-14, bench workload |
+| exit run length | at most 50,000 core cycles | 48,680, all 95 channels bit-exact after lock | signoff-14, bench workload |
+| latency | two frames plus the filter's 16-sample delay | measured FSYNC to FSYNC, less the kernel's delay: 1.774 to 1.778 frames over the six ports | signoff-14, bench workload |
+| starting utilization | 53%, square core | 53.2% at floorplan (floorplan check), core 1,844.64 um square | signoff-14 |
+| power | none given | asrc_core 43.90 mW (23.66 mW clock tree and gates), asrc_chip 71.75 mW, from the long dense case from frame 34 | signoff-14 |
+| static IR drop | 3% per rail, shared 1% core and 2% chip | core 0.14% (1.71 mV on VDD); chip 0.36% (4.28 mV on VSS), 0.28% (3.34 mV) on VDD | signoff-14 |
+| strap currents | within the LEF's DCCURRENTDENSITY | no layer over its limit at either level (core Metal1 at 21.6%, chip TopMetal1 at 8.4%) | signoff-14 |
+| DRC, LVS, antennas | clean, no waivers | clean at both levels; the kit's strict antenna deck passes the chip GDS | signoff-14 |
+| gate level | same read latency on every bank | every sign-off bench run passes on the synthesized and routed netlists from random and all-ones starts | signoff-14 |
+| pads | 66, receive west, transmit east | 66 in the RTL and the chip flow (`doc/pad_list.csv`) | signoff-14 |
 
 ## Release 1.3
 
 Release 1.3 mends five defects of release 1.2, each with a test that failed on release 1.2 and passes now
-(runs/signoff-12.rst gives the failing lines). It is not tagged, since it is not signed off.
+(runs/signoff-12.rst gives the failing lines). Its layout is run signoff-14 (runs/signoff-14.rst).
 
 | defect | mend | test |
 |---|---|---|
@@ -67,14 +65,24 @@ two ticks, `lock` after a soft reset, when an answer has been sent, a flag set a
 Sign-off's bench takes twelve runs at most, so it keeps release 1.2's twelve, and CI runs the six new cases on the
 RTL (`tb/run_bench.sh`, step `bench_more`).
 
-The layout is a new run of the whole flow: signoff-11 built every stage from an empty folder at commit ccd24f7 and
-missed setup, one load and the port skew at `asrc_core` (runs/signoff-11.rst); the ECO rounds were mended (commit
-39cb0de), and signoff-12 ran `make signoff` in the same folder, where the stamps kept every stage before the first
-ECO round. No ECO or metal change was made on the release 1.2 database, so there are no such scripts to keep.
+The layout is a new run of the whole flow. Signoff-11 (commit ccd24f7) and signoff-12 (39cb0de) missed items at
+`asrc_core` that came from the flow, not the RTL (runs/signoff-11.rst, runs/signoff-12.rst). Signoff-14 built every
+stage again with three flow changes: the clock tree stage moves leaf buffers to their registers (the configuration
+parser's had stood up to 353 um away), the shift-mode ECO round strengthens drivers near their load limit (the
+`scan_en` tree, which the functional rounds never judge), and the routing stage routes every net globally again
+after its repair. No ECO or metal change was made on the release 1.2 database, so there are no such scripts to keep.
+
+- `asrc_core`: `SIGNOFF PASS asrc_core: 29 passed`; with `--release`, `SIGNOFF PASS asrc_core: 30 passed`.
+- `asrc_chip`: `SIGNOFF PASS asrc_chip: 30 passed`; with `--release`, `SIGNOFF PASS asrc_chip: 31 passed`.
+- Project checks: floorplan check, scan shift on the routed netlist at both levels, four-state reset check, flat
+  timing in both modes at both corners, strap currents at both levels, strict antenna deck on the chip GDS: all
+  pass. Flat timing with the kit's Liberty 0.1.4 misses by 0.200 ns (Open).
+- Hand-off: `HANDOFF_RUN=signoff-14 make handoff` from an empty HOME on the run's databases (runs/signoff-14.rst,
+  section Hand-off).
 
 ## Release 1.2
 
-Tag `v1.2`. The run is signoff-10, `make signoff` from a clean checkout of commit 0a22e21; its records are in the
+Commit 88535cd (hand-off records). The run is signoff-10, `make signoff` from a clean checkout of commit 0a22e21; its records are in the
 commit that adds runs/signoff-10.rst. Release 1.2 recovers area and power with the same function, pins, memory map,
 bench and locked limits:
 
@@ -105,14 +113,14 @@ bench and locked limits:
 - Hand-off: `HANDOFF_RUN=signoff-10 make handoff` from an empty HOME on the run's databases (runs/signoff-10.rst,
   section Hand-off).
 - CI: `.ci/run` passed 14 of 14 at 5c8a0a7 (the design of 0a22e21, which adds documents only) at 1fa5553
-  (5.8 minutes), and on the tag v1.2 from a fresh clone with an empty HOME (14 of 14, 8.0 minutes).
+  (5.8 minutes), and on 88535cd from a fresh clone with an empty HOME (14 of 14, 8.0 minutes).
 
 ## Release 1.1
 
-Tag `v1.1`. The run is signoff-9, `make signoff` from a clean checkout of commit aec262e. Against release 1.0
+Commit b5ab06d (hand-off records). The run is signoff-9, `make signoff` from a clean checkout of commit aec262e. Against release 1.0
 it changes no RTL logic, floorplan, flow or constraint: only assertions in the RTL, the bench, the SRAM model, the
-cases, the power workload, the project's checks and the documents. The netlists and layout equal those of v1.0
-(signoff-6), the core's picture byte for byte. Release 1.0 (tag `v1.0`, run signoff-6 of commit 87ae3d7) was signed
+cases, the power workload, the project's checks and the documents. The netlists and layout equal those of release 1.0
+(signoff-6), the core's picture byte for byte. Release 1.0 (commit 2d60c60, run signoff-6 of commit 87ae3d7) was signed
 off the same way; its record is runs/signoff-6.rst.
 
 - `asrc_core`: `SIGNOFF PASS asrc_core: 29 passed`; with `--release`, `SIGNOFF PASS asrc_core: 30 passed`.
@@ -122,12 +130,12 @@ off the same way; its record is runs/signoff-6.rst.
   pass. The window snapshot proof passes in CI.
 - Hand-off: `HANDOFF_RUN=signoff-9 make handoff` from an empty HOME on the run's databases (runs/signoff-9.rst,
   section Hand-off).
-- CI: `.ci/run` passed 13 of 13 on the tag from a fresh clone with an empty HOME (11.0 minutes), and at aec262e
+- CI: `.ci/run` passed 13 of 13 on b5ab06d from a fresh clone with an empty HOME (11.0 minutes), and at aec262e
   (11.2 minutes, beside the running signoff-9).
 
 What the release adds:
 - A bank write check of the `test_mode` run in the SRAM model, which catches mutant 16 at both levels: sign-off's
-  mutants are 28 of 30 at `asrc_core` (27 in v1.0) and 27 of 30 at `asrc_chip` (26).
+  mutants are 28 of 30 at `asrc_core` (27 in release 1.0) and 27 of 30 at `asrc_chip` (26).
 - RTL assertions for the two survivors that no pin shows (a word in a soft-reset pulse, a clock gate on the wrong
   edge), each seen to fail on an RTL copy with the mutant's change. Sign-off's mutant build leaves assertions out,
   so it still counts both.
@@ -141,25 +149,22 @@ What the release adds:
 ## Open
 
 These rows stand in `signoff/pending` with their figures.
-- `asrc_core:clocks:slew/*`: 260.78 ps of clock slew at the typical corner (at most 150) on 17 registers of the
-  configuration parser, whose gated subtree has leaf buffers up to 330 um from their registers; the last ECO round
-  reroutes those nets after judging them (signoff-12).
-- `asrc_core:electrical:capacitance/shift/slow_1p08V_125C`: 323.7 fF on `fanout16915/X` in the shift mode's view
-  (at most 300); the buffer is on the `scan_en` tree, constant in the functional mode, and the ECO rounds judge loads
-  in that mode only (signoff-12).
-- `asrc_chip:levels`: the chip fails only because the partition's report says FAIL.
-- A change of the ECO rounds for the two misses above (commit ae09ad4: one buffer per slow clock leaf at its
-  loads' centroid, and the shift round splitting nets near their load limit) stopped its last round with GRT-0703
-  in `repair_timing` (runs/signoff-13.rst), so the head takes it back.
-- `strap_current_check`: our strap-current check stops on one VDD via segment of the partition's IR report that lies
-  in no via of the grid, so the partition's strap currents are not judged in signoff-12 (the chip's pass).
 - `mutant_survivors`: `asrc_core` 28 of 30 (survivors 19 and 25), `asrc_chip` 27 of 30 (survivors 12, 19 and 23),
-  signoff-12. Each survivor stands in the verification plan with the check that answers it, or its row gives the
+  signoff-14. Each survivor stands in the verification plan with the check that answers it, or its row gives the
   case that would catch it.
 - `flat_kit_liberty`: with the kit's standard-cell Liberty revision 0.1.4 in place of the flow's 0.1.3, flat timing
-  misses setup (signoff-10 by 0.097 ns; signoff-12 by 0.033 ns, inside the configuration unit).
+  misses setup inside the configuration unit (signoff-14 by 0.200 ns, `u_config/host_word[31]` to `packet_crc`;
+  signoff-12 by 0.033 ns; signoff-10 by 0.097 ns). Sign-off and the flow read 0.1.3, where the same layout has
+  +0.182 ns.
 
 Noticed, not open:
+- The configuration parser's registers arrive last on `clk`, behind their clock gate: in shift mode their arrival
+  sets the port skew, 0.912 ns of the 1.2 ns allowed at the slow corner (signoff-14).
+- `flow/5_cts.tcl` builds a clock buffer for a group of loads at their centroid in two places (CLOCK FANOUT and
+  CLOCK LEAVES), which `duplicates` flags. A shared procedure would change the stage's content hash after
+  sign-off, so it waits for the stage's next change.
+- The GRT-0703 that stopped signoff-13's last ECO round inside `repair_timing` was not explained; the head's ECO
+  rounds do not carry that run's change.
 - `PORT_ENABLE` has bits for the receive ports only, so no transmit port can be disabled.
 - The engine's three-cycle read-tracking assertion compares `request_valid` delayed by three flops of its own with
   `$past(request_valid, 3)`, so it cannot fail; the five-cycle read assertion is the real check.
@@ -194,9 +199,10 @@ Closed:
 - Full RTL at LANES = 2 (`rtl/`), one module per file, with wrappers for the SRAMs, synchronizers, clock gates,
   clock muxes and scan output gates. Elaboration stops for any other lane count.
 - Self-checking testbench `tb/asrc_chip_tb.sv` with dense 32-tap kernel runs and a test-mode run, bit-exact
-  against the model on the RTL and on both netlists. Coverage 99.92% of lines and 99.83% of branches (signoff-12).
-- `asrc_core` and `asrc_chip`: `SIGNOFF PASS` from one `make signoff` of a clean checkout (signoff-10 for release
-  1.2, signoff-9 for release 1.1, signoff-6 for release 1.0), with `--release` as well. Release 1.3 is open (above).
+  against the model on the RTL and on both netlists. Coverage 99.92% of lines and 99.83% of branches (signoff-14).
+- `asrc_core` and `asrc_chip`: `SIGNOFF PASS` for release 1.3 (signoff-14, every stage built again in a reused
+  folder), and from one `make signoff` of a clean checkout for release 1.2 (signoff-10), 1.1 (signoff-9) and 1.0
+  (signoff-6), with `--release` as well.
 - Chip: pad ring, bond pads, power grid with ring joins to every core supply pad, routing, seal ring and fill;
   DRC, LVS, antenna, IR drop and strap currents pass.
 - Hand-off: `make handoff` (views, pad list, read-slack tables), `doc/integration.rst`, `doc/floorplan.rst`.
@@ -204,13 +210,14 @@ Closed:
   timing of both levels, floorplan
   check, strap current density (`tests/em`), strict antenna deck on the chip GDS (`tests/antenna`), the window
   snapshot proof (`tests/formal`), each seen to fail on a bad input (`doc/verification.rst`, section Project
-  checks). All pass on signoff-10; on signoff-12 all but the partition's strap-current check.
+  checks). All pass on signoff-14.
 
 CI (`make ci`) passed from a fresh clone with an empty HOME at commits 700ac89 (19.5 minutes), cbd6e85
-(23.2 minutes), 87ae3d7 (25.4 minutes, beside a running `make signoff`), the tag v1.0 (2d60c60, 13.0 minutes),
-d4e37f9 (11.8 minutes), aec262e (13 of 13, 11.2 minutes, beside a running `make signoff`), the tag v1.1 (b5ab06d,
-13 of 13, 11.0 minutes), the tag v1.2 (88535cd, 14 of 14, 8.0 minutes) 0680894 (release 1.3's design and
-records of signoff-11, 15 of 15, 7.7 minutes) and 086b28e (records of signoff-12, 15 of 15, 7.7 minutes).
+(23.2 minutes), 87ae3d7 (25.4 minutes, beside a running `make signoff`), 2d60c60 (release 1.0, 13.0 minutes),
+d4e37f9 (11.8 minutes), aec262e (13 of 13, 11.2 minutes, beside a running `make signoff`), b5ab06d (release 1.1,
+13 of 13, 11.0 minutes), 88535cd (release 1.2, 14 of 14, 8.0 minutes), 0680894 (release 1.3's design and
+records of signoff-11, 15 of 15, 7.7 minutes) and 086b28e (records of signoff-12, 15 of 15, 7.7 minutes) and 5d4ce43 (the clock tree change of signoff-14, 15 of
+15, about 10 minutes beside the running flow).
 
 ## Building and testing
 
