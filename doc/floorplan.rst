@@ -437,7 +437,7 @@ stages are listed beside the banks'.
 
 Stage 5 is shared by all six banks, because the crossbar has selected the bank
 by then. The figures below come from ``flow/handoff/bank_slack.tcl`` (``make
-bank-slack``) on the database of run signoff-10 (release 1.2), which sign-off
+bank-slack``) on the database of run signoff-14 (release 1.3), which sign-off
 passed at both levels. Release 1.1's figures are those of run signoff-5 in the
 run records. Setup is
 taken at the slow corner with the flow's extraction at 1.17 times the
@@ -446,7 +446,7 @@ are timed by the kit's Liberty of the same corner, and the SDC's 5% derate and
 uncertainty apply. The DOUT column is the Manhattan distance from the centre of
 the macro's DOUT pins to the centre of the crossbar's ``lane_word`` registers.
 
-.. list-table:: Setup slack (ns), signoff-10, slow corner, maximum RC
+.. list-table:: Setup slack (ns), signoff-14, slow corner, maximum RC
    :header-rows: 1
 
    * - memory
@@ -457,63 +457,63 @@ the macro's DOUT pins to the centre of the crossbar's ``lane_word`` registers.
      - stage 4
      - stage 5
    * - bank 0
-     - 1,191
-     - 2.526
-     - 5.086
-     - 1.468
-     - 4.456
-     - 5.744
+     - 1,153
+     - 3.060
+     - 4.405
+     - 1.488
+     - 4.436
+     - 5.421
    * - bank 1
-     - 670
-     - 4.133
-     - 5.138
-     - 1.640
-     - 4.286
-     - 5.744
+     - 668
+     - 3.895
+     - 4.943
+     - 1.512
+     - 4.321
+     - 5.421
    * - bank 2
-     - 917
-     - 3.779
-     - 5.547
-     - 1.774
-     - 4.644
-     - 5.744
+     - 878
+     - 3.265
+     - 5.534
+     - 1.787
+     - 4.741
+     - 5.421
    * - bank 3
-     - 396
-     - 4.265
-     - 5.475
-     - 1.463
-     - 5.282
-     - 5.744
+     - 394
+     - 4.553
+     - 5.069
+     - 1.446
+     - 5.233
+     - 5.421
    * - bank 4
-     - 1,498
-     - 2.047
-     - 5.513
-     - 1.647
-     - 4.528
-     - 5.744
+     - 1,496
+     - 2.414
+     - 5.219
+     - 1.754
+     - 4.612
+     - 5.421
    * - bank 5
-     - 977
-     - 4.638
-     - 4.955
-     - 1.647
-     - 5.183
-     - 5.744
+     - 1,012
+     - 4.250
+     - 4.514
+     - 1.633
+     - 4.364
+     - 5.421
    * - coefficient table
      -
-     - 2.264
-     - 5.776
-     - 1.479
-     - 3.989
-     - 5.901
+     - 2.382
+     - 5.109
+     - 1.526
+     - 4.063
+     - 5.629
    * - transmit buffer
      -
-     - 4.474
-     - 5.692
-     - 2.866
-     - 5.301
+     - 2.545
+     - 5.469
+     - 2.831
+     - 5.293
      -
 
-.. list-table:: Hold slack (ns), signoff-10, fast corner, nominal RC
+.. list-table:: Hold slack (ns), signoff-14, fast corner, nominal RC
    :header-rows: 1
 
    * - memory
@@ -523,77 +523,77 @@ the macro's DOUT pins to the centre of the crossbar's ``lane_word`` registers.
      - stage 4
      - stage 5
    * - bank 0
-     - 0.365
-     - 0.182
-     - 1.780
-     - 0.479
-     - 0.118
+     - 0.464
+     - 0.106
+     - 1.809
+     - 0.557
+     - 0.108
    * - bank 1
-     - 0.249
-     - 0.139
-     - 1.696
-     - 0.519
-     - 0.118
+     - 0.323
+     - 0.093
+     - 1.744
+     - 0.498
+     - 0.108
    * - bank 2
-     - 0.436
-     - 0.087
-     - 1.684
-     - 0.335
-     - 0.118
+     - 0.477
+     - 0.112
+     - 1.703
+     - 0.396
+     - 0.108
    * - bank 3
-     - 0.170
-     - 0.153
-     - 1.815
-     - 0.199
-     - 0.118
+     - 0.391
+     - 0.110
+     - 1.896
+     - 0.177
+     - 0.108
    * - bank 4
-     - 0.388
-     - 0.137
-     - 1.733
-     - 0.404
-     - 0.118
+     - 0.363
+     - 0.204
+     - 1.696
+     - 0.445
+     - 0.108
    * - bank 5
      - 0.293
-     - 0.189
-     - 1.743
-     - 0.316
-     - 0.118
+     - 0.195
+     - 1.759
+     - 0.370
+     - 0.108
    * - coefficient table
-     - 0.493
+     - 0.619
      - 0.085
-     - 1.815
-     - 0.588
-     - 0.144
+     - 1.702
+     - 0.544
+     - 0.166
    * - transmit buffer
-     - 0.231
-     - 0.124
-     - 1.306
-     - 0.309
+     - 0.244
+     - 0.181
+     - 1.316
+     - 0.277
      -
 
-- Stage 3 decides the read on every memory. The banks keep 1.463 to
-  1.774 ns there and more than 2.0 ns on every other stage.
+- Stage 3 decides the read on every memory. The banks keep 1.446 to
+  1.787 ns there and more than 2.0 ns on every other stage.
 - The farthest bank from the crossbar's ``lane_word`` registers is bank 4 in
-  the south inner row (1,498 um) and the nearest is bank 3 (396 um). Bank 4
-  loses 0.754 ns against bank 3 on stage 4 (4.528 against 5.282 ns) and is
-  0.184 ns better on stage 3 (1.647 against 1.463 ns). Distance therefore costs
+  the south inner row (1,496 um) and the nearest is bank 3 (394 um). Bank 4
+  loses 0.621 ns against bank 3 on stage 4 (4.612 against 5.233 ns) and is
+  0.308 ns better on stage 3 (1.754 against 1.446 ns). Distance therefore costs
   under a nanosecond on a stage with over 4 ns to spare, and stage 3 depends on
   the SRAM clock's lead instead.
-- Stage 1 keeps less slack than in release 1.1 on banks 0 and 4 (2.526 and
-  2.047 ns, against more than 3.5 ns on every bank). Its paths were not
-  traced further, since the stage still has over 2 ns to spare.
-- The worst bank is bank 3 (1.463 ns on stage 3), with bank 0 next (1.468
-  ns). Their SRAM clocks lead the capture registers by 0.908 and 0.857 ns,
+- Stage 1 keeps the least slack on bank 4 and the coefficient table (2.414 and
+  2.382 ns). Its paths were not traced further, since the stage still has over
+  2 ns to spare.
+- The worst bank is bank 3 (1.446 ns on stage 3), with bank 0 next (1.488
+  ns). Their SRAM clocks lead the capture registers by 0.794 and 0.857 ns,
   the least of the six banks (below).
 - The least hold slack is on stage 2, at the SRAM inputs (0.085 ns on the
-  coefficient table, 0.087 ns on bank 2), which is the price of the early SRAM
+  coefficient table, 0.093 ns on bank 1), which is the price of the early SRAM
   clocks.
 
 The clock tree stage clocks every SRAM ahead of its capture registers by
 ``SRAM_CLOCK_LEAD`` (0.9 ns), measured on placement parasitics. The routed lead
 differs from macro to macro.
 
-.. list-table:: SRAM clock lead, signoff-10 (ns)
+.. list-table:: SRAM clock lead, signoff-14 (ns)
    :header-rows: 1
 
    * - memory
@@ -604,69 +604,69 @@ differs from macro to macro.
      - stage 3 setup without the lead
      - stage 2 hold without the lead
    * - bank 0
-     - 1.580
-     - 2.437
+     - 1.599
+     - 2.457
      - 0.857
-     - 0.343
-     - 0.611
-     - -0.161
+     - 0.339
+     - 0.631
+     - -0.233
    * - bank 1
-     - 1.496
+     - 1.607
      - 2.525
-     - 1.029
-     - 0.451
-     - 0.610
-     - -0.312
+     - 0.917
+     - 0.391
+     - 0.594
+     - -0.298
    * - bank 2
-     - 1.225
-     - 2.361
-     - 1.136
-     - 0.459
-     - 0.638
-     - -0.372
+     - 1.248
+     - 2.387
+     - 1.139
+     - 0.463
+     - 0.648
+     - -0.351
    * - bank 3
-     - 1.468
-     - 2.376
-     - 0.908
-     - 0.368
-     - 0.555
-     - -0.215
+     - 1.522
+     - 2.316
+     - 0.794
+     - 0.300
+     - 0.652
+     - -0.190
    * - bank 4
-     - 1.201
-     - 2.292
-     - 1.090
-     - 0.448
-     - 0.556
-     - -0.312
+     - 1.198
+     - 2.308
+     - 1.110
+     - 0.452
+     - 0.645
+     - -0.247
    * - bank 5
-     - 1.197
-     - 2.259
+     - 1.192
+     - 2.252
      - 1.061
-     - 0.421
-     - 0.585
-     - -0.232
+     - 0.422
+     - 0.572
+     - -0.228
    * - coefficient table
      - 1.539
-     - 2.399
-     - 0.859
-     - 0.354
-     - 0.620
-     - -0.269
-   * - transmit buffer
-     - 1.564
-     - 2.443
-     - 0.879
+     - 2.466
+     - 0.927
      - 0.387
-     - 1.986
-     - -0.263
+     - 0.598
+     - -0.303
+   * - transmit buffer
+     - 1.549
+     - 2.390
+     - 0.840
+     - 0.358
+     - 1.991
+     - -0.177
 
 The capture clock is the mean arrival at the registers on the DOUT nets. The
 last two columns are estimates, the routed slack less the lead, with no new
-repair. The early clocks buy 0.86 to 1.14 ns on stage 3 of the banks at the
+repair. The early clocks buy 0.79 to 1.14 ns on stage 3 of the banks at the
 slow corner. Clocked with their capture registers, the banks and the
-coefficient table would keep only 0.56 to 0.64 ns on their reads, and every
-SRAM input would miss hold at the fast corner by 0.16 to 0.37 ns. Stage 2 pays
-the lead in setup, where it has more than 4.9 ns.
+coefficient table would keep only 0.57 to 0.65 ns on their reads, and every
+SRAM input would miss hold at the fast corner by 0.18 to 0.35 ns. Stage 2 pays
+the lead in setup, where it has more than 4.4 ns.
 
 The same tables can be printed for any run with ``make bank-slack RUN=name``,
 and ``make handoff`` writes them for the handed-over database.

@@ -136,6 +136,26 @@ The setup figure fell by 0.19 ns against signoff-12. The worst path stays inside
 (``u_config/host_word[31]`` to ``u_config/packet_crc[5]``). The flow's final report puts ``clk``'s registers at
 2.095 to 3.287 ns of insertion at the slow corner; the latest are the parser's registers behind their clock gate.
 
+Hand-off
+--------
+
+``HANDOFF_RUN=signoff-14 make handoff`` in the run's worktree, checked out at the records commit 1e9c396, with an
+empty HOME (08:17:06 to 08:17:48 UTC). Every view was present and passed its checks. The read-slack tables
+(``bank_read_slack.txt``) are those that the floorplan note now gives for signoff-14. From the manifest:
+
+.. code-block:: text
+
+   checkout   1e9c396, 0 tracked files modified
+   run        signoff-14
+   Sources changed since asrc_core was built (stamp hashes):
+     none
+   Sources changed since asrc_chip was built (stamp hashes):
+     none
+   Tracked files modified in the checkout:
+     none
+   cdc6b942a87deecc0e155635c431b20c2e4bf505861c42c24f8770ee0d326d90  asrc_chip.gds
+   1c6dac1ae0088dbd5bc08876b0b7a4a407058f7222599c9e3600b0579f5cc5f4  asrc_core.gds
+
 Not checked in this run
 -----------------------
 
