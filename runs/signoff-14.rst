@@ -139,13 +139,15 @@ The setup figure fell by 0.19 ns against signoff-12. The worst path stays inside
 Hand-off
 --------
 
-``HANDOFF_RUN=signoff-14 make handoff`` in the run's worktree, checked out at the records commit 1e9c396, with an
-empty HOME (08:17:06 to 08:17:48 UTC). Every view was present and passed its checks. The read-slack tables
-(``bank_read_slack.txt``) are those that the floorplan note now gives for signoff-14. From the manifest:
+``HANDOFF_RUN=signoff-14 make handoff`` in the run's worktree, checked out at commit e64a962, with an empty HOME
+(08:18:16 to 08:19:02 UTC). Every view was present and passed its checks. The read-slack tables
+(``bank_read_slack.txt``) are those that the floorplan note gives for signoff-14; the note took them from a first
+hand-off at the records commit 1e9c396 (08:17:06 to 08:17:48), whose views have the same hashes. From the
+manifest:
 
 .. code-block:: text
 
-   checkout   1e9c396, 0 tracked files modified
+   checkout   e64a962, 0 tracked files modified
    run        signoff-14
    Sources changed since asrc_core was built (stamp hashes):
      none
