@@ -15,6 +15,12 @@ date and ran only sign-off and the project's checks.
 .. image:: signoff-14.png
    :width: 400
 
+.. image:: chip-signoff-14.png
+   :width: 300
+
+The core picture is the flow's ``reports/6_final.png``. The chip picture is ``flow/chip/image.tcl`` on the run's
+chip database, copied to a scratch folder so that nothing the run built was touched.
+
 .. code-block:: text
 
    SIGNOFF PASS asrc_core: 29 passed; not applicable: frozen, rebuilt, levels, faults, record

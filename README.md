@@ -10,8 +10,8 @@ die has two levels: `asrc_chip` (66 pads, seal ring, fill) around the hardened p
 <img src="runs/signoff-14.png" width="320" alt="asrc_core routed in run signoff-14">
 
 *asrc_core routed in run signoff-14 (release 1.3): banks 0 to 3 in the north rows, banks 4 and 5, the coefficient
-table and the transmit buffer in the south rows, logic in the centre band, metal fill in the free areas. Release
-1.2's chip is in runs/chip-signoff-10.png.*
+table and the transmit buffer in the south rows, logic in the centre band, metal fill in the free areas. The
+chip of the same run is in runs/chip-signoff-14.png.*
 
 **Release 1.3 is signed off at both levels** (run signoff-14: `SIGNOFF PASS asrc_core: 29 passed`, `SIGNOFF PASS
 asrc_chip: 30 passed`). It mends five defects of release 1.2 (section Release 1.3). The repository carries no git
