@@ -216,8 +216,9 @@ CI (`make ci`) passed from a fresh clone with an empty HOME at commits 700ac89 (
 (23.2 minutes), 87ae3d7 (25.4 minutes, beside a running `make signoff`), 2d60c60 (release 1.0, 13.0 minutes),
 d4e37f9 (11.8 minutes), aec262e (13 of 13, 11.2 minutes, beside a running `make signoff`), b5ab06d (release 1.1,
 13 of 13, 11.0 minutes), 88535cd (release 1.2, 14 of 14, 8.0 minutes), 0680894 (release 1.3's design and
-records of signoff-11, 15 of 15, 7.7 minutes) and 086b28e (records of signoff-12, 15 of 15, 7.7 minutes) and 5d4ce43 (the clock tree change of signoff-14, 15 of
-15, about 10 minutes beside the running flow).
+records of signoff-11, 15 of 15, 7.7 minutes) and 086b28e (records of signoff-12, 15 of 15, 7.7 minutes) 5d4ce43 (the clock tree change of signoff-14, 15 of
+15, about 10 minutes beside the running flow) and d83e4dc (records of signoff-14, 15 of 15, 11.4 minutes). Later
+commits add only records and pictures.
 
 ## Building and testing
 
