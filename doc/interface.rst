@@ -71,9 +71,9 @@ off and ``rst_n`` reaches every register directly.
 
 With ``test_mode`` high and ``scan_en`` low, the receive ports sample FSYNC and
 SDIN on the rising edge of ``clk`` and the configuration channel works as in
-functional operation, except that at most one packet may be accepted between
-two ticks. Port 0's frames are then 512 cycles long, so the host sends idle
-words between packets. Every clock gate is open, so the trackers stay at their
+functional operation, except that a packet's data words and check word may
+arrive only after the tick at which the packet before it takes effect. Port 0's
+frames are then 512 cycles long, so the host sends idle words between packets. Every clock gate is open, so the trackers stay at their
 reset values, and ``lock`` and the audio slots are not specified. The core's
 cycle count starts three cycles earlier, because ``rst_n`` bypasses its
 synchronizer and the register after it.

@@ -58,8 +58,8 @@ Release 1.3 mends five defects of release 1.2, each with a test that failed on r
 | a soft reset reached the receive domains' asynchronous clear from decode logic | one flip-flop per port drives it, and sign-off's crossing entry names that register alone | sign-off's `crossings`, which fails on release 1.2's database with that entry |
 
 The documents take the new rules (Interface note: Core time base, Parsing, Ratio tracker; Specification: Read
-margin, Resets) and settle outcomes that the Interface note had left open: the test-mode limit of one packet between
-two ticks, `lock` after a soft reset, when an answer has been sent, a flag set at the tick of its clear,
+margin, Resets) and settle outcomes that the Interface note had left open: the test-mode limit on configuration
+packets, `lock` after a soft reset, when an answer has been sent, a flag set at the tick of its clear,
 `PHASE_ERROR` after a loss or soft reset, the fetch cycle of every transmit slot, and unnamed bits and addresses.
 
 Sign-off's bench takes twelve runs at most, so it keeps release 1.2's twelve, and CI runs the six new cases on the
