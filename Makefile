@@ -63,6 +63,9 @@ export ECO_HOLD_MARGIN ?= 0.08
 export ECO_LOAD_MARGIN ?= 10
 # Register clock pins sit at about 40 ps of slew at the slow corner. One above 150 ps is a sink left on a trunk.
 export ECO_CLOCK_SLEW ?= 0.15
+# The last round also times setup with the kit's standard-cell Liberty, revision 0.1.4 (6_kit.tcl).
+export KIT_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+export KIT_SETUP_MARGIN ?= 0.05
 
 # FINISHING
 # The SRAM libraries hold empty placeholder cells, which the stream may leave empty.
@@ -151,6 +154,16 @@ $(RUN_DIR)/6_4_eco.stamp: FORCE | $(RUN_DIR)/6_3_shift_slow.spef
 	$(call stamp,$(RUN_DIR)/6_3_shift.odb $(RUN_DIR)/6_3_shift.spef $(RUN_DIR)/6_3_shift_slow.spef $(SDC_FILE) \
 	  $(ECO_SCRIPTS) flow/6_extract.tcl flow/6_report.tcl,$(ECO_SETTINGS))
 
+$(RUN_DIR)/6_4_extract.stamp: FORCE | $(RUN_DIR)/6_4_eco.odb
+	$(call stamp,$(RUN_DIR)/6_4_eco.odb flow/6_extract.tcl,)
+
+KIT_SCRIPTS := flow/setup.tcl flow/reports.tcl flow/route_layers.tcl flow/6_kit.tcl flow/antenna_repair.tcl \
+  flow/metal_fill.tcl flow/6_extract.tcl flow/6_report.tcl
+
+$(RUN_DIR)/6_5_kit.stamp: FORCE | $(RUN_DIR)/6_4_eco_slow.spef
+	$(call stamp,$(RUN_DIR)/6_4_eco.odb $(RUN_DIR)/6_4_eco.spef $(RUN_DIR)/6_4_eco_slow.spef $(SDC_FILE) $(KIT_LIBERTY) \
+	  $(KIT_SCRIPTS),$(ECO_HOLD_MARGIN) $(KIT_SETUP_MARGIN) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
+
 $(RUN_DIR)/7_finish.stamp: FORCE | $(RUN_DIR)/6_final.odb
 	$(call stamp,$(RUN_DIR)/6_final.odb $(RUN_DIR)/6_final.def flow/7_finish.tcl,)
 
@@ -188,9 +201,10 @@ $(RUN_DIR)/6_1_route.odb: $(RUN_DIR)/6_route.stamp
 	$(OPENROAD) flow/6_route.tcl 2>&1 | tee $(RUN_DIR)/logs/6_route.log
 
 # ECO
-# Slews, loads and timing are repaired on the extracted routed database in three rounds, and only the touched nets
-# are routed again: functional mode, then shift-mode hold, then functional mode again with the metal fill. Nets that
-# a round changes have no extraction during it, so the next round judges them. Each extraction runs in a session of
+# Slews, loads and timing are repaired on the extracted routed database in four rounds, and only the touched nets
+# are routed again: functional mode, then shift-mode hold, then functional mode again, then setup with the kit's
+# Liberty beside the platform's, with the metal fill. Nets that a round changes have no extraction during it, so the
+# next round judges them. Each extraction runs in a session of
 # its own, since it drops the router's patches, and the shift SDC never shares a session with the functional one.
 $(RUN_DIR)/6_1_route_slow.spef: $(RUN_DIR)/6_1_extract.stamp
 	EXTRACT_STAGE=6_1_route $(OPENROAD) flow/6_extract.tcl 2>&1 | tee $(RUN_DIR)/logs/6_1_extract.log
@@ -209,10 +223,16 @@ $(RUN_DIR)/6_3_shift.odb: $(RUN_DIR)/6_3_shift.stamp
 $(RUN_DIR)/6_3_shift_slow.spef: $(RUN_DIR)/6_3_extract.stamp
 	EXTRACT_STAGE=6_3_shift $(OPENROAD) flow/6_extract.tcl 2>&1 | tee $(RUN_DIR)/logs/6_3_extract.log
 
-$(RUN_DIR)/6_final.odb: $(RUN_DIR)/6_4_eco.stamp
-	ECO_INPUT=6_3_shift ECO_OUTPUT=6_final ECO_MODE=func ECO_FILL=1 $(OPENROAD) flow/6_eco.tcl 2>&1 \
+$(RUN_DIR)/6_4_eco.odb: $(RUN_DIR)/6_4_eco.stamp
+	ECO_INPUT=6_3_shift ECO_OUTPUT=6_4_eco ECO_MODE=func ECO_FILL=1 $(OPENROAD) flow/6_eco.tcl 2>&1 \
 	  | tee $(RUN_DIR)/logs/6_4_eco.log
-	EXTRACT_STAGE=6_final $(OPENROAD) flow/6_extract.tcl 2>&1 | tee $(RUN_DIR)/logs/6_4_extract.log
+
+$(RUN_DIR)/6_4_eco_slow.spef: $(RUN_DIR)/6_4_extract.stamp
+	EXTRACT_STAGE=6_4_eco $(OPENROAD) flow/6_extract.tcl 2>&1 | tee $(RUN_DIR)/logs/6_4_extract.log
+
+$(RUN_DIR)/6_final.odb: $(RUN_DIR)/6_5_kit.stamp
+	ECO_INPUT=6_4_eco ECO_OUTPUT=6_final $(OPENROAD) flow/6_kit.tcl 2>&1 | tee $(RUN_DIR)/logs/6_5_kit.log
+	EXTRACT_STAGE=6_final $(OPENROAD) flow/6_extract.tcl 2>&1 | tee $(RUN_DIR)/logs/6_5_extract.log
 	$(OPENROAD) flow/6_report.tcl 2>&1 | tee $(RUN_DIR)/logs/6_report.log
 
 # FINISHING
