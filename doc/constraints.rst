@@ -88,7 +88,10 @@ Sign-off times the slow corner with maximum RC. On 31 nets of route-2's worst
 setup paths its wire capacitance was 1.12 to 1.17 times the flow's nominal
 extraction, while resistance matched, so the flow's extraction stage writes a
 second SPEF with 1.17 times the capacitance. The ECO rounds, the final report
-and the slow timing view use it. The fast corner uses the nominal file.
+and the slow timing view use it. The fast corner uses the nominal file. The
+last ECO round also times setup with the kit's own standard-cell Liberty
+(revision 0.1.4) on the same file, beside the platform's 0.1.3 that every
+other stage and sign-off read.
 
 Modes
 -----

@@ -12,8 +12,8 @@ Hand-off views
 --------------
 
 ``make handoff`` collects the views in ``build/handoff`` (variable
-``HANDOFF``). The current views come from run signoff-14 (release 1.3): the
-flow of commit 22ebce7 and ``make signoff`` of commit 04ae9ea
+``HANDOFF``). The current views come from run signoff-15 (release 1.3):
+``make signoff`` of commit f49e787 on the stages of run signoff-14
 (``build/flow/main`` and ``build/chip``), which passed sign-off at both
 levels, also with ``--release``. ``make handoff`` was run on it from an empty
 HOME and passed its view checks.
@@ -120,7 +120,7 @@ The partition's SDC files take their port budgets from ``at_mean_arrival`` in
 files stand alone.
 
 ``make handoff`` works on the databases as they stand, and ``HANDOFF_RUN``
-must name the run that built them (``HANDOFF_RUN=signoff-14 make handoff``).
+must name the run that built them (``HANDOFF_RUN=signoff-15 make handoff``).
 ``MANIFEST`` gives that name for every view taken from a database, and
 ``checkout`` for the files copied from the repository.
 
@@ -304,7 +304,7 @@ their drops add.
    * - level
      - path
      - share
-     - signoff-14
+     - signoff-15
    * - ``asrc_core``
      - supply pins to the cell rails and macro pins
      - 1%

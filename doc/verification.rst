@@ -693,7 +693,8 @@ level draws its own mutants from the RTL, so the numbers differ between the
 levels and change with the RTL. The table gives the check's result in release
 1.1 before and after the bank write check of the ``test_mode`` run went in
 (``signoff run CONFIG --only lock,design,bench,mutants``), in the release
-1.2 run signoff-10 and in the release 1.3 run signoff-14.
+1.2 run signoff-10 and in the release 1.3 runs signoff-14 and signoff-15,
+which give the same result.
 
 .. list-table::
    :header-rows: 1
@@ -719,10 +720,10 @@ levels and change with the RTL. The table gives the check's result in release
    * - ``asrc_chip``, 1.2 (signoff-10)
      - 26 of 30 (survivors 12, 19, 23, 31)
      - 17 of 20 (survivors 92, 95, 109)
-   * - ``asrc_core``, 1.3 (signoff-14)
+   * - ``asrc_core``, 1.3 (signoff-14, signoff-15)
      - 28 of 30 (survivors 19, 25)
      - 16 of 20 (survivors 92, 95, 104, 110)
-   * - ``asrc_chip``, 1.3 (signoff-14)
+   * - ``asrc_chip``, 1.3 (signoff-14, signoff-15)
      - 27 of 30 (survivors 12, 19, 23)
      - 16 of 20 (survivors 92, 95, 105, 110)
 

@@ -4,7 +4,7 @@ Runs
 Every run of the core flow that decided something is listed here, failed ones too. Figures are at the slow corner
 (1.08 V, 125 C) with 5% derates and 0.25 ns setup uncertainty, from the run's own reports. Hold is not timed before
 the clock tree. DRC counts come from the kit's KLayout deck and are blank where no GDS was made. ``runs/signoff.csv`` is written by
-``signoff run signoff/asrc_core.toml --record`` and the chip's (last from signoff-14) and holds the figures that later runs are
+``signoff run signoff/asrc_core.toml --record`` and the chip's (last from signoff-15) and holds the figures that later runs are
 compared with.
 
 .. list-table::
@@ -262,3 +262,12 @@ compared with.
      - 0
      - 0 at both levels
      - 874,064 routed, 53.2% at floorplan
+   * - signoff-15
+     - :doc:`signoff-15`
+     - signoff-14's stages to the third ECO round, then the kit Liberty round of f49e787 (third of three attempts; the second read -0.121 ns with 0.1.4 after routing) and sign-off of f49e787; SIGNOFF PASS at both levels, flat with Liberty 0.1.4 +0.177
+     - +0.436 (sign-off, max RC)
+     - 0
+     - +0.075
+     - 0
+     - 0 at both levels
+     - 874,087 routed, 53.2% at floorplan

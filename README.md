@@ -7,47 +7,48 @@ ports that the chip clocks at core/5. The core runs at 122.88 MHz and holds eigh
 coefficient table and a transmit buffer). Slot 15 of port 0 carries CRC-checked configuration packets both ways. The
 die has two levels: `asrc_chip` (66 pads, seal ring, fill) around the hardened partition `asrc_core`.
 
-<img src="runs/signoff-14.png" width="320" alt="asrc_core routed in run signoff-14">
+<img src="runs/signoff-15.png" width="320" alt="asrc_core routed in run signoff-15">
 
-*asrc_core routed in run signoff-14 (release 1.3): banks 0 to 3 in the north rows, banks 4 and 5, the coefficient
+*asrc_core routed in run signoff-15 (release 1.3): banks 0 to 3 in the north rows, banks 4 and 5, the coefficient
 table and the transmit buffer in the south rows, logic in the centre band, metal fill in the free areas. The
-chip of the same run is in runs/chip-signoff-14.png.*
+chip, whose placement and routing signoff-15 kept from signoff-14, is in runs/chip-signoff-14.png.*
 
-**Release 1.3 is signed off at both levels** (run signoff-14: `SIGNOFF PASS asrc_core: 29 passed`, `SIGNOFF PASS
+**Release 1.3 is signed off at both levels** (run signoff-15: `SIGNOFF PASS asrc_core: 29 passed`, `SIGNOFF PASS
 asrc_chip: 30 passed`). It mends five defects of release 1.2 (section Release 1.3). The repository carries no git
 tags, so each release below is named by its commit and run.
 
 ## Targets and results
 
-All figures from run signoff-14, the flow of commit 22ebce7 and `make signoff` of commit 04ae9ea
-(runs/signoff-14.rst), unless a row names another run.
+All figures from run signoff-15, `make signoff` of commit f49e787 on signoff-14's stages up to the third ECO round
+(runs/signoff-15.rst), unless a row names another run.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, setup | 8.138 ns at 1.08 V, 125 C, 250 ps uncertainty, 5% derate | asrc_core +0.182 ns at sign-off (maximum RC); flat across both levels +0.182 ns; with the kit's Liberty 0.1.4 flat timing misses by 0.200 ns (Open) | signoff-14 |
-| hold | 50 ps uncertainty, fast corner too | asrc_core +0.075 ns over both modes and all corners; flat +0.041 ns (func) and +0.076 ns (shift) at the fast corner | signoff-14 |
-| clock slew at registers | 150 ps at the typical corner (sign-off) | 100.1 ps at most, on `u_config/unlock_shift[2]`; port skew in shift mode 0.912 ns (at most 1.2) | signoff-14 |
-| load per pin | 300 fF (sign-off) | 254.4 fF at most in both modes (`fanout18725`) | signoff-14 |
-| transmit outputs | 0 to 8 ns after BCLK falling, into 10 pF | met at the chip pins at every corner | signoff-14 |
-| status outputs | the specification's two core periods at the pin | met at every corner | signoff-14 |
-| scan shift | 25 MHz, four chains | every chain shifts in the routed netlist, also through the chip's pads, and every `scan_out` is held low outside test mode | signoff-14 |
-| size | about 30,000 cells, eight SRAMs | 47,706 cells after synthesis (36,938 logic cells in sign-off's count), 6,640 flip-flops; eight SRAMs (the specification, section Sizes, takes the gap apart) | signoff-14 |
-| bank read, request to lane | at most 5 cycles, equal on all six banks | 5 cycles on every bank (RTL assertion, bit-exact bench, gate-level runs) | signoff-14 |
-| lane work per frame | at most 1,536 of 2,560 cycles | 1,536 (`COMPUTE_CYCLES` read back) | signoff-14, bench workload |
-| exit run length | at most 50,000 core cycles | 48,680, all 95 channels bit-exact after lock | signoff-14, bench workload |
-| latency | two frames plus the filter's 16-sample delay | measured FSYNC to FSYNC, less the kernel's delay: 1.774 to 1.778 frames over the six ports | signoff-14, bench workload |
-| starting utilization | 53%, square core | 53.2% at floorplan (floorplan check), core 1,844.64 um square | signoff-14 |
-| power | none given | asrc_core 43.90 mW (23.66 mW clock tree and gates), asrc_chip 71.75 mW, from the long dense case from frame 34 | signoff-14 |
-| static IR drop | 3% per rail, shared 1% core and 2% chip | core 0.14% (1.71 mV on VDD); chip 0.36% (4.28 mV on VSS), 0.28% (3.34 mV) on VDD | signoff-14 |
-| strap currents | within the LEF's DCCURRENTDENSITY | no layer over its limit at either level (core Metal1 at 21.6%, chip TopMetal1 at 8.4%) | signoff-14 |
-| DRC, LVS, antennas | clean, no waivers | clean at both levels; the kit's strict antenna deck passes the chip GDS | signoff-14 |
-| gate level | same read latency on every bank | every sign-off bench run passes on the synthesized and routed netlists from random and all-ones starts | signoff-14 |
-| pads | 66, receive west, transmit east | 66 in the RTL and the chip flow (`doc/pad_list.csv`) | signoff-14 |
+| core clock, setup | 8.138 ns at 1.08 V, 125 C, 250 ps uncertainty, 5% derate | asrc_core +0.436 ns at sign-off (maximum RC); flat across both levels +0.440 ns; with the kit's Liberty 0.1.4 in place of the flow's 0.1.3, flat +0.177 ns | signoff-15 |
+| hold | 50 ps uncertainty, fast corner too | asrc_core +0.075 ns over both modes and all corners; flat +0.041 ns (func) and +0.077 ns (shift) at the fast corner | signoff-15 |
+| clock slew at registers | 150 ps at the typical corner (sign-off) | 100.1 ps at most, on `u_config/unlock_shift[2]`; port skew in shift mode 0.912 ns (at most 1.2) | signoff-15 |
+| load per pin | 300 fF (sign-off) | 254.4 fF at most in both modes (`fanout18725`) | signoff-15 |
+| transmit outputs | 0 to 8 ns after BCLK falling, into 10 pF | met at the chip pins at every corner | signoff-15 |
+| status outputs | the specification's two core periods at the pin | met at every corner | signoff-15 |
+| scan shift | 25 MHz, four chains | every chain shifts in the routed netlist, also through the chip's pads, and every `scan_out` is held low outside test mode | signoff-15 |
+| size | about 30,000 cells, eight SRAMs | 47,706 cells after synthesis (36,938 logic cells in sign-off's count), 6,640 flip-flops; eight SRAMs (the specification, section Sizes, takes the gap apart) | signoff-15 |
+| bank read, request to lane | at most 5 cycles, equal on all six banks | 5 cycles on every bank (RTL assertion, bit-exact bench, gate-level runs) | signoff-15 |
+| lane work per frame | at most 1,536 of 2,560 cycles | 1,536 (`COMPUTE_CYCLES` read back) | signoff-15, bench workload |
+| exit run length | at most 50,000 core cycles | 48,680, all 95 channels bit-exact after lock | signoff-15, bench workload |
+| latency | two frames plus the filter's 16-sample delay | measured FSYNC to FSYNC, less the kernel's delay: 1.774 to 1.778 frames over the six ports | signoff-15, bench workload |
+| starting utilization | 53%, square core | 53.2% at floorplan (floorplan check), core 1,844.64 um square | signoff-15 |
+| power | none given | asrc_core 43.90 mW (23.66 mW clock tree and gates), asrc_chip 71.75 mW, from the long dense case from frame 34 | signoff-15 |
+| static IR drop | 3% per rail, shared 1% core and 2% chip | core 0.14% (1.71 mV on VDD); chip 0.36% (4.28 mV on VSS), 0.28% (3.34 mV) on VDD | signoff-15 |
+| strap currents | within the LEF's DCCURRENTDENSITY | no layer over its limit at either level (core Metal1 at 21.6%, chip TopMetal1 at 8.4%) | signoff-15 |
+| DRC, LVS, antennas | clean, no waivers | clean at both levels; the kit's strict antenna deck passes the chip GDS | signoff-15 |
+| gate level | same read latency on every bank | every sign-off bench run passes on the synthesized and routed netlists from random and all-ones starts | signoff-15 |
+| pads | 66, receive west, transmit east | 66 in the RTL and the chip flow (`doc/pad_list.csv`) | signoff-15 |
 
 ## Release 1.3
 
 Release 1.3 mends five defects of release 1.2, each with a test that failed on release 1.2 and passes now
-(runs/signoff-12.rst gives the failing lines). Its layout is run signoff-14 (runs/signoff-14.rst).
+(runs/signoff-12.rst gives the failing lines). Its layout is run signoff-15 (runs/signoff-15.rst), an ECO round on
+signoff-14's (runs/signoff-14.rst).
 
 | defect | mend | test |
 |---|---|---|
@@ -72,12 +73,19 @@ parser's had stood up to 353 um away), the shift-mode ECO round strengthens driv
 `scan_en` tree, which the functional rounds never judge), and the routing stage routes every net globally again
 after its repair. No ECO or metal change was made on the release 1.2 database, so there are no such scripts to keep.
 
+Signoff-15 (commit f49e787) keeps signoff-14's stages up to its third ECO round and adds a fourth, `flow/6_kit.tcl`,
+which times setup with the kit's standard-cell Liberty 0.1.4 beside the flow's 0.1.3. On signoff-14's layout, flat
+timing with 0.1.4 had missed by 0.200 ns through the configuration parser's CRC trees, behind delay cells that hold
+repair had put on the parser's word register. The round made six such delay cells plain buffers, sized five cells
+up and added four delay cells on other branches; flat timing with 0.1.4 is now +0.177 ns, and sign-off's setup with
+0.1.3 +0.436 ns. The round is a stage of the flow, so no separate ECO script or patch is kept.
+
 - `asrc_core`: `SIGNOFF PASS asrc_core: 29 passed`; with `--release`, `SIGNOFF PASS asrc_core: 30 passed`.
 - `asrc_chip`: `SIGNOFF PASS asrc_chip: 30 passed`; with `--release`, `SIGNOFF PASS asrc_chip: 31 passed`.
 - Project checks: floorplan check, scan shift on the routed netlist at both levels, four-state reset check, flat
   timing in both modes at both corners, strap currents at both levels, strict antenna deck on the chip GDS: all
-  pass. Flat timing with the kit's Liberty 0.1.4 misses by 0.200 ns (Open).
-- Hand-off: `HANDOFF_RUN=signoff-14 make handoff` from an empty HOME on the run's databases (runs/signoff-14.rst,
+  pass, and so does flat timing with the kit's Liberty 0.1.4 (`make flat-kit`) in all four mode and corner pairs.
+- Hand-off: `HANDOFF_RUN=signoff-15 make handoff` from an empty HOME on the run's databases (runs/signoff-15.rst,
   section Hand-off).
 
 ## Release 1.2
@@ -150,21 +158,30 @@ What the release adds:
 
 These rows stand in `signoff/pending` with their figures.
 - `mutant_survivors`: `asrc_core` 28 of 30 (survivors 19 and 25), `asrc_chip` 27 of 30 (survivors 12, 19 and 23),
-  signoff-14. Each survivor stands in the verification plan with the check that answers it, or its row gives the
+  signoff-15. Each survivor stands in the verification plan with the check that answers it, or its row gives the
   case that would catch it.
-- `flat_kit_liberty`: with the kit's standard-cell Liberty revision 0.1.4 in place of the flow's 0.1.3, flat timing
-  misses setup inside the configuration unit (signoff-14 by 0.200 ns, `u_config/host_word[31]` to `packet_crc`;
-  signoff-12 by 0.033 ns; signoff-10 by 0.097 ns). Sign-off and the flow read 0.1.3, where the same layout has
-  +0.182 ns.
 
 Noticed, not open:
 - The configuration parser's registers arrive last on `clk`, behind their clock gate: in shift mode their arrival
-  sets the port skew, 0.912 ns of the 1.2 ns allowed at the slow corner (signoff-14).
+  sets the port skew, 0.912 ns of the 1.2 ns allowed at the slow corner (signoff-15).
 - `flow/5_cts.tcl` builds a clock buffer for a group of loads at their centroid in two places (CLOCK FANOUT and
   CLOCK LEAVES), which `duplicates` flags. A shared procedure would change the stage's content hash after
   sign-off, so it waits for the stage's next change.
 - The GRT-0703 that stopped signoff-13's last ECO round inside `repair_timing` was not explained; the head's ECO
   rounds do not carry that run's change.
+  In trials of the kit round (signoff-15), taking delay cells out of the netlist inside an incremental global route
+  stopped it with GRT-0703 too, and `repair_timing`'s buffer removal may be the same cause; that was not tried.
+- `flow/6_eco.tcl` counts a cell as changed by its master and place only, so the nets of a pin swap are routed again
+  only when another change touches them. Signoff-14's last functional round swapped pins on two cells, whose wires
+  end on the new pins by a count of wire points near each pin in the database; why both nets were routed again was
+  not traced. `flow/6_kit.tcl` also counts a
+  pin's net. The two rounds share their routing steps as copies, which `duplicates` flags; a shared file would
+  change the earlier rounds' content hash, so it waits for their next change.
+- The kit round's third corner reads a Liberty with the same library name as the platform's slow one (STA-1140), and
+  OpenSTA finds no 0.1.4 arcs matching 0.1.3's for a few pins (STA-1111: `a21o` B1 to X, `mux2` and `mux4` select to
+  X). The round's kit figures are therefore a guide; `make flat-kit`, which reads 0.1.4 alone, is the check.
+- The chip's stream log carries one `fatal: not a git repository` line between the seal ring and the fill, in
+  signoff-14 and signoff-15 alike; the GDS passes every check. Its source was not traced.
 - `PORT_ENABLE` has bits for the receive ports only, so no transmit port can be disabled.
 - The engine's three-cycle read-tracking assertion compares `request_valid` delayed by three flops of its own with
   `$past(request_valid, 3)`, so it cannot fail; the five-cycle read assertion is the real check.
@@ -199,9 +216,9 @@ Closed:
 - Full RTL at LANES = 2 (`rtl/`), one module per file, with wrappers for the SRAMs, synchronizers, clock gates,
   clock muxes and scan output gates. Elaboration stops for any other lane count.
 - Self-checking testbench `tb/asrc_chip_tb.sv` with dense 32-tap kernel runs and a test-mode run, bit-exact
-  against the model on the RTL and on both netlists. Coverage 99.92% of lines and 99.83% of branches (signoff-14).
-- `asrc_core` and `asrc_chip`: `SIGNOFF PASS` for release 1.3 (signoff-14, every stage built again in a reused
-  folder), and from one `make signoff` of a clean checkout for release 1.2 (signoff-10), 1.1 (signoff-9) and 1.0
+  against the model on the RTL and on both netlists. Coverage 99.92% of lines and 99.83% of branches (signoff-15).
+- `asrc_core` and `asrc_chip`: `SIGNOFF PASS` for release 1.3 (signoff-15, an ECO round on signoff-14, whose every
+  stage was built again in a reused folder), and from one `make signoff` of a clean checkout for release 1.2 (signoff-10), 1.1 (signoff-9) and 1.0
   (signoff-6), with `--release` as well.
 - Chip: pad ring, bond pads, power grid with ring joins to every core supply pad, routing, seal ring and fill;
   DRC, LVS, antenna, IR drop and strap currents pass.
@@ -210,15 +227,15 @@ Closed:
   timing of both levels, floorplan
   check, strap current density (`tests/em`), strict antenna deck on the chip GDS (`tests/antenna`), the window
   snapshot proof (`tests/formal`), each seen to fail on a bad input (`doc/verification.rst`, section Project
-  checks). All pass on signoff-14.
+  checks). All pass on signoff-15.
 
 CI (`make ci`) passed from a fresh clone with an empty HOME at commits 700ac89 (19.5 minutes), cbd6e85
 (23.2 minutes), 87ae3d7 (25.4 minutes, beside a running `make signoff`), 2d60c60 (release 1.0, 13.0 minutes),
 d4e37f9 (11.8 minutes), aec262e (13 of 13, 11.2 minutes, beside a running `make signoff`), b5ab06d (release 1.1,
 13 of 13, 11.0 minutes), 88535cd (release 1.2, 14 of 14, 8.0 minutes), 0680894 (release 1.3's design and
 records of signoff-11, 15 of 15, 7.7 minutes) and 086b28e (records of signoff-12, 15 of 15, 7.7 minutes) 5d4ce43 (the clock tree change of signoff-14, 15 of
-15, about 10 minutes beside the running flow) and d83e4dc (records of signoff-14, 15 of 15, 11.4 minutes). Later
-commits add only records and pictures.
+15, about 10 minutes beside the running flow), d83e4dc (records of signoff-14, 15 of 15, 11.4 minutes) and f49e787 (the kit Liberty round of signoff-15,
+15 of 15, 15.4 minutes beside the running `--release` checks). Later commits add only records and pictures.
 
 ## Building and testing
 
@@ -232,7 +249,7 @@ ends with a `N passed, N failed` line.
 | target | what it builds |
 |---|---|
 | `make synth floorplan pdn place` | the core flow stages in `build/flow/main/` |
-| `make final` | the core through the tree, routing, three ECO rounds and fill, its GDS, netlist, LEF and Liberty views |
+| `make final` | the core through the tree, routing, four ECO rounds and fill, its GDS, netlist, LEF and Liberty views |
 | `make chip` | the chip GDS from the core's views (`flow/chip/chip.mk`); `make chip-image` its picture |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, and the project's own checks |
 | `make power-groups`, `make cell-counts` | sign-off's power split by class, clock-gate group and unit, and the cells by kind (run power-1) |
