@@ -137,8 +137,10 @@ The target behaves as follows:
   chip flow had them, as in signoff-6) is compared by date instead, and the
   manifest says so.
 - It stops if a view is older than the database beside it, if the chip was
-  built from another or an older partition, or if the committed pad list
-  differs from the chip's database.
+  built from another partition (the partition's LEF and GDS hashes in the
+  chip's stamps against the views handed over, so a chip folder without
+  stamps stops here), or if the committed pad list differs from the chip's
+  database.
 - The views are gathered in ``build/handoff.partial`` and checked by
   ``flow/handoff/check_views.sh``. Each must exist, be non-empty and have the
   right content (GDS header and top cell, seal ring and fill in the chip GDS,

@@ -36,16 +36,28 @@ for view in 4_route.v 6_final.gds; do
 done
 
 # LEVELS
-# The chip must contain the partition that is handed over, so it has to come from the same views and be newer.
+# The chip must contain the partition that is handed over, so it has to come from the same views. Its stamps hold
+# the content hashes of the partition's LEF (floorplan and stream) and GDS (stream) that it was built from, and each
+# must equal the hash of the view handed over; dates are not compared, since a stage that finds its inputs'
+# content unchanged is not redone.
 if [ "$(realpath -m "$CORE_GDS")" != "$(realpath -m "$core/6_final.gds")" ] ||
    [ "$(realpath -m "$CORE_LEF")" != "$(realpath -m "$core/asrc_core.lef")" ]; then
   echo "the chip reads $CORE_LEF and $CORE_GDS, not the views of $core" >&2
   exit 1
 fi
-if [ ! "$chip/6_final.gds" -nt "$core/6_final.gds" ] || [ ! "$chip/1_floorplan.odb" -nt "$core/asrc_core.lef" ]; then
-  echo "the chip in $chip was built from an older partition than $core; run make chip" >&2
-  exit 1
-fi
+for entry in 1_floorplan:asrc_core.lef 6_final:asrc_core.lef 6_final:6_final.gds; do
+  stamp=$chip/${entry%%:*}.stamp
+  view=${entry#*:}
+  built=$(awk -v view="$view" '$2 ~ ("/" view "$") {print $1}' "$stamp" 2>/dev/null || true)
+  if [ "$(printf '%s\n' "$built" | grep -c .)" != 1 ]; then
+    echo "$stamp names $view $(printf '%s\n' "$built" | grep -c .) times, not once; run make chip" >&2
+    exit 1
+  fi
+  if [ "$built" != "$(sha256sum < "$core/$view" | cut -d' ' -f1)" ]; then
+    echo "the chip in $chip was built from another $view than $core holds; run make chip" >&2
+    exit 1
+  fi
+done
 
 # PARTITION
 cp "$core/6_final.gds" "$partial/asrc_core.gds"
