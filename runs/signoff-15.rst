@@ -128,7 +128,26 @@ Other figures
 Hand-off
 --------
 
-Written in the commit that follows this record's.
+``HANDOFF_RUN=signoff-15 make handoff`` in the run's worktree, checked out at commit ed03ac1, with an empty HOME
+(15:01:07 to 15:02:09 UTC). Every view was present and passed its checks. A first attempt at the records commit
+a637130 stopped before collecting anything: the check compared the chip's floorplan database with the partition's
+LEF by date, and the views stage had rewritten the LEF with the same content, which the chip's content-hash stamps
+rightly did not count as a change. Commit ed03ac1 compares the hashes in the chip's stamps instead. The read-slack
+tables (``bank_read_slack.txt``) are within 1 ps of those that the floorplan note gives for signoff-14. From the
+manifest:
+
+.. code-block:: text
+
+   checkout   ed03ac1, 0 tracked files modified
+   run        signoff-15
+   Sources changed since asrc_core was built (stamp hashes):
+     none
+   Sources changed since asrc_chip was built (stamp hashes):
+     none
+   Tracked files modified in the checkout:
+     none
+   02bde5cea68a841cd3bb068d00863b41fdb48be71b014431ff3ed618efe60482  asrc_chip.gds
+   738917af6fb3b6288ae82b324b26c6671a40612554fe44a0df29bb441b5bbcc1  asrc_core.gds
 
 Not checked in this run
 -----------------------
