@@ -235,7 +235,8 @@ d4e37f9 (11.8 minutes), aec262e (13 of 13, 11.2 minutes, beside a running `make 
 13 of 13, 11.0 minutes), 88535cd (release 1.2, 14 of 14, 8.0 minutes), 0680894 (release 1.3's design and
 records of signoff-11, 15 of 15, 7.7 minutes) and 086b28e (records of signoff-12, 15 of 15, 7.7 minutes) 5d4ce43 (the clock tree change of signoff-14, 15 of
 15, about 10 minutes beside the running flow), d83e4dc (records of signoff-14, 15 of 15, 11.4 minutes) and f49e787 (the kit Liberty round of signoff-15,
-15 of 15, 15.4 minutes beside the running `--release` checks). Later commits add only records and pictures.
+15 of 15, 15.4 minutes beside the running `--release` checks) and 0df807b (records of signoff-15 and the
+hand-off's hash check, 15 of 15, 16.2 minutes). Later commits add only records and pictures.
 
 ## Building and testing
 
