@@ -296,6 +296,7 @@ signoff:
 	SCAN_OUT=build/scan/chip bash tests/scan/run.sh build/flow/main/6_final.v build/flow/main/logs/4_place.log \
 	  build/chip/asrc_chip.v > build/logs/scan_chip.log 2>&1 & scan_chip=$$!; \
 	bash tests/antenna/run.sh build/chip/6_final.gds asrc_chip > build/logs/antenna_strict.log 2>&1 & antenna=$$!; \
+	$(MAKE) drc-tiles > build/logs/drc_tiles.log 2>&1 & tiles=$$!; \
 	signoff run signoff/asrc_chip.toml --record 2>&1 | tee build/logs/signoff_asrc_chip.log; \
 	grep -q '^SIGNOFF PASS' build/logs/signoff_asrc_chip.log || failed=1; \
 	for mode in func shift; do for corner in slow fast; do \
@@ -304,9 +305,23 @@ signoff:
 	$(MAKE) current-density || failed=1; \
 	wait $$antenna || failed=1; \
 	wait $$scan_chip || failed=1; \
+	wait $$tiles || failed=1; \
 	tail -3 build/logs/scan_chip.log; \
 	tail -5 build/logs/antenna_strict.log; \
+	tail -1 build/logs/drc_tiles.log; \
 	exit $$failed
+
+# DRC IN TILES
+# The kit's main deck and extra rules on the chip GDS, cut into 16 overlapping tiles that run six at a time
+# (tests/drc/tiles.py). Sign-off's drc leaves the extra rules, among them the filler width and spacing rules, out of
+# a release run at this size.
+DRC_TILES_GDS ?= $(CHIP_BUILD)/6_final.gds
+DRC_TILES_OUT ?= build/drc_tiles/asrc_chip
+DRC_TILES_JOBS := 6
+.PHONY: drc-tiles
+drc-tiles:
+	rm -rf $(DRC_TILES_OUT)
+	$(PYTHON_EXE) tests/drc/tiles.py $(DRC_TILES_GDS) asrc_chip $(DRC_TILES_OUT) --jobs $(DRC_TILES_JOBS)
 
 # KIT LIBERTY MARGIN
 # Flat timing of a signed-off run with the kit's standard-cell Liberty (revision 0.1.4) in place of the platform's.

@@ -264,7 +264,7 @@ Both are added to the GDS alone, in the top cell ``asrc_chip``.
   seal ring. Activ and GatPoly fill keep 1.1 um from the outlines of every kit
   cell (standard cells, SRAMs, pads and bond pads) and from existing front-end
   shapes, and 11.5 um from the bond pad openings. Metal fill keeps 0.42 um from
-  drawn metal, and TopMetal fill 3 um.
+  drawn metal and from the partition's own metal fill, and TopMetal fill 3 um.
 - Each front-end tile is an Activ square crossed by a GatPoly bar whose ends
   stand 0.3 um past the Activ. A bar that ends on the Activ breaks GFil.j.
 
@@ -333,7 +333,7 @@ timing, power and IR checks on its database with the partition at its own
      - Metal1 to TopMetal2, their vias, slits and TopMetal fill: 0 markers,
        4.9 minutes with four parts
    * - KLayout DRC, main and extra rules with density
-     - RESULT
+     - no result recorded for this run
    * - LVS, sign-off's check
      - 0 opens, 0 shorts, 22,562 instances, 104 nets and 54 ports compared.
        Its item for the inside of ``asrc_core`` wants the partition's own

@@ -13,6 +13,12 @@ synth = "$chip/asrc_chip.v"
 odb = "$chip/4_route.odb"
 gds = "$chip/6_final.gds"
 
+# DECKS
+# The kit's extra rules (sg13g2_maximal.drc), among them the filler width and spacing rules, run beside its main
+# deck; a release run leaves them out at this size, and tests/drc/tiles.py runs both decks in make signoff.
+[decks]
+extra_rules = true
+
 # MODES
 [[mode]]
 name = "func"

@@ -28,6 +28,10 @@ step cases bash -c 'rm -rf build/ci/cases && mkdir -p build/ci/cases &&
     python3 tests/cases/gen_cases.py --out build/ci/cases &&
     for f in build/ci/cases/*.*; do cmp "$f" "tests/cases/${f##*/}" || exit 1; done' 
 
+# LAYOUT CHECKS
+# The tiled DRC run must fail on overlapping fills of two levels and pass on separate ones.
+step drc_tiles bash tests/drc/selftest.sh
+
 # FUNCTION
 step reset_x bash tests/xprop/run.sh
 # Sign-off's bench takes twelve runs at most, so the other cases of tb/run_bench.sh run here, on the RTL.

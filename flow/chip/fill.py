@@ -47,22 +47,26 @@ def fill(name, region, number, shape, step):
 front = inside - outlines.sized(1100) - trans.sized(1100) - merged(41).sized(11500)
 for number in (1, 5, 6, 31):
     front -= merged(number).sized(1100)
+for number in (1, 5):
+    front -= merged(number, 22).sized(1100)
 cell = layout.create_cell("fill_activ")
 cell.shapes(layer(1, 22)).insert(db.Box(700, 700, 4300, 4300))
 cell.shapes(layer(5, 22)).insert(db.Box(400, 1500, 4600, 3500))
 top.fill_region(front, cell.cell_index(), db.Box(0, 0, 5000, 5000), db.Point(0, 0))
 
 # METAL1 TO METAL5
+# Fill keeps 0.42 um from drawn metal and from the fill that the partition's GDS already holds (datatype 22), so
+# that the two fills neither overlap nor merge into shapes that break MnFil.a1, MnFil.a2 or MnFil.b.
 for index, (number, size, step) in enumerate([(8, 3500, 5000), (10, 3500, 5000), (30, 4000, 6000),
                                               (50, 4000, 6000), (67, 4000, 6000)]):
-    keep = merged(number).sized(420) | merged(number, 23) | trans.sized(1000) | nofill_metal
+    keep = (merged(number) | merged(number, 22)).sized(420) | merged(number, 23) | trans.sized(1000) | nofill_metal
     margin = (step - size) // 2
     fill(f"fill_metal{index + 1}", inside - keep, number, (margin, margin, margin + size, margin + size),
          (step, step))
 
 # TOPMETAL1 AND TOPMETAL2
 for name, number in (("fill_topmetal1", 126), ("fill_topmetal2", 134)):
-    keep = merged(number).sized(3000) | merged(number, 23) | trans.sized(4900) | nofill_metal
+    keep = (merged(number) | merged(number, 22)).sized(3000) | merged(number, 23) | trans.sized(4900) | nofill_metal
     fill(name, inside - keep, number, (1550, 1550, 6550, 11550), (8100, 13100))
 
 layout.write(output)
