@@ -315,13 +315,15 @@ signoff:
 # The kit's main deck and extra rules on the chip GDS, cut into 16 overlapping tiles that run six at a time
 # (tests/drc/tiles.py). Sign-off's drc leaves the extra rules, among them the filler width and spacing rules, out of
 # a release run at this size.
+# DRC_TILES_TOP=asrc_core DRC_TILES_GDS=build/flow/main/6_final.gds runs it on the partition's GDS alone.
+DRC_TILES_TOP ?= asrc_chip
 DRC_TILES_GDS ?= $(CHIP_BUILD)/6_final.gds
-DRC_TILES_OUT ?= build/drc_tiles/asrc_chip
+DRC_TILES_OUT ?= build/drc_tiles/$(DRC_TILES_TOP)
 DRC_TILES_JOBS := 6
 .PHONY: drc-tiles
 drc-tiles:
 	rm -rf $(DRC_TILES_OUT)
-	$(PYTHON_EXE) tests/drc/tiles.py $(DRC_TILES_GDS) asrc_chip $(DRC_TILES_OUT) --jobs $(DRC_TILES_JOBS)
+	$(PYTHON_EXE) tests/drc/tiles.py $(DRC_TILES_GDS) $(DRC_TILES_TOP) $(DRC_TILES_OUT) --jobs $(DRC_TILES_JOBS)
 
 # KIT LIBERTY MARGIN
 # Flat timing of a signed-off run with the kit's standard-cell Liberty (revision 0.1.4) in place of the platform's.

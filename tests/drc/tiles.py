@@ -1,17 +1,23 @@
 """The kit's DRC decks on a large GDS, in overlapping tiles.
 
 Runs the kit's run_drc.py, its main deck (ihp-sg13g2.drc) and its extra rules (sg13g2_maximal.drc), on tiles cut
-out of a GDS, several tiles at a time, and fails on any marker that the cut did not make. Sign-off's drc runs the
-main deck on the whole die, and leaves the extra rules out of a release run of over 10,000 cells; the extra rules
-hold, among others, the filler width and spacing rules (MnFil.a1 and MnFil.b). The density rules, which judge
-800 um windows and the whole die, are left to sign-off's drc, and the antenna rules to tests/antenna.
+out of a GDS, several tiles at a time, and fails on any marker that the cut did not make. At the chip, sign-off's
+drc takes the partition as a black box, judged by the partition's own sign-off, so it does not see the chip's fill
+where it meets the partition's; and a release run of over 10,000 cells leaves the extra rules out, which hold,
+among others, the filler width and spacing rules (MnFil.a1 and MnFil.b). The density rules, which judge 800 um
+windows and the whole die, are left to sign-off's drc, and the antenna rules to tests/antenna.
 
 Tiles. The die is cut into TILES x TILES regions of equal size. A tile is its region grown by BAND um on each side
 that faces another region, so that next to every cut lies BAND um of layout that the tile does not judge: a marker
 counts only where it touches the tile's own region. A cut can make markers of its own, such as a shape cut narrow,
 an area cut small or a device cut off from its tie, but only within a rule's reach of the cut, and BAND (50 um) is
 more than any rule's reach outside the density rules. Each marker of the die then lies in the region of at least
-one tile, and is counted there. A marker in a cell under the tile's top counts at every place of that cell.
+one tile, and is counted there. A marker in a cell under the tile's top counts at every place of that cell. A
+marker inside a cell of the kit's SRAM or I/O libraries or of the platform's bond pad, which sign-off takes as
+black boxes, is listed in a note and not counted, and so is Seal.n, which judges the whole seal ring.
+
+Rules that bound a shape's size from above by more than BAND (the 400 um GatPoly:nofill area, the largest MIM) can
+miss a shape that a cut shortens. The chip's GDS draws neither GatPoly:nofill nor MIM.
 
 Usage: $PYTHON_EXE tests/drc/tiles.py GDS TOPCELL OUT [--tiles N] [--band UM] [--jobs J]
 Prints one line for each tile and each rule with markers, then 'DRC TILES PASS' or 'DRC TILES FAIL: ...'. Exits 0
@@ -30,7 +36,15 @@ import xml.etree.ElementTree as ElementTree
 
 import klayout.db as db
 
-DECKS = os.path.join(os.environ.get("PDK_ROOT", "/nonexistent"), "ihp-sg13g2/libs.tech/klayout/tech/drc")
+KIT = os.path.join(os.environ.get("PDK_ROOT", "/nonexistent"), "ihp-sg13g2")
+DECKS = os.path.join(KIT, "libs.tech/klayout/tech/drc")
+# Sign-off takes the kit's SRAMs and pads and the platform's bond pad as black boxes. A marker inside one of their
+# cells is theirs, and is listed as a note, not counted; one that involves our shapes lies in a cell of ours and counts.
+BLACK_BOXES = [os.path.join(KIT, "libs.ref/sg13g2_sram/gds"), os.path.join(KIT, "libs.ref/sg13g2_io/gds"),
+               os.path.join(os.environ.get("FLOW_HOME", "/nonexistent"), "platforms/ihp-sg13g2/gds/bondpad_70x70.gds")]
+# Seal.n wants the seal ring inside an unbroken Passiv ring, which every tile cuts; its markers are listed as a
+# note, and sign-off's main deck judges the rule on the whole die.
+WHOLE_DIE = {"Seal.n"}
 NUMBER = r"-?\d+(?:\.\d+)?(?:[eE][-+]?\d+)?"
 POINT = re.compile(rf"({NUMBER}),({NUMBER})")
 KINDS = ("polygon", "edge-pair", "edge", "box", "path", "text")
@@ -117,8 +131,26 @@ def value_box(text):
     return box
 
 
-def judge(name, path, report, judged):
-    """Returns {rule: count} of the report's markers that touch the tile's own region."""
+def kit_cells():
+    """The names of every cell in the kit's SRAM and I/O libraries."""
+    names = set()
+    for place in BLACK_BOXES:
+        if os.path.isdir(place):
+            files = [os.path.join(place, file) for file in sorted(os.listdir(place)) if file.endswith(".gds")]
+        else:
+            files = [place] if os.path.isfile(place) else []
+        if not files:
+            raise Failure(f"no GDS in {place}")
+        for file in files:
+            layout = db.Layout()
+            layout.read(file)
+            names.update(cell.name for cell in layout.each_cell())
+    return names
+
+
+def judge(name, path, report, judged, black_box):
+    """Returns ({rule: count} of the report's markers that touch the tile's own region, the same for markers
+    inside the kit's SRAM and pad cells)."""
     tree = ElementTree.parse(report)
     root = tree.getroot()
     layout = db.Layout()
@@ -132,6 +164,9 @@ def judge(name, path, report, judged):
     def placements(cell_name):
         if cell_name not in places:
             cell = layout.cell(cell_name)
+            if cell is None and ":" in cell_name:
+                # The deck also names a cell's own context NAME:org.
+                cell = layout.cell(cell_name.rsplit(":", 1)[0])
             if cell is None:
                 raise Failure(f"{name}: a marker in cell {cell_name}, which {path} does not hold")
             found = []
@@ -150,10 +185,13 @@ def judge(name, path, report, judged):
     for cell in root.iter("cell"):
         if cell.find("references") is None:
             continue
-        cell_name = cell.findtext("name")
-        original = (cell.findtext("layout-name") or "").strip()
-        layout_names[cell_name] = original or cell_name
+        # The deck's cell variants (NAME:VARIANT in the items) hold NAME's shapes for placements of one orientation.
+        # The marker is placed at every placement of NAME, which can only count more markers, never fewer.
+        cell_name = (cell.findtext("name") or "").strip()
+        variant = (cell.findtext("variant") or "").strip()
+        layout_names[f"{cell_name}:{variant}" if variant else cell_name] = cell_name
     counts = {}
+    notes = {}
     items = root.find("items")
     if items is None:
         raise Failure(f"{name}: {report} has no items section")
@@ -170,8 +208,15 @@ def judge(name, path, report, judged):
             raise Failure(f"{name}: a marker in cell {cell_name}, which {report} does not list")
         inside = any((trans * box).touches(judged) for trans in placements(layout_names[cell_name]))
         if inside:
-            counts[rule] = counts.get(rule, 0) + 1
-    return counts
+            # A cell that the cut made from a kit cell is named NAME$N.
+            base = re.sub(r"\$\d+$", "", layout_names[cell_name].rsplit(":", 1)[0])
+            if base in black_box:
+                notes[f"{rule} inside {base}"] = notes.get(f"{rule} inside {base}", 0) + 1
+            elif rule in WHOLE_DIE:
+                notes[f"{rule} (whole die only)"] = notes.get(f"{rule} (whole die only)", 0) + 1
+            else:
+                counts[rule] = counts.get(rule, 0) + 1
+    return counts, notes
 
 
 def main():
@@ -189,9 +234,11 @@ def main():
         if not os.path.isfile(args.gds):
             raise Failure(f"no {args.gds}")
         os.makedirs(args.out, exist_ok=True)
+        black_box = kit_cells()
         tiles = cut_tiles(args.gds, args.top, args.out, args.tiles, args.band)
         print(f"{len(tiles)} tiles of {args.gds} ({args.top}), band {args.band} um, {args.jobs} at a time", flush=True)
         total = {}
+        noted = {}
         failures = []
         with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
             runs = {pool.submit(run_tile, name, path, args.out): (name, path, judged, region)
@@ -200,7 +247,7 @@ def main():
                 name, path, judged, region = runs[future]
                 try:
                     report, minutes = future.result()
-                    counts = judge(name, path, report, judged)
+                    counts, notes = judge(name, path, report, judged, black_box)
                 except (Failure, OSError, ElementTree.ParseError) as failure:
                     failures.append(str(failure))
                     print(f"{name}: {failure}", flush=True)
@@ -211,6 +258,12 @@ def main():
                 for rule in sorted(counts):
                     print(f"  {rule}: {counts[rule]}", flush=True)
                     total[rule] = total.get(rule, 0) + counts[rule]
+                for rule in sorted(notes):
+                    print(f"  note: {rule}: {notes[rule]}, not counted", flush=True)
+                    noted[rule] = noted.get(rule, 0) + notes[rule]
+        if noted:
+            listed = ", ".join(f"{rule} {noted[rule]}" for rule in sorted(noted))
+            print(f"note: {sum(noted.values())} markers not counted: {listed}")
         if failures:
             raise Failure(f"{len(failures)} tiles did not run or could not be judged")
         if total:
