@@ -313,8 +313,8 @@ signoff:
 
 # DRC IN TILES
 # The kit's main deck and extra rules on the chip GDS, cut into 16 overlapping tiles that run six at a time
-# (tests/drc/tiles.py). Sign-off's drc leaves the extra rules, among them the filler width and spacing rules, out of
-# a release run at this size.
+# (tests/drc/tiles.py). Sign-off's drc at the chip takes the partition as a black box, so it does not judge the chip's
+# fill against the partition's, and the partition's release run leaves the extra rules out (over 10,000 cells).
 # DRC_TILES_TOP=asrc_core DRC_TILES_GDS=build/flow/main/6_final.gds runs it on the partition's GDS alone.
 DRC_TILES_TOP ?= asrc_chip
 DRC_TILES_GDS ?= $(CHIP_BUILD)/6_final.gds

@@ -438,9 +438,10 @@ stages are listed beside the banks'.
 Stage 5 is shared by all six banks, because the crossbar has selected the bank
 by then. The figures below come from ``flow/handoff/bank_slack.tcl`` (``make
 bank-slack``) on the database of run signoff-14 (release 1.3), which sign-off
-passed at both levels. Release 1.3's current layout, run signoff-15, is
-signoff-14's with one more ECO round; ``make bank-slack`` on its database gives
-every figure below within 1 ps. Release 1.1's figures are those of run signoff-5 in the
+passed at both levels. Release 1.3's current layout, run signoff-16, is
+signoff-14's with one more ECO round (run signoff-15), built again with the
+chip's fill mended; ``make bank-slack`` on signoff-15's database gave every
+figure below within 1 ps. Release 1.1's figures are those of run signoff-5 in the
 run records. Setup is
 taken at the slow corner with the flow's extraction at 1.17 times the
 capacitance, and hold at the fast corner with the nominal extraction. The SRAMs

@@ -12,10 +12,11 @@ Hand-off views
 --------------
 
 ``make handoff`` collects the views in ``build/handoff`` (variable
-``HANDOFF``). The current views come from run signoff-15 (release 1.3):
-``make signoff`` of commit f49e787 on the stages of run signoff-14
-(``build/flow/main`` and ``build/chip``), which passed sign-off at both
-levels, also with ``--release``. ``make handoff`` was run on it from an empty
+``HANDOFF``). The current views come from run signoff-16 (release 1.3):
+every stage of run signoff-15 built again, with the chip's fill kept off the
+partition's own fill (commit 107bb02), which passed sign-off at both levels,
+also with ``--release``, and the kit's main deck and extra rules in tiles on
+the chip GDS (``make drc-tiles``). ``make handoff`` was run on it from an empty
 HOME and passed its view checks.
 
 .. list-table::
@@ -120,7 +121,7 @@ The partition's SDC files take their port budgets from ``at_mean_arrival`` in
 files stand alone.
 
 ``make handoff`` works on the databases as they stand, and ``HANDOFF_RUN``
-must name the run that built them (``HANDOFF_RUN=signoff-15 make handoff``).
+must name the run that built them (``HANDOFF_RUN=signoff-16 make handoff``).
 ``MANIFEST`` gives that name for every view taken from a database, and
 ``checkout`` for the files copied from the repository.
 
@@ -306,7 +307,7 @@ their drops add.
    * - level
      - path
      - share
-     - signoff-15
+     - signoff-16
    * - ``asrc_core``
      - supply pins to the cell rails and macro pins
      - 1%

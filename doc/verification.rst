@@ -693,8 +693,8 @@ level draws its own mutants from the RTL, so the numbers differ between the
 levels and change with the RTL. The table gives the check's result in release
 1.1 before and after the bank write check of the ``test_mode`` run went in
 (``signoff run CONFIG --only lock,design,bench,mutants``), in the release
-1.2 run signoff-10 and in the release 1.3 runs signoff-14 and signoff-15,
-which give the same result.
+1.2 run signoff-10 and in the release 1.3 runs signoff-14, signoff-15 and
+signoff-16, which give the same result.
 
 .. list-table::
    :header-rows: 1
@@ -720,10 +720,10 @@ which give the same result.
    * - ``asrc_chip``, 1.2 (signoff-10)
      - 26 of 30 (survivors 12, 19, 23, 31)
      - 17 of 20 (survivors 92, 95, 109)
-   * - ``asrc_core``, 1.3 (signoff-14, signoff-15)
+   * - ``asrc_core``, 1.3 (signoff-14 to signoff-16)
      - 28 of 30 (survivors 19, 25)
      - 16 of 20 (survivors 92, 95, 104, 110)
-   * - ``asrc_chip``, 1.3 (signoff-14, signoff-15)
+   * - ``asrc_chip``, 1.3 (signoff-14 to signoff-16)
      - 27 of 30 (survivors 12, 19, 23)
      - 16 of 20 (survivors 92, 95, 105, 110)
 
@@ -1068,8 +1068,9 @@ Sign-off does not trace scan chains, simulate in four states, start the RTL
 from random states, time the two levels flat, hold supply currents to their
 limits or prove a mutant equivalent through other units, so six scripts of our
 own do that, the flow has a
-floorplan check, and a strict antenna run stands in where sign-off's antenna
-check cannot run. Each exits nonzero on a failure, on a missing input and on a
+floorplan check, a strict antenna run stands in where sign-off's antenna
+check cannot run, and a tiled run of the kit's DRC decks judges the chip's
+fill over the partition, which sign-off's drc takes as a black box. Each exits nonzero on a failure, on a missing input and on a
 line it cannot read. Each was run once on a bad input and seen to fail.
 
 .. list-table::
@@ -1149,6 +1150,30 @@ line it cannot read. Each was run once on a bad input and seen to fail.
        (the one with the fewest cuts), since the analysis can put a via's nodes
        off the via. Signoff-12's partition file with that TopVia1 segment moved
        9 um right: ``no TopVia1 via of VDD at the segment``, exit 1
+
+``tests/drc/tiles.py`` (``make drc-tiles``) runs the kit's ``run_drc.py``,
+main deck and extra rules (``sg13g2_maximal.drc``) without the density rules,
+on 16 overlapping tiles of the chip GDS, six at a time, and fails on any
+marker in a tile's own region. Sign-off's drc at ``asrc_chip`` takes
+``asrc_core`` as a black box, judged by the partition's own sign-off, so it
+does not see the chip's fill where it lies over the partition's; and the
+partition's release run, of over 10,000 cells, leaves the extra rules out, among them the filler
+width and spacing rules ``MnFil.a1`` and ``MnFil.b``. Each tile reaches 50 um
+past its region on every inner side, more than any rule's reach but the
+density rules', so that a marker the cut makes (a shape cut narrow, say) lies
+outside the region and is not counted. Markers inside the kit's SRAM and I/O
+cells and the platform's bond pad, which sign-off also takes as black boxes,
+and of ``Seal.n``, which wants the whole seal ring inside an unbroken Passiv
+ring and so fails in every tile that cuts the ring, are listed as notes and
+not counted; sign-off's main deck judges ``Seal.n`` on the whole die.
+``tests/drc/selftest.sh`` (CI) draws a partition cell with its own Metal1
+fill under a top cell whose fill overlaps it, as the chip's fill had been:
+``DRC TILES FAIL: 12 markers: M1Fil.a2 8, M1Fil.b 4``, exit 1; with the two
+fills 1 um apart it passes. On the chip GDS of run signoff-16 refilled by
+signoff-15's ``fill.py``, the first five tiles to finish (of 16; the run was
+then stopped to free the machine) counted 49,481 markers, every one a filler
+rule: MnFil.a1, MnFil.a2 and MnFil.b on Metal1 to Metal5 (runs/signoff-16.rst,
+section Tiled DRC).
 
 ``tests/antenna/run.sh`` stands in for sign-off's antenna check at the chip,
 which cannot run there (see ``signoff/pending``). It runs the kit's KLayout

@@ -4,7 +4,7 @@ Runs
 Every run of the core flow that decided something is listed here, failed ones too. Figures are at the slow corner
 (1.08 V, 125 C) with 5% derates and 0.25 ns setup uncertainty, from the run's own reports. Hold is not timed before
 the clock tree. DRC counts come from the kit's KLayout deck and are blank where no GDS was made. ``runs/signoff.csv`` is written by
-``signoff run signoff/asrc_core.toml --record`` and the chip's (last from signoff-15) and holds the figures that later runs are
+``signoff run signoff/asrc_core.toml --record`` and the chip's (last from signoff-16) and holds the figures that later runs are
 compared with.
 
 .. list-table::
@@ -270,4 +270,13 @@ compared with.
      - +0.075
      - 0
      - 0 at both levels
+     - 874,087 routed, 53.2% at floorplan
+   * - signoff-16
+     - :doc:`signoff-16`
+     - every stage of signoff-15 built again on a new machine (make final of 1102541, same figures), the chip's fill kept off the partition's fill (107bb02), sign-off of 107bb02 and the tiled DRC run of 2a5958f; SIGNOFF PASS at both levels
+     - +0.436 (sign-off, max RC)
+     - 0
+     - +0.075
+     - 0
+     - 0 at both levels; tiled main deck and extra rules 0 on the chip GDS (signoff-15's fill: 49,481 filler markers in five of 16 tiles)
      - 874,087 routed, 53.2% at floorplan

@@ -15,7 +15,8 @@ gds = "$chip/6_final.gds"
 
 # DECKS
 # The kit's extra rules (sg13g2_maximal.drc), among them the filler width and spacing rules, run beside its main
-# deck; a release run leaves them out at this size, and tests/drc/tiles.py runs both decks in make signoff.
+# deck, in a release run too, since this level has under 10,000 cells of its own. Sign-off takes asrc_core as a
+# black box here, so tests/drc/tiles.py runs both decks over the whole die in make signoff.
 [decks]
 extra_rules = true
 

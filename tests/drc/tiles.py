@@ -3,8 +3,8 @@
 Runs the kit's run_drc.py, its main deck (ihp-sg13g2.drc) and its extra rules (sg13g2_maximal.drc), on tiles cut
 out of a GDS, several tiles at a time, and fails on any marker that the cut did not make. At the chip, sign-off's
 drc takes the partition as a black box, judged by the partition's own sign-off, so it does not see the chip's fill
-where it meets the partition's; and a release run of over 10,000 cells leaves the extra rules out, which hold,
-among others, the filler width and spacing rules (MnFil.a1 and MnFil.b). The density rules, which judge 800 um
+where it meets the partition's; and the partition's release run, of over 10,000 cells, leaves out the extra rules,
+which hold, among others, the filler width and spacing rules (MnFil.a1 and MnFil.b). The density rules, which judge 800 um
 windows and the whole die, are left to sign-off's drc, and the antenna rules to tests/antenna.
 
 Tiles. The die is cut into TILES x TILES regions of equal size. A tile is its region grown by BAND um on each side

@@ -10,45 +10,47 @@ die has two levels: `asrc_chip` (66 pads, seal ring, fill) around the hardened p
 <img src="runs/signoff-15.png" width="320" alt="asrc_core routed in run signoff-15">
 
 *asrc_core routed in run signoff-15 (release 1.3): banks 0 to 3 in the north rows, banks 4 and 5, the coefficient
-table and the transmit buffer in the south rows, logic in the centre band, metal fill in the free areas. The
-chip, whose placement and routing signoff-15 kept from signoff-14, is in runs/chip-signoff-14.png.*
+table and the transmit buffer in the south rows, logic in the centre band, metal fill in the free areas. Run
+signoff-16 rebuilt the same layout. The chip, whose placement and routing are signoff-14's, is in
+runs/chip-signoff-14.png.*
 
-**Release 1.3 is signed off at both levels** (run signoff-15: `SIGNOFF PASS asrc_core: 29 passed`, `SIGNOFF PASS
-asrc_chip: 30 passed`). It mends five defects of release 1.2 (section Release 1.3). The repository carries no git
-tags, so each release below is named by its commit and run.
+**Release 1.3 is signed off at both levels** (run signoff-16: `SIGNOFF PASS asrc_core: 29 passed`, `SIGNOFF PASS
+asrc_chip: 30 passed`). It mends five defects of release 1.2 and, since signoff-15, the chip's fill (section Release
+1.3). The repository carries no git tags, so each release below is named by its commit and run.
 
 ## Targets and results
 
-All figures from run signoff-15, `make signoff` of commit f49e787 on signoff-14's stages up to the third ECO round
-(runs/signoff-15.rst), unless a row names another run.
+All figures from run signoff-16 (runs/signoff-16.rst): every stage of signoff-15 (runs/signoff-15.rst) built again
+on a new machine, with the same figures, and the chip's fill mended; a row that names another run took its figure
+there.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, setup | 8.138 ns at 1.08 V, 125 C, 250 ps uncertainty, 5% derate | asrc_core +0.436 ns at sign-off (maximum RC); flat across both levels +0.440 ns; with the kit's Liberty 0.1.4 in place of the flow's 0.1.3, flat +0.177 ns | signoff-15 |
-| hold | 50 ps uncertainty, fast corner too | asrc_core +0.075 ns over both modes and all corners; flat +0.041 ns (func) and +0.077 ns (shift) at the fast corner | signoff-15 |
-| clock slew at registers | 150 ps at the typical corner (sign-off) | 100.1 ps at most, on `u_config/unlock_shift[2]`; port skew in shift mode 0.912 ns (at most 1.2) | signoff-15 |
-| load per pin | 300 fF (sign-off) | 254.4 fF at most in both modes (`fanout18725`) | signoff-15 |
-| transmit outputs | 0 to 8 ns after BCLK falling, into 10 pF | met at the chip pins at every corner | signoff-15 |
-| status outputs | the specification's two core periods at the pin | met at every corner | signoff-15 |
-| scan shift | 25 MHz, four chains | every chain shifts in the routed netlist, also through the chip's pads, and every `scan_out` is held low outside test mode | signoff-15 |
-| size | about 30,000 cells, eight SRAMs | 47,706 cells after synthesis (36,938 logic cells in sign-off's count), 6,640 flip-flops; eight SRAMs (the specification, section Sizes, takes the gap apart) | signoff-15 |
-| bank read, request to lane | at most 5 cycles, equal on all six banks | 5 cycles on every bank (RTL assertion, bit-exact bench, gate-level runs) | signoff-15 |
-| lane work per frame | at most 1,536 of 2,560 cycles | 1,536 (`COMPUTE_CYCLES` read back) | signoff-15, bench workload |
-| exit run length | at most 50,000 core cycles | 48,680, all 95 channels bit-exact after lock | signoff-15, bench workload |
-| latency | two frames plus the filter's 16-sample delay | measured FSYNC to FSYNC, less the kernel's delay: 1.774 to 1.778 frames over the six ports | signoff-15, bench workload |
-| starting utilization | 53%, square core | 53.2% at floorplan (floorplan check), core 1,844.64 um square | signoff-15 |
-| power | none given | asrc_core 43.90 mW (23.66 mW clock tree and gates), asrc_chip 71.75 mW, from the long dense case from frame 34 | signoff-15 |
-| static IR drop | 3% per rail, shared 1% core and 2% chip | core 0.14% (1.71 mV on VDD); chip 0.36% (4.28 mV on VSS), 0.28% (3.34 mV) on VDD | signoff-15 |
-| strap currents | within the LEF's DCCURRENTDENSITY | no layer over its limit at either level (core Metal1 at 21.6%, chip TopMetal1 at 8.4%) | signoff-15 |
-| DRC, LVS, antennas | clean, no waivers | clean at both levels; the kit's strict antenna deck passes the chip GDS | signoff-15 |
-| gate level | same read latency on every bank | every sign-off bench run passes on the synthesized and routed netlists from random and all-ones starts | signoff-15 |
-| pads | 66, receive west, transmit east | 66 in the RTL and the chip flow (`doc/pad_list.csv`) | signoff-15 |
+| core clock, setup | 8.138 ns at 1.08 V, 125 C, 250 ps uncertainty, 5% derate | asrc_core +0.436 ns at sign-off (maximum RC); flat across both levels +0.440 ns; with the kit's Liberty 0.1.4 in place of the flow's 0.1.3, flat +0.177 ns | signoff-16 |
+| hold | 50 ps uncertainty, fast corner too | asrc_core +0.075 ns over both modes and all corners; flat +0.041 ns (func) and +0.077 ns (shift) at the fast corner | signoff-16 |
+| clock slew at registers | 150 ps at the typical corner (sign-off) | 100.1 ps at most, on `u_config/unlock_shift[2]`; port skew in shift mode 0.912 ns (at most 1.2) | signoff-16 |
+| load per pin | 300 fF (sign-off) | 254.4 fF at most in both modes (`fanout18725`) | signoff-16 |
+| transmit outputs | 0 to 8 ns after BCLK falling, into 10 pF | met at the chip pins at every corner | signoff-16 |
+| status outputs | the specification's two core periods at the pin | met at every corner | signoff-16 |
+| scan shift | 25 MHz, four chains | every chain shifts in the routed netlist, also through the chip's pads, and every `scan_out` is held low outside test mode | signoff-16 |
+| size | about 30,000 cells, eight SRAMs | 47,706 cells after synthesis (36,938 logic cells in sign-off's count), 6,640 flip-flops; eight SRAMs (the specification, section Sizes, takes the gap apart) | signoff-16 |
+| bank read, request to lane | at most 5 cycles, equal on all six banks | 5 cycles on every bank (RTL assertion, bit-exact bench, gate-level runs) | signoff-16 |
+| lane work per frame | at most 1,536 of 2,560 cycles | 1,536 (`COMPUTE_CYCLES` read back) | signoff-16, bench workload |
+| exit run length | at most 50,000 core cycles | 48,680, all 95 channels bit-exact after lock | signoff-16, bench workload |
+| latency | two frames plus the filter's 16-sample delay | measured FSYNC to FSYNC, less the kernel's delay: 1.774 to 1.778 frames over the six ports | signoff-16, bench workload |
+| starting utilization | 53%, square core | 53.2% at floorplan (floorplan check), core 1,844.64 um square | signoff-16 |
+| power | none given | asrc_core 43.90 mW (23.66 mW clock tree and gates), asrc_chip 71.75 mW, from the long dense case from frame 34 | signoff-16 |
+| static IR drop | 3% per rail, shared 1% core and 2% chip | core 0.14% (1.71 mV on VDD); chip 0.36% (4.28 mV on VSS), 0.28% (3.34 mV) on VDD | signoff-16 |
+| strap currents | within the LEF's DCCURRENTDENSITY | no layer over its limit at either level (core Metal1 at 21.6%, chip TopMetal1 at 8.4%) | signoff-16 |
+| DRC, LVS, antennas | clean, no waivers | clean at both levels; the kit's main deck and extra rules pass the chip GDS in 16 tiles (`make drc-tiles`), markers inside the kit's SRAM and pad cells and the platform's bond pad noted; the kit's strict antenna deck passes the chip GDS | signoff-16 |
+| gate level | same read latency on every bank | every sign-off bench run passes on the synthesized and routed netlists from random and all-ones starts | signoff-16 |
+| pads | 66, receive west, transmit east | 66 in the RTL and the chip flow (`doc/pad_list.csv`) | signoff-16 |
 
 ## Release 1.3
 
 Release 1.3 mends five defects of release 1.2, each with a test that failed on release 1.2 and passes now
-(runs/signoff-12.rst gives the failing lines). Its layout is run signoff-15 (runs/signoff-15.rst), an ECO round on
-signoff-14's (runs/signoff-14.rst).
+(runs/signoff-12.rst gives the failing lines). Its layout is run signoff-16 (runs/signoff-16.rst): signoff-15's
+(runs/signoff-15.rst, an ECO round on signoff-14's) built again, with the chip's fill kept off the partition's.
 
 | defect | mend | test |
 |---|---|---|
@@ -80,12 +82,23 @@ repair had put on the parser's word register. The round made six such delay cell
 up and added four delay cells on other branches; flat timing with 0.1.4 is now +0.177 ns, and sign-off's setup with
 0.1.3 +0.436 ns. The round is a stage of the flow, so no separate ECO script or patch is kept.
 
-- `asrc_core`: `SIGNOFF PASS asrc_core: 29 passed`; with `--release`, `SIGNOFF PASS asrc_core: 30 passed`.
-- `asrc_chip`: `SIGNOFF PASS asrc_chip: 30 passed`; with `--release`, `SIGNOFF PASS asrc_chip: 31 passed`.
+Signoff-15's chip GDS broke the kit's filler rules MnFil.a1, MnFil.a2 and MnFil.b on Metal1 to Metal5 across the
+partition: the chip's fill (`flow/chip/fill.py`) kept off drawn metal but not off the partition's own fill, so the
+two overlapped and merged. Sign-off's drc at `asrc_chip` takes `asrc_core` as a black box and passed it. The chip's
+fill now keeps 0.42 um from existing fill of the same layer (commit 107bb02), and `make drc-tiles` runs the kit's
+main deck and extra rules on the chip GDS in 16 overlapping tiles (`tests/drc/tiles.py`), the partition included;
+the partition's release run of sign-off leaves the extra rules out (over 10,000 cells). On signoff-15's fill that
+run counted 49,481 filler markers in the first five tiles; on signoff-16's it passes.
+Signoff-16 built every stage again on a new machine: the partition's figures equal signoff-15's, and only the
+chip's GDS differs.
+
+- `asrc_core`: `SIGNOFF PASS asrc_core: 29 passed` (signoff-16); with `--release`, `SIGNOFF PASS asrc_core: 30 passed`.
+- `asrc_chip`: `SIGNOFF PASS asrc_chip: 30 passed` (signoff-16); with `--release`, `SIGNOFF PASS asrc_chip: 31 passed`.
 - Project checks: floorplan check, scan shift on the routed netlist at both levels, four-state reset check, flat
-  timing in both modes at both corners, strap currents at both levels, strict antenna deck on the chip GDS: all
-  pass, and so does flat timing with the kit's Liberty 0.1.4 (`make flat-kit`) in all four mode and corner pairs.
-- Hand-off: `HANDOFF_RUN=signoff-15 make handoff` from an empty HOME on the run's databases (runs/signoff-15.rst,
+  timing in both modes at both corners, strap currents at both levels, strict antenna deck on the chip GDS, the
+  tiled DRC run on the chip GDS: all pass (signoff-16), and so does flat timing with the kit's Liberty 0.1.4 (`make
+  flat-kit`) in all four mode and corner pairs.
+- Hand-off: `HANDOFF_RUN=signoff-16 make handoff` from an empty HOME on the run's databases (runs/signoff-16.rst,
   section Hand-off).
 
 ## Release 1.2
@@ -158,12 +171,12 @@ What the release adds:
 
 These rows stand in `signoff/pending` with their figures.
 - `mutant_survivors`: `asrc_core` 28 of 30 (survivors 19 and 25), `asrc_chip` 27 of 30 (survivors 12, 19 and 23),
-  signoff-15. Each survivor stands in the verification plan with the check that answers it, or its row gives the
+  signoff-16, the same as signoff-15's. Each survivor stands in the verification plan with the check that answers it, or its row gives the
   case that would catch it.
 
 Noticed, not open:
 - The configuration parser's registers arrive last on `clk`, behind their clock gate: in shift mode their arrival
-  sets the port skew, 0.912 ns of the 1.2 ns allowed at the slow corner (signoff-15).
+  sets the port skew, 0.912 ns of the 1.2 ns allowed at the slow corner (signoff-16).
 - `flow/5_cts.tcl` builds a clock buffer for a group of loads at their centroid in two places (CLOCK FANOUT and
   CLOCK LEAVES), which `duplicates` flags. A shared procedure would change the stage's content hash after
   sign-off, so it waits for the stage's next change.
@@ -181,7 +194,16 @@ Noticed, not open:
   OpenSTA finds no 0.1.4 arcs matching 0.1.3's for a few pins (STA-1111: `a21o` B1 to X, `mux2` and `mux4` select to
   X). The round's kit figures are therefore a guide; `make flat-kit`, which reads 0.1.4 alone, is the check.
 - The chip's stream log carries one `fatal: not a git repository` line between the seal ring and the fill, in
-  signoff-14 and signoff-15 alike; the GDS passes every check. Its source was not traced.
+  signoff-14, signoff-15 and signoff-16 alike; the GDS passes every check. Its source was not traced.
+- Sign-off's drc at `asrc_chip` takes `asrc_core` as a black box, judged by the partition's own run, so nothing that
+  the chip draws over the partition is checked against the partition's shapes by sign-off. `tests/drc/tiles.py`
+  stands in for the extra rules and the fill over the partition (`make drc-tiles`, in `make signoff`); sign-off
+  holds no pending row for this, since its own check passes. Giving sign-off the partition's SPICE netlist in place
+  of its earlier report, which might make it check inside, was not tried.
+- The platform's bond pad `bondpad_70x70` has TopVia2 cuts under its passivation opening, which the kit's
+  recommended rule Pad.kR advises against (144 cuts a pad), and the kit's SRAMs (`RM_IHPSG13_1P_BLDRV`) and I/O
+  clamps have Metal1 pin shapes off the 5 nm grid. The tiled DRC run lists both as notes, since sign-off takes those
+  cells as black boxes; the bond pad was not changed.
 - `PORT_ENABLE` has bits for the receive ports only, so no transmit port can be disabled.
 - The engine's three-cycle read-tracking assertion compares `request_valid` delayed by three flops of its own with
   `$past(request_valid, 3)`, so it cannot fail; the five-cycle read assertion is the real check.
@@ -216,8 +238,9 @@ Closed:
 - Full RTL at LANES = 2 (`rtl/`), one module per file, with wrappers for the SRAMs, synchronizers, clock gates,
   clock muxes and scan output gates. Elaboration stops for any other lane count.
 - Self-checking testbench `tb/asrc_chip_tb.sv` with dense 32-tap kernel runs and a test-mode run, bit-exact
-  against the model on the RTL and on both netlists. Coverage 99.92% of lines and 99.83% of branches (signoff-15).
-- `asrc_core` and `asrc_chip`: `SIGNOFF PASS` for release 1.3 (signoff-15, an ECO round on signoff-14, whose every
+  against the model on the RTL and on both netlists. Coverage 99.92% of lines and 99.83% of branches (signoff-16).
+- `asrc_core` and `asrc_chip`: `SIGNOFF PASS` for release 1.3 (signoff-16, a rebuild of signoff-15 with the chip's
+  fill mended; signoff-15 was an ECO round on signoff-14, whose every
   stage was built again in a reused folder), and from one `make signoff` of a clean checkout for release 1.2 (signoff-10), 1.1 (signoff-9) and 1.0
   (signoff-6), with `--release` as well.
 - Chip: pad ring, bond pads, power grid with ring joins to every core supply pad, routing, seal ring and fill;
@@ -225,9 +248,9 @@ Closed:
 - Hand-off: `make handoff` (views, pad list, read-slack tables), `doc/integration.rst`, `doc/floorplan.rst`.
 - Own checks: scan shift simulation at both levels, four-state reset check, random-start runs of the RTL, flat
   timing of both levels, floorplan
-  check, strap current density (`tests/em`), strict antenna deck on the chip GDS (`tests/antenna`), the window
-  snapshot proof (`tests/formal`), each seen to fail on a bad input (`doc/verification.rst`, section Project
-  checks). All pass on signoff-15.
+  check, strap current density (`tests/em`), strict antenna deck on the chip GDS (`tests/antenna`), the kit's
+  main deck and extra rules on the chip GDS in tiles (`tests/drc`), the window snapshot proof (`tests/formal`),
+  each seen to fail on a bad input (`doc/verification.rst`, section Project checks). All pass on signoff-16.
 
 CI (`make ci`) passed from a fresh clone with an empty HOME at commits 700ac89 (19.5 minutes), cbd6e85
 (23.2 minutes), 87ae3d7 (25.4 minutes, beside a running `make signoff`), 2d60c60 (release 1.0, 13.0 minutes),
@@ -236,12 +259,15 @@ d4e37f9 (11.8 minutes), aec262e (13 of 13, 11.2 minutes, beside a running `make 
 records of signoff-11, 15 of 15, 7.7 minutes) and 086b28e (records of signoff-12, 15 of 15, 7.7 minutes) 5d4ce43 (the clock tree change of signoff-14, 15 of
 15, about 10 minutes beside the running flow), d83e4dc (records of signoff-14, 15 of 15, 11.4 minutes) and f49e787 (the kit Liberty round of signoff-15,
 15 of 15, 15.4 minutes beside the running `--release` checks) and 0df807b (records of signoff-15 and the
-hand-off's hash check, 15 of 15, 16.2 minutes). Later commits add only records and pictures.
+hand-off's hash check, 15 of 15, 16.2 minutes) and 2a5958f (the chip fill's keep-out and the tiled DRC run of
+signoff-16, 16 of 16, 21 minutes beside the running tiled DRC runs). Later commits add only records, documents, a
+picture and its generator (`flow/chip/fill_picture.py`), which no CI step runs.
 
 ## Building and testing
 
 The test command is `make ci`. It runs the model's self-test, the window snapshot proof, regenerates the cases
-and compares them, the four-state reset check, the six cases that sign-off's bench leaves out, the exit run on the
+and compares them, the tiled DRC run on two small layouts of its own (one must fail, one pass), the four-state
+reset check, the six cases that sign-off's bench leaves out, the exit run on the
 RTL from eight random starts, `signoff run` on `asrc_core` (`lock, design, bench, coverage,
 mutants`) and on `asrc_chip` (`lock, design, bench`), the core flow through placement (`make ci-place RUN=ci`) with
 the floorplan check, the scan shift simulation on the placed netlist, and the early sign-off of both levels, and
@@ -258,6 +284,8 @@ ends with a `N passed, N failed` line.
 | `make current-density` | strap and via currents of both levels against the technology LEF (`tests/em`) |
 | `HANDOFF_RUN=NAME make handoff` | GDS, netlists, SPEF (nominal and maximum RC), LEF, Liberty, SDC and the pad list in `build/handoff`, the manifest naming run NAME |
 | `bash tests/antenna/run.sh GDS TOP` | the strict antenna deck on a GDS |
+| `make drc-tiles` | the kit's main deck and extra rules on the chip GDS in 16 tiles (`tests/drc/tiles.py`, in `make signoff`); `DRC_TILES_TOP=asrc_core DRC_TILES_GDS=build/flow/main/6_final.gds` for the partition |
+| `$PYTHON_EXE flow/chip/fill_picture.py OUT X Y SIZE TOP GDS TITLE ...` | a picture of Metal2 and its fill in one window of GDS files (runs/signoff-16-fill.png) |
 | `bash tests/formal/run.sh` | the window snapshot proof in SymbiYosys |
 | `bash tests/scan/faults.sh CORE_NETLIST STAGE_LOG CHIP_NETLIST` | the scan shift simulation on three faulted copies of the netlists |
 | `bash tb/run_bench.sh` | the testbench on the RTL in Verilator |
