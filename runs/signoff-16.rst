@@ -141,4 +141,6 @@ CI
 --
 
 ``.ci/run`` from a fresh clone of 2a5958f with an empty HOME: ``16 passed, 0 failed`` in 21 minutes, beside the
-two tiled DRC runs; the new step ``drc_tiles`` passed.
+two tiled DRC runs; the new step ``drc_tiles`` passed. The same from a fresh clone of 28609d2 (the records of this
+run, with comment changes in ``tests/drc/tiles.py``, the Makefile and the chip's sign-off configuration): ``16
+passed, 0 failed`` in 16 minutes.

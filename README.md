@@ -260,8 +260,8 @@ records of signoff-11, 15 of 15, 7.7 minutes) and 086b28e (records of signoff-12
 15, about 10 minutes beside the running flow), d83e4dc (records of signoff-14, 15 of 15, 11.4 minutes) and f49e787 (the kit Liberty round of signoff-15,
 15 of 15, 15.4 minutes beside the running `--release` checks) and 0df807b (records of signoff-15 and the
 hand-off's hash check, 15 of 15, 16.2 minutes) and 2a5958f (the chip fill's keep-out and the tiled DRC run of
-signoff-16, 16 of 16, 21 minutes beside the running tiled DRC runs). Later commits add only records, documents, a
-picture and its generator (`flow/chip/fill_picture.py`), which no CI step runs.
+signoff-16, 16 of 16, 21 minutes beside the running tiled DRC runs) and 28609d2 (records of signoff-16, 16 of 16,
+16 minutes beside a tiled DRC run). Later commits add only records.
 
 ## Building and testing
 
