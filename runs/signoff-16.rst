@@ -100,7 +100,14 @@ Those five counted 49,481 markers, every one a filler rule:
 A first run on the partition's GDS alone, with the version of ``tests/drc/tiles.py`` in commit 107bb02 (22:00 to
 22:49 UTC), ran every tile's decks but stopped judging at report cells named NAME:VARIANT and NAME:org, which led
 to commit 2a5958f. ``make drc-tiles DRC_TILES_TOP=asrc_core DRC_TILES_GDS=build/flow/main/6_final.gds`` of
-2a5958f started at 00:09 UTC; when this record was written four of its 16 tiles had finished, each with 0 markers.
+2a5958f, in the worktree of the hand-off (00:09 to 01:05 UTC, beside CI):
+
+.. code-block:: text
+
+   16 tiles of build/flow/main/6_final.gds (asrc_core), band 50.0 um, 6 at a time
+   every tile: 0 markers
+   note: 88 markers not counted: metal1_pin_Offgrid inside RM_IHPSG13_1P_BLDRV 88
+   DRC TILES PASS: 16 tiles, main deck and extra rules, no marker      (exit 0)
 
 Hand-off
 --------

@@ -88,7 +88,8 @@ two overlapped and merged. Sign-off's drc at `asrc_chip` takes `asrc_core` as a 
 fill now keeps 0.42 um from existing fill of the same layer (commit 107bb02), and `make drc-tiles` runs the kit's
 main deck and extra rules on the chip GDS in 16 overlapping tiles (`tests/drc/tiles.py`), the partition included;
 the partition's release run of sign-off leaves the extra rules out (over 10,000 cells). On signoff-15's fill that
-run counted 49,481 filler markers in the first five tiles; on signoff-16's it passes.
+run counted 49,481 filler markers in the first five tiles; on signoff-16's it passes, and so it does on the
+partition's GDS alone.
 Signoff-16 built every stage again on a new machine: the partition's figures equal signoff-15's, and only the
 chip's GDS differs.
 
